@@ -1,0 +1,155 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the requirements and the plan. Each finding below is a
+fault they showed with a concrete case. The specification carries every fix,
+and each finding names the testbench run (``+test=NAME``), assertion or flow
+run that covers it. A second reading of the plan against the requirements
+gave the cases S1 to S5.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - high
+     - Four registers stand before the ring (input, two broadcast stages,
+       tile input), so a sample is readable one cycle later than first
+       planned. Tile 7 read tap +3 a cycle before it was written, in every
+       group.
+     - Phases moved one cycle later, and two more stages added for S1:
+       phases in cycles 9 to 12, latency 28 in both modes.
+     - every run: bit-exact outputs and ``FIGURE latency_cycles`` of 28;
+       ``workload``
+   * - R2
+     - high
+     - In bypass the feeder held its broadcast, which was also the delay
+       line's only feed, so ``out_data`` repeated one frozen pair.
+     - The delay line has its own branch from the input register that is
+       never held; only the tiles' branch is held.
+     - ``bypass`` (changing data, bit-exact)
+   * - R3
+     - high
+     - With bypass on, the tile clocks were stopped, so PWL loads, a switch
+       and a core reset never reached the tiles. The gates also closed
+       before the last two groups of a burst had left.
+     - Tile gates open during core reset, a PWL transfer and a switch, and
+       for 32 cycles after the last live valid pair. Leaving bypass, only
+       groups computed wholly live are corrected.
+     - ``pwl_bypass``, ``bursts``, ``bypass_toggle``, ``core_reset``
+   * - R4
+     - high
+     - A set change inside one bank needed the old set's second-layer
+       weights and the new set's first-layer weights from one single-port
+       macro in the same cycle.
+     - The sequencer keeps the second-layer half of every phase-0 word for
+       three windows (192 flops) and merges it in. One read per cycle.
+     - ``switch`` (set change and bank swap mid-traffic)
+   * - R5
+     - high
+     - The PWL table switched with the banks, so 16 symbols in flight mixed
+       old first-layer weights with the new table.
+     - The first group of a new configuration carries a marker, and each
+       tile copies the table when that group reaches its activation.
+       Shadow writes are held off meanwhile.
+     - ``switch`` (banks and tables together mid-traffic)
+   * - R6
+     - medium
+     - Ring pointers from the two-bit phase reached only 8 sample slots, and
+       a sample was overwritten before tile 0 read it.
+     - The broadcast carries a three-bit slot count; the ring has 16 sample
+       entries and one hidden entry.
+     - ``workload`` bit-exact over many groups; ring-overwrite assertion in
+       ``nlc_rf``
+   * - R7
+     - medium
+     - A core reset alone cleared the bank pointer and the PWL copies while
+       the registers kept bypass off, so a half-written bank went live.
+     - Configuration belongs to the register domain and survives a core
+       reset; the sequencer follows the requested bank and set.
+     - ``core_reset`` (mid-traffic and mid-bank-write, access in the first
+       cycle after)
+   * - R8
+     - high
+     - The tile outline was its synthesized area over 0.58, but scan, the
+       clock tree and repair would have put a routed tile at 70 to 81%.
+     - First outline from the synthesized area times 1.25 over 0.58,
+       recomputed from the routed area at the RTL freeze.
+     - floorplan check in CI; utilization of the routed tile (not yet run)
+   * - R9
+     - high
+     - Most of the power is in the tile rows, and a 1.5% top share of static
+       drop was short by scaling from a known case.
+     - Drop shared as 0.4% tile and 1.6% top; 16 um bumps on a 50 um pitch
+       per rail fed at points on the M9 straps; wider M8 and M9 straps over
+       the tiles.
+     - sign-off ``ir`` at both levels with the bump sources, and the sum of
+       the two levels' drops (not yet run)
+   * - S1
+     - high
+     - After an idle gap longer than 32 cycles the sequencer stopped
+       reading. A restart in cycle 3 of a group needed the phase-0 word
+       read two cycles before the registered ``in_valid`` existed, so both
+       symbols got wrong corrections; a start in cycle 2 was one cycle late.
+     - Two delay stages on the tiles' sample branch move the schedule two
+       cycles later, so the phase-0 read (cycle 5) follows the input
+       register of the group's last pair (cycle 4).
+     - ``restart`` and ``bursts`` (restart in every cycle of a group)
+   * - S2
+     - high
+     - A core reset a few cycles after a bank swap cleared the pending PWL
+       switch, leaving new weights with the old table.
+     - The switch in progress belongs to the register domain; a core reset
+       during it marks group 0 after the reset as the first of the new
+       configuration again.
+     - ``core_reset`` (reset a few cycles after a switch decision)
+   * - S3
+     - high
+     - Rounding shifts written over ``cfg_`` did not change with the
+       weights, so a retrained set with another shift corrupted live traffic.
+     - Shadow and active shifts; each active shift is copied when the first
+       group on the new weights reaches its rounding point.
+     - ``switch`` (shift change with a swap, symbols in flight)
+   * - S4
+     - high
+     - The rule for leaving bypass checked the tile clocks, which stay on for
+       32 cycles, so after a bypass of 12 cycles a group was corrected from
+       rings that missed two samples.
+     - Live flags per pair; a group is corrected only if its eight window
+       pairs were all live.
+     - ``bypass_toggle`` (exit 12 cycles after entry)
+   * - S5
+     - medium
+     - It was not defined which PWL table a second switch activates.
+     - A switch copies the shadow table into the active one and leaves the
+       shadow unchanged.
+     - ``switch`` (two switches with one table load)
+
+Deviation
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - id
+     - severity
+     - case
+     - decision
+     - covered by
+   * - D1
+     - low
+     - The requirements name a 24-entry register file, but after R6 the
+       schedule reads 16 sample entries and one hidden entry.
+     - The register file has 17 entries; seven more would hold nothing that
+       a lane reads.
+     - ``workload`` bit-exact; ring-overwrite assertion

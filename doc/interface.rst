@@ -1,0 +1,262 @@
+lancers-nlc interface
+=====================
+
+The block has one sample stream in, one out, an AXI4-Lite register port and
+scan. Every port is synchronous to ``core_clk`` or ``reg_clk``. Cycle
+numbers are ``core_clk`` cycles unless a table says otherwise, and a value
+"presented in cycle c" is sampled at the rising edge that ends cycle c.
+
+Top-level ports
+---------------
+
+=================  ====  =====  ========  =====  ===========================================
+port               dir   width  clock     side   function
+=================  ====  =====  ========  =====  ===========================================
+``core_clk``       in    1                north  datapath clock, 941 ps
+``reg_clk``        in    1                north  register clock, 1,882 ps, ``core_clk`` / 2
+``core_rst_n``     in    1      core_clk  north  core reset, active low, synchronous
+``reg_rst_n``      in    1      reg_clk   north  register reset, active low, synchronous
+``in_valid``       in    1      core_clk  west   the pair on ``in_data`` is valid
+``in_train``       in    2      core_clk  west   bit 0 flags sample 2m, bit 1 sample 2m+1
+``in_data``        in    64     core_clk  west   [31:0] sample 2m, [63:32] sample 2m+1
+``out_valid``      out   1      core_clk  east   the pair on ``out_data`` is valid
+``out_train``      out   2      core_clk  east   training flags of the pair
+``out_data``       out   64     core_clk  east   output pair, same layout as ``in_data``
+``s_axi_aw*``      in    1, 12  reg_clk   north  ``awvalid``, ``awaddr[11:0]``
+``s_axi_awready``  out   1      reg_clk   north
+``s_axi_w*``       in    1, 32, reg_clk   north  ``wvalid``, ``wdata[31:0]``, ``wstrb[3:0]``
+                         4
+``s_axi_wready``   out   1      reg_clk   north
+``s_axi_b*``       out   1, 2   reg_clk   north  ``bvalid``, ``bresp[1:0]``
+``s_axi_bready``   in    1      reg_clk   north
+``s_axi_ar*``      in    1, 12  reg_clk   north  ``arvalid``, ``araddr[11:0]``
+``s_axi_arready``  out   1      reg_clk   north
+``s_axi_r*``       out   1, 32, reg_clk   north  ``rvalid``, ``rdata[31:0]``, ``rresp[1:0]``
+                         2
+``s_axi_rready``   in    1      reg_clk   north
+``scan_en``        in    1                north  scan shift enable
+``test_mode``      in    1                north  clock gates pass the clock
+``scan_in``        in    20               north  chain inputs
+``scan_out``       out   20               north  chain outputs
+=================  ====  =====  ========  =====  ===========================================
+
+Within a sample, bits [7:0] are X I, [15:8] X Q, [23:16] Y I and [31:24] Y Q,
+each 8-bit two's complement. Scan chains 2i and 2i+1 are those of tile i,
+chains 16 to 18 hold the top's ``core_clk`` flops and chain 19 its
+``reg_clk`` flops. In functional use ``scan_en`` and ``test_mode`` are 0 and
+``scan_in`` is don't-care.
+
+Sample stream
+-------------
+
+The block has no backpressure. A pair presented while ``in_valid`` is high
+is taken unless the core domain is in reset. The pair leaves on ``out_*``
+exactly 28 cycles after it was presented, whether it is corrected or not:
+
+==============================================  ==========  ==========  ===================================
+input pair                                      out_valid   out_train   out_data
+==============================================  ==========  ==========  ===================================
+``in_valid`` low, or presented in core reset    0           0           0
+valid, group live, sample not training          1           in_train    input + correction, saturated
+valid, sample training                          1           in_train    input sample unchanged
+valid, group not live (bypass)                  1           in_train    input sample unchanged
+==============================================  ==========  ==========  ===================================
+
+The choice is made per sample within a pair. A group is live when its eight
+window pairs were presented with bypass off (see the specification, section
+*Bypass*).
+
+Reset behaviour
+---------------
+
+============================  ==================================================================
+event                         what is seen
+============================  ==================================================================
+``core_rst_n`` presented low  the core domain is in reset in cycles a+2 to b+2; pairs presented
+in cycles a to b              in cycles a to b+2 are dropped; ``out_*`` is 0 from cycle a+3
+                              until the first pair after the reset leaves; the first pair taken
+                              is the one presented in cycle b+3 (pair index 0); the
+                              configuration, bank contents, PWL tables and registers are kept
+``reg_rst_n`` presented low   the register domain is in reset in ``reg_clk`` cycles a+2 to b+2
+in ``reg_clk`` cycles a to b  and holds its defaults from cycle a+3; AWREADY, WREADY, BVALID,
+                              ARREADY and RVALID are low, and a transaction in progress is
+                              abandoned without a response; a request presented in cycle b+3 is
+                              served as by an idle slave
+============================  ==================================================================
+
+``STATUS.core_in_reset`` is 1 while either stage of the core reset pipeline
+is asserted, and the register domain holds off transfers to the core domain
+while it is 1. After a register reset bypass is on from the edge that loads
+the defaults, so pairs presented from the following ``core_clk`` cycle leave
+unchanged, with the same latency.
+
+Register map
+------------
+
+Addresses are byte addresses; every register is 32 bits wide and aligned.
+Unlisted bits read as 0 and are ignored on write.
+
+=======  ==========  ======  =========  ==================================================
+address  name        access  reset      fields
+=======  ==========  ======  =========  ==================================================
+0x000    ID          RO      0x4E4C4301 block identifier and version
+0x004    CTRL        RW      0x1        [0] bypass
+0x008    STATUS      RO      \-         [0] switch_busy, [1] capture_active,
+                                        [2] capture_done, [3] core_in_reset,
+                                        [4] active bank, [13:8] active set
+0x00C    SWITCH      RW      0x0        [5:0] requested set, [8] requested bank; a write
+                                        requests a switch
+0x010    SHIFT       RW      0x6_0D0C   [3:0] hidden (SH1), [12:8] act (SHA),
+                                        [19:16] out (SH2); shadow copy
+0x014    WADDR       RW      0x0        [7:0] bank word address {set, phase}
+0x020    WDATA0      RW      0x0        bank word bits [31:0]
+0x024    WDATA1      RW      0x0        bank word bits [63:32]
+0x028    WDATA2      RW      0x0        bank word bits [95:64]
+0x02C    WDATA3      RW      0x0        bank word bits [127:96]; a write commits the word
+0x030    CAP_CTRL    WO      \-         [0] start a capture
+0x034    CAP_INDEX   RW      0x0        [7:0] entry to stage; a write stages the entry
+0x040    CAP_DATA0   RO      0x0        staged entry bits [31:0] (input pair, sample 2m)
+0x044    CAP_DATA1   RO      0x0        staged entry bits [63:32] (input pair, sample 2m+1)
+0x048    CAP_DATA2   RO      0x0        staged entry bits [95:64] (output pair, sample 2m)
+0x04C    CAP_DATA3   RO      0x0        staged entry bits [127:96] (output pair, sample 2m+1)
+0x100+4k PWL k       WO      \-         k = 0..15: [11:0] OFFSET[k], [27:16] SLOPE[k];
+                                        shadow table of every tile
+=======  ==========  ======  =========  ==================================================
+
+Register behaviour:
+
+* **STATUS** shows the core domain as it stands in the handshake cycle of
+  the read. ``switch_busy`` is 1 from the handshake edge of a ``SWITCH``
+  write until 24 cycles after the decision cycle of that switch.
+  ``capture_done`` stays 1 until the next capture starts or a core reset.
+  The active bank and set are those the sequencer uses.
+* **SWITCH** write: the requested bank and set take the written values and
+  the request count advances, even if the values are unchanged. The first
+  group whose decision cycle is at or after the handshake edge uses the new
+  bank and set, and the shadow table and shifts become active for that
+  group. Reads return the requested values.
+* **WDATA3** write: the word {WDATA3, WDATA2, WDATA1, WDATA0} is written at
+  address WADDR of the inactive bank (the one the sequencer does not use),
+  and WADDR then advances by one, from 255 to 0.
+* **PWL k** write: entry k of the shadow table is written in all eight tiles.
+  The response is sent once the tiles hold the entry, within 8 ``reg_clk``
+  cycles of the handshake.
+* **CAP_CTRL** write with bit 0 set starts a capture: the next 256 output
+  cycles with ``out_valid`` high, from the second cycle after the handshake
+  edge on, are stored as entries 0 to 255, each as {output pair, input pair
+  of the same cycle}. A start while a capture runs begins again at entry 0.
+  A write with bit 0 clear does nothing.
+* **CAP_INDEX** write while no capture runs: entry CAP_INDEX is read from the
+  capture buffer into CAP_DATA0 to CAP_DATA3, and the response is sent once
+  they hold it, within 4 ``reg_clk`` cycles of the handshake.
+
+AXI4-Lite behaviour
+-------------------
+
+The slave serves one transaction at a time, in ``reg_clk`` cycles.
+
+1. In a cycle n in which the slave is idle, with AWVALID and WVALID both
+   high and the write not held off, AWREADY and WREADY are high in cycle n+1
+   and the write takes effect at the edge that ends cycle n+1 (the handshake
+   edge). BVALID rises in cycle n+2, or later for a write with a completion
+   step (PWL, CAP_INDEX), and stays high until BREADY.
+2. Otherwise, in an idle cycle n with ARVALID high, ARREADY is high in cycle
+   n+1, and RVALID with RDATA and RRESP follows in cycle n+2 and stays until
+   RREADY. RDATA is the register as it stands in cycle n+1.
+3. A write waiting for a hold-off to end does not block a read: the read is
+   served, and the write is taken in the first idle cycle after the hold
+   ends. When both are valid and neither is held, the write goes first.
+4. The slave is idle again in the cycle after the BVALID or RVALID handshake.
+
+The hold conditions are evaluated in the ``core_clk`` cycle that ends at the
+``reg_clk`` edge closing cycle n.
+
+Responses:
+
+==================================================  =========  ==========================
+request                                             response   effect
+==================================================  =========  ==========================
+write with WSTRB other than 0xF                     SLVERR     none
+write to an RO register or an unmapped address      SLVERR     none
+read of a WO register (CAP_CTRL, PWL) or unmapped   SLVERR     RDATA 0
+CAP_INDEX write while a capture runs                SLVERR     CAP_DATA unchanged
+any other                                           OKAY
+==================================================  =========  ==========================
+
+Meeting requests
+----------------
+
+Where requests can meet on one address or resource, the outcome is fixed as
+follows.
+
+=============================================  ==============================================================
+case                                           outcome
+=============================================  ==============================================================
+``WDATA3`` while a switch is in progress       held off until the switch ends; the word then goes to the
+                                               bank that is inactive after the switch
+``WDATA3`` after a switch ends                 written to the bank that the switch left inactive; the bank
+                                               being read is never written
+``PWL`` or ``SHIFT`` write while a switch is   held off until the switch ends; the switch copies the shadow
+in progress                                    as it was before the write
+``PWL`` or ``SHIFT`` write before a switch     the write completes first (the ``SWITCH`` write can only
+                                               follow its response), so the switch copies it
+``SWITCH`` while a switch is in progress       held off until the switch ends, then starts a new switch
+two switches, one table load between           the second switch keeps the table loaded before the first;
+                                               a switch copies the shadow, never exchanges the copies
+``CAP_INDEX`` while a capture runs             SLVERR, no buffer read, staging unchanged
+``CAP_CTRL`` start while a capture runs        the capture restarts at entry 0
+read and write of one register in one cycle    the write goes first; the read returns the new value
+``WDATA3``, ``PWL``, ``CAP_CTRL``, ``CAP_INDEX``  held off while the core domain is in reset (``core_in_reset``
+during a core reset                            or its first reset stage); taken in the first idle cycle after
+                                               the core domain leaves reset
+``SWITCH``, ``SHIFT``, ``CTRL``, ``WADDR``,    taken during a core reset; they are register-domain state
+``WDATA0`` to ``WDATA2`` during a core reset
+core reset during a switch in progress         the switch completes for group 0 after the reset
+core reset during a ``PWL`` transfer           the transfer is repeated after the reset, then answered
+register reset during any transaction          the transaction is abandoned; a ``PWL`` write that was not
+                                               answered may or may not have reached the shadow table
+access in the first cycle after either reset   served as in an idle slave, with the hold conditions above
+=============================================  ==============================================================
+
+Tile ports
+----------
+
+The tile ``nlc_tile`` is hardened once and placed eight times. Its inputs
+are on its north edge with ``core_clk`` at the middle and its outputs on its
+south edge. Every input is registered in the tile and every output is driven
+from a register.
+
+=====================  ====  =====  ============================================================
+port                   dir   width  function
+=====================  ====  =====  ============================================================
+``core_clk``           in    1      gated tile clock from the top
+``core_rst_n``         in    1      core reset from the top's reset pipeline
+``tile_id``            in    3      tile index i (tied at the top)
+``smp_valid``          in    1      the pair on ``smp_data`` is live; written into the ring
+``smp_data``           in    64     pair, raw 8-bit components (invalid pairs zeroed)
+``wgt_slot``           in    3      slot count: the pair index modulo 8 of the pair on
+                                    ``smp_data`` in the same cycle; [1:0] is the phase of the
+                                    word on ``wgt_word``
+``wgt_word``           in    128    weight word of that phase
+``cfg_switch``         in    1      high with the phase-0 word of the first group of a new
+                                    configuration
+``cfg_pwl_we``         in    1      write ``cfg_pwl_data`` into shadow entry ``cfg_pwl_addr``
+``cfg_pwl_addr``       in    4      shadow table entry
+``cfg_pwl_data``       in    24     [11:0] OFFSET, [23:12] SLOPE
+``cfg_shift_hidden``   in    4      shadow SH1
+``cfg_shift_act``      in    5      shadow SHA
+``cfg_shift_out``      in    4      shadow SH2
+``cor_valid``          out   1      high in the cycle ``cor_data`` holds a new correction
+``cor_data``           out   32     rounded corrections: [7:0] X I, [15:8] X Q, [23:16] Y I,
+                                    [31:24] Y Q
+``scan_en``            in    1      scan shift enable
+``test_mode``          in    1      tile clock gates pass the clock
+``scan_in``            in    2      chain inputs
+``scan_out``           out   2      chain outputs
+=====================  ====  =====  ============================================================
+
+The tile takes ``wgt_slot``, ``wgt_word`` and ``smp_data`` in the same cycle
+as described in the specification's pipeline table: the word of phase p of
+group g reaches the tile in cycle 10+p of that group, together with pair
+4g+4+p. The correction of tile i for symbol 8g+i is on ``cor_data`` in cycle
+25 of group g, with ``cor_valid`` high.

@@ -1,0 +1,504 @@
+lancers-nlc specification
+=========================
+
+lancers-nlc removes the nonlinear distortion that is left after the linear
+equalizer of a DP-16QAM receiver for access and utility links at 2.125 GBd.
+It runs on ``core_clk`` at 1.0625 GHz (941 ps) and takes two
+dual-polarization samples in every cycle, with no backpressure. A small
+complex network with two hidden neurons forms an X and a Y correction for
+every symbol, and the corrections are added with saturation to the delayed
+input. Eight copies of one hardened tile each compute one symbol every four
+cycles, so the block delivers two symbols per cycle. The top level holds the
+window feeder, the weight sequencer with its two weight banks, the output
+collector with the delay line and the capture buffer, and the AXI4-Lite
+registers.
+
+The signal model (two polarization-multiplexed signals, complex symbols per
+polarization) is that of *Techniques de traitement numérique du signal pour
+les récepteurs optiques cohérents* (Télécom Bretagne thesis), section 1.4,
+"Modèle de la chaîne de transmission". The block sits after the linear
+2x2 MIMO equalizer described in *The Real Time Implementation of a Simplified
+2-Section Equalizer with Supernal SOP Tracking Capability*, section 2, and
+the training symbols that it flags pass through uncorrected.
+
+What is seen at the ports and registers is specified in the interface
+document (*lancers-nlc interface*). This document fixes the arithmetic, the
+schedule and the cycle at which every control change takes effect, and the
+reference model in ``model/`` follows it bit for bit.
+
+Function
+--------
+
+Number formats
+~~~~~~~~~~~~~~
+
+A sample holds four 8-bit two's complement components: X I, X Q, Y I and
+Y Q. A pair of samples arrives in every cycle; ``in_data[31:0]`` is the
+earlier sample (index 2m) and ``in_data[63:32]`` the later one (2m+1).
+Within a sample, bits [7:0] are X I, [15:8] X Q, [23:16] Y I and [31:24] Y Q.
+
+Weights are complex INT8: an 8-bit two's complement real part and an 8-bit
+imaginary part. Operands entering a multiplier are 6-bit two's complement
+per component. Accumulators are 20 bits per component and cannot overflow
+(the largest first-layer sum is 14 x 8,160).
+
+Rounding
+~~~~~~~~
+
+Every rounding point uses one operation, written ``rnd(x, s, w)``: divide
+the integer ``x`` by 2^s, round to nearest with ties away from zero, and
+saturate to the signed range of ``w`` bits.
+
+.. code-block:: text
+
+   rnd(x, 0, w) = sat(x, w)
+   rnd(x, s, w) = sat( floor((x + 2^(s-1)) / 2^s), w )      for x >= 0, s >= 1
+   rnd(x, s, w) = sat( -floor((-x + 2^(s-1)) / 2^s), w )    for x <  0, s >= 1
+   sat(y, w)    = min(max(y, -2^(w-1)), 2^(w-1) - 1)
+
+For negative ``x`` the second form equals ``floor((x + 2^(s-1) - 1) / 2^s)``,
+which is how the hardware computes it.
+
+The rounding points, with their shifts:
+
+========================  ===================  ======  ===========  ==========
+point                     input                shift   output bits  shift from
+========================  ===================  ======  ===========  ==========
+sample operand            8-bit component      2       6            fixed
+hidden value              20-bit neuron sum    SH1     6            SHIFT.hidden (0 to 15)
+activated value           26-bit product       SHA     6            SHIFT.act (0 to 31)
+correction                20-bit output sum    SH2     8            SHIFT.out (0 to 15)
+output                    9-bit sum            0       8            fixed
+========================  ===================  ======  ===========  ==========
+
+Network
+~~~~~~~
+
+For symbol n, let ``x_p(n)`` be the complex sample of polarization p (X or
+Y) with both components rounded to 6 bits, ``rnd(c, 2, 6)``. A complex
+product of weight ``w = wr + j wi`` and operand ``x = xr + j xi`` is
+``(wr xr - wi xi) + j (wr xi + wi xr)``, computed exactly.
+
+The two hidden neuron sums are
+
+.. code-block:: text
+
+   h_k(n) = sum over t = -3..3 of  W1[k][X][t] * x_X(n+t)  +  W1[k][Y][t] * x_Y(n+t)      k = 0, 1
+
+and each is rounded per component to ``u_k = rnd(h_k, SH1, 6)``.
+
+The activation is a real gain that depends on ``|u|^2`` through a table of
+16 segments. For ``u = ur + j ui``:
+
+.. code-block:: text
+
+   p      = ur^2 + ui^2                        0 to 2048
+   seg    = min(p >> 7, 15)
+   r      = p - 128 * seg                      0 to 128
+   G      = 128 * OFFSET[seg] + SLOPE[seg] * r 20-bit signed
+   a_k    = rnd(ur * G, SHA, 6) + j rnd(ui * G, SHA, 6)
+
+``OFFSET`` and ``SLOPE`` are 12-bit two's complement table entries, so the
+gain is piecewise linear in ``|u|^2`` and continuous where the table is
+written so. A gain of one is ``G = 2^SHA``.
+
+The corrections are
+
+.. code-block:: text
+
+   c_X(n) = W2[X][0] * a_0(n) + W2[X][1] * a_1(n)
+   c_Y(n) = W2[Y][0] * a_0(n) + W2[Y][1] * a_1(n)
+
+each rounded per component to ``rnd(c, SH2, 8)``. The output component is
+``sat(input component + rounded correction, 8)``, for X I, X Q, Y I and
+Y Q.
+
+Validity, training and bypass
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Samples of an invalid cycle (``in_valid`` low) count as zero in every window,
+and the output of that cycle is invalid with zero data and zero training
+flags. Samples from before a core reset also count as zero. A training symbol
+(its ``in_train`` bit set) is used in the windows of its neighbours as usual,
+but leaves the block unchanged. A symbol is output corrected only when its
+whole group was computed live (see *Bypass*); otherwise its valid input
+leaves unchanged. The output always follows its input by exactly 28 cycles.
+
+Weights and schedule
+--------------------
+
+Weight words
+~~~~~~~~~~~~
+
+One symbol needs 32 complex products: 28 in the first layer and 4 in the
+second. A tile has eight lanes and takes four cycles (phases 0 to 3) per
+symbol, so one weight word of eight complex weights (128 bits) serves one
+phase, and a weight set is four words. Lane L takes bits [16L+7:16L] as the
+real part and [16L+15:16L+8] as the imaginary part of its weight. Lanes 0 to
+3 build neuron 0 and the X correction, lanes 4 to 7 neuron 1 and the Y
+correction.
+
+=====  ==============  ==============  ==============  ==============
+lane   phase 0         phase 1         phase 2         phase 3
+=====  ==============  ==============  ==============  ==============
+0      W2[X][0]        W1[0][X][-2]    W1[0][X][0]     W1[0][X][+2]
+1      W2[X][1]        W1[0][Y][-2]    W1[0][Y][0]     W1[0][Y][+2]
+2      W1[0][X][-3]    W1[0][X][-1]    W1[0][X][+1]    W1[0][X][+3]
+3      W1[0][Y][-3]    W1[0][Y][-1]    W1[0][Y][+1]    W1[0][Y][+3]
+4      W2[Y][0]        W1[1][X][-2]    W1[1][X][0]     W1[1][X][+2]
+5      W2[Y][1]        W1[1][Y][-2]    W1[1][Y][0]     W1[1][Y][+2]
+6      W1[1][X][-3]    W1[1][X][-1]    W1[1][X][+1]    W1[1][X][+3]
+7      W1[1][Y][-3]    W1[1][Y][-1]    W1[1][Y][+1]    W1[1][Y][+3]
+=====  ==============  ==============  ==============  ==============
+
+A lane working on a first-layer weight of polarization X multiplies the X
+half of the sample operand, and one of polarization Y the Y half. Lanes 0
+and 4 multiply ``a_0``, lanes 1 and 5 ``a_1``. A bank holds 64 sets of four
+words at address ``{set[5:0], phase[1:0]}``.
+
+The second-layer half of a phase-0 word (lanes 0, 1, 4 and 5, bits [31:0]
+and [95:64]) belongs to the set of the group that reads that word as its
+first layer. It is used three groups later, when that group's second layer
+runs, so the sequencer keeps it for three windows and merges it into the
+phase-0 word that it broadcasts then. Every symbol is therefore computed
+with one weight set, one PWL table and one set of shifts throughout.
+
+Groups and slots
+~~~~~~~~~~~~~~~~
+
+After a core reset, the first pair that the block accepts has pair index
+m = 0, and pairs count up by one in every cycle, valid or not. Pairs 4g to
+4g+3 (symbols 8g to 8g+7) form group g, and tile i computes symbol 8g+i. The
+first cycle of a group is a window boundary. The slot count is the pair
+index modulo 8 (three bits: group parity and phase). It travels with the
+weight broadcast, and every tile derives its ring pointers, its symbol slot
+and its phase from it and from ``tile_id``.
+
+Register file
+~~~~~~~~~~~~~
+
+Each tile keeps its window in ``nlc_rf``: a ring of 16 sample entries, slot
+``n mod 16`` for sample n, and one hidden entry. A sample entry is 24 bits,
+the four 6-bit rounded components in the order X I, X Q, Y I, Y Q from bit
+0. The hidden entry holds the activated pair as ``a_0`` real, ``a_0``
+imaginary, ``a_1`` real, ``a_1`` imaginary from bit 0. There are eight read
+ports, one per lane, and three write ports (two samples and the hidden pair
+in one cycle). A read takes one cycle from the address register to the lane
+operand register, and a written entry is readable in the next cycle.
+
+The requirements name a 24-entry register file. The schedule below needs 17
+entries: finding R6 of the design review cut the ring to 16 samples and the
+hidden storage to one entry, and a further 7 entries would hold nothing that
+any lane reads. The register file is therefore built with 17 entries, and
+this stands as a deviation in the review table.
+
+Pipeline and latency
+~~~~~~~~~~~~~~~~~~~~
+
+Cycle numbers count from the cycle in which the first pair of group g (pair
+4g) is on ``in_data``. A register loaded at the end of cycle c holds its
+value during cycle c+1.
+
+====  ==========================================================================
+cycle event
+====  ==========================================================================
+0-3   pairs 4g to 4g+3 on ``in_data``
+1     input register (pair 4g, with its live flag)
+2-3   two delay stages of the tiles' branch
+4-5   two broadcast stages along the center channel
+6-9   tile input register for pairs 4g to 4g+3; each is written into the ring
+      at the end of its cycle, so sample j of the group is readable from
+      floor(j/2)+7
+5-8   weight sequencer presents the address of phase 0 to 3 of group g to
+      the active bank
+9-12  phase 0 to 3: register-file read (address register to lane operand register)
+10-13 phase 0 to 3: complex multiply (operand register and the tile's weight
+      input register, which holds the word of that phase)
+11-14 phase 0 to 3: accumulation of the four lanes of each neuron
+15    hidden rounding (SH1)
+16    squares, ``p``, segment and ``r``
+17    table lookup
+18    gain ``G``
+19    product ``u * G``
+20    activated rounding (SHA), hidden entry written; readable from cycle 21
+21    second layer: phase 0 of group g+3 reads the hidden entry of group g
+22    second-layer multiply
+23    correction sums
+24    correction rounding (SH2); tile output register holds the correction in 25
+26    collector strip register
+27    collector hold register; pair 4g+k is added in cycle 27+k
+28-31 ``out_`` register holds pairs 4g to 4g+3
+====  ==========================================================================
+
+Every pair leaves 28 cycles after it arrives, in every mode, against the
+limit of 36. The phase of each tap is chosen so that the latest taps are
+read last: tile 7 reads tap +3 (sample 8g+10, readable from cycle 12) in
+phase 3, and tile 0 reads tap -3 (sample 8g-3, readable until cycle 12) in
+phase 0. A ring of 16 is exactly enough: sample j is readable from
+floor(j/2)+7 to floor(j/2)+14. The hidden entry of group g is written at the
+end of cycle 20, read in cycle 21 and overwritten by group g+1 at the end of
+cycle 24, so one hidden entry is enough.
+
+The sample branch has two delay stages ahead of the broadcast so that the
+weight read of a group can start from the registered ``in_valid`` of its
+last pair (finding S1 of the review table): a group whose first valid pair
+arrives in cycle 3 has its phase-0 word read in cycle 5, one cycle after the
+input register holds that pair.
+
+Control timing
+--------------
+
+Cycle numbers in this section are absolute ``core_clk`` cycles. A write over
+AXI takes effect at its handshake edge H, the ``reg_clk`` rising edge that
+ends the cycle of the AWREADY and WREADY handshake; the register holds the
+new value from cycle H on. The ``reg_clk`` edges coincide with every other
+``core_clk`` edge.
+
+Bypass
+~~~~~~
+
+``CTRL.bypass`` is copied into the core domain once, so a write with
+handshake edge H applies to the pairs presented on ``in_data`` from cycle
+H+1 on. Such a pair is marked live when bypass is off. A group is computed
+live when the eight pairs that its windows touch, 4g-2 to 4g+5, are all live;
+pairs from before a core reset count as live zeros. Only a live group is
+output corrected. On entering bypass the output therefore turns uncorrected
+at a group boundary, and on leaving it the first corrected group is the
+first whose whole window was presented with bypass off, however short the
+bypass was. The latency is 28 cycles throughout.
+
+Switching weights, tables and shifts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register domain holds the requested bank and set (``SWITCH``) and a
+request count that every write to ``SWITCH`` advances. The sequencer holds
+the bank and set in use. In the decision cycle of group g, cycle 4 of that
+group (the cycle after its last pair), the sequencer compares the two. If
+they differ, group g is the first group of the new configuration:
+
+* its four first-layer words, and three groups later its second-layer
+  weights, come from the requested bank and set;
+* every tile copies the shadow PWL table into the active table, and the
+  shadow shifts into the active shifts, each at the point where group g first
+  uses it (SH1 at its hidden rounding, the table and SHA at its activation,
+  SH2 at its correction rounding). Groups before g use the old table and
+  shifts throughout, including their second layers after the switch.
+
+A switch therefore always copies the shadow table into the active one and
+leaves the shadow unchanged. A second switch with no new table load keeps
+the table that is active. Firmware that writes only the weights and then
+switches keeps its table, and firmware that wants an earlier table back must
+load it again.
+
+A switch is in progress from the handshake edge of the ``SWITCH`` write
+until 24 cycles after the decision cycle; ``STATUS.switch_busy`` shows it.
+While a switch is in progress the writes that would change what it copies or
+reads are held off: ``WDATA3`` (bank words), ``PWL``, ``SHIFT`` and a
+further ``SWITCH``.
+
+A core reset alone leaves the requested and the active configuration as they
+are. If it interrupts a switch in progress, the switch is completed for the
+first group after the reset: the sequencer keeps the new bank and set, and
+group 0 after the reset is again marked as the first of the new
+configuration, so every tile copies the table and shifts once more (the
+shadow copies cannot have changed, because writes to them are held off).
+A register reset alone returns the requested bank and set to 0 and the
+shadow shifts to their defaults, turns bypass on, and ends a switch in
+progress. The sequencer then follows the requested bank and set at the next
+decision cycle. The active table and shifts are undefined after a register
+reset until firmware switches again, which it must do before it clears
+bypass.
+
+Idle gating
+~~~~~~~~~~~
+
+The tiles need their clock while live valid pairs flow. Each tile clock gate
+and the sequencer's read enable follow one condition, *need*: the input
+register holds a valid pair and bypass is off. Both stay on until 32 cycles
+after the last cycle with need, so the last groups drain and the rings fill
+with zeros. The tile gates are also open while the core domain is in reset,
+while a PWL transfer is pending and while a switch is in progress. The
+sequencer reads the active bank in cycle c when need held in cycle c-1 or in
+one of the 32 cycles before, so a group whose first valid pair arrives in
+its cycle 3 still has its phase-0 word read in cycle 5. The feeder holds the
+tiles' branch of its broadcast while bypass is on; the delay line's branch
+is never held.
+
+Units
+-----
+
+==================  =====  =============================================================
+unit                level  function
+==================  =====  =============================================================
+``nlc_feeder``      top    input register, zeroing of invalid pairs, live flags, pair
+                           index, the tiles' branch (two delay and two broadcast stages)
+``nlc_wseq``        top    bank reads, slot broadcast, switch decisions, second-layer
+                           delay (3 x 64 bits), bank writes from the registers, PWL
+                           transfer and shift broadcast on ``cfg_``
+``nlc_tile`` x 8    tile   register file, eight lanes, activation, tile control
+``nlc_collector``   top    group live flags, capture of the eight corrections, saturating
+                           add, training and validity, ``out_`` register
+``nlc_delay``       top    64x64 delay line of the raw input pair, valid and training flags
+``nlc_capture``     top    256 entries of {output pair, input pair}; read over AXI
+``nlc_regs``        top    AXI4-Lite slave on ``reg_clk``, control, status, staging
+``nlc_clkrst``      top    reset pipelines, tile and top clock gates with their enables
+==================  =====  =============================================================
+
+Inside the tile:
+
+================  ===================================================================
+unit              function
+================  ===================================================================
+``nlc_rf``        16-sample ring and hidden entry, eight read ports, three write ports
+``nlc_lane``      complex 6-bit by 8-bit multiplier with its operand register
+``nlc_act``       hidden rounding, ``|u|^2``, segment, gain and activated rounding
+``nlc_tile_ctrl`` read addresses, phase, ring pointers and symbol slot from ``wgt_slot``
+                  and ``tile_id``; shadow and active PWL tables and shifts; switch marker
+================  ===================================================================
+
+``LANES`` is a parameter of the tile, 8 by default and never overridden. The
+schedule above assumes 8; with 8 lanes the block delivers LANES/4 = 2
+symbols per cycle, which is the input rate. The requirements accept 4 to 8
+lanes, and 8 is kept.
+
+Memories
+--------
+
+=======================  ===================  ===========  ==================================
+instance                 macro                size (um)    use
+=======================  ===================  ===========  ==================================
+``u_wseq/u_bank_0``      fakeram_256x128      16.72 x 84   weight bank 0
+``u_wseq/u_bank_1``      fakeram_256x128      16.72 x 84   weight bank 1
+``u_delay/u_ram``        fakeregfile_64x64    8.36 x 28    delay line, written and read every cycle
+``u_capture/u_ram``      fakeram_256x128      16.72 x 84   capture buffer
+=======================  ===================  ===========  ==================================
+
+Each macro stands behind a wrapper of the project (``nlc_sram_256x128``,
+``nlc_regfile_64x64``) and has a behavioural model of the project, because
+the kit's fakeram model ORs a write into the old word and its fakeregfile
+model has other ports. The models read the addressed word on a read cycle
+and hold the output otherwise; a write cycle leaves the output undefined.
+The design never uses the output of a cycle in which it did not read. Every
+macro output is registered next to the macro, because its clock-to-output
+is 218 ps. The macros' Liberty is typical only, so sign-off derates them by
+10% and every figure that depends on them is an estimate.
+
+The active bank is read in every cycle that the sequencer reads, and the
+inactive bank is written only from the staging registers, so the two ports
+of the design never meet on one macro. The capture buffer is written while a
+capture runs and read over AXI only when it does not.
+
+Clocks, resets and modes
+------------------------
+
+``core_clk`` (941 ps) clocks the datapath and the macros. ``reg_clk``
+(1,882 ps) clocks the registers; it is ``core_clk`` divided by two outside
+the block, its rising edges coincide with every other ``core_clk`` rising
+edge, and the two are timed together, so no crossing between them needs a
+synchronizer.
+
+Both resets are synchronous and active low, because no scan flop of the kit
+has an asynchronous reset. Each is registered twice in ``nlc_clkrst`` before
+it reaches the logic of its domain, so a domain is in reset from the third
+cycle in which its reset is sampled low to the second cycle after it is
+sampled high again.
+
+``core_rst_n`` alone clears the datapath: the feeder, the rings and
+pipelines of the tiles, the sequencer's pointers and second-layer delay, the
+collector, the delay line's flags and the capture state. The configuration
+(the requested and active bank and set, the shifts, both PWL copies and the
+bank contents) belongs to the register domain and is kept. The register
+domain holds off every AXI transfer to a resource behind the core domain
+while it is in reset.
+
+``reg_rst_n`` alone returns the registers to their defaults (bypass on, bank
+0, set 0, default shifts, empty staging) and lets the datapath run on.
+Traffic continues in bypass with the same latency.
+
+========  ==============================================================
+mode      conditions
+========  ==============================================================
+func      ``scan_en`` = 0, ``test_mode`` = 0
+bypass    as func, with the collector's output select held at bypass;
+          every register stays clocked
+shift     ``scan_en`` = 1, ``test_mode`` = 1, both clocks at 100 MHz
+========  ==============================================================
+
+Every clock gate is an instance of ``nlc_clock_gate``, which holds the
+kit's integrated clock gate and passes the clock while ``test_mode`` is
+high.
+
+Scan
+----
+
+Every flop is a scan flop (SDFH, whose QN output inverts the chain). Each
+tile has two chains stitched by location; the top brings every tile chain
+to its own scan ports (``scan_in[2i+1:2i]`` and ``scan_out[2i+1:2i]`` for
+tile i), stitches its ``core_clk`` flops into chains 16 to 18 and its
+``reg_clk`` flops into chain 19, each chain in one clock domain.
+``scan_en`` has its own buffer tree.
+
+Floorplan
+---------
+
+The tile's utilization target of 58% is of its routed area (cells, taps,
+scan, clock tree and repair buffers). The first floorplan takes the
+synthesized cell area times 1.25 over 0.58; after the first full pass the
+outline is recomputed from the routed area and frozen with the RTL. The tile
+is 2:3 (width to height), so that the two banks stack along the west edge
+while the die keeps 3:2. The register file is a central column with lanes 0
+to 3 on its west side and 4 to 7 on its east side, the activation unit at
+the south center, and the weight word enters from the north.
+
+The top outline is 3:2 with the tiles in two rows of four and channels of
+12 um or less. The south row is placed R0 and the north row MX, so every
+tile takes its inputs from the center channel and sends its corrections to
+the north or south strip, which carry them east. Samples enter on the west
+edge at the center channel and leave on the east edge; AXI, the clocks, the
+resets and scan are on the north edge. The weight banks stand on the west
+edge mirrored (MY) so their pins face east, one above and one below the
+center channel; the delay line and the capture buffer stand on the east edge
+(R0) beside the collector.
+
+The tiles route signals on M1 to M6, the top on M1 to M7; M8 and M9 carry
+power only.
+
+Power grid
+----------
+
+The tile has M1 and M2 rails and M5 and M6 straps; its supply pins are its
+M6 straps. The top has a mesh on M7, M8 and M9 over the whole die, joined to
+the tiles' M6 straps by stacked vias, and its own M5 and M6 straps in the
+strips. VDD and VSS bumps stand on a 50 um pitch per rail, each a 16 um pad
+fed at source points on the M9 straps under it. The static drop is shared as
+0.4% in the tile and 1.6% at the top, because the two add. The macros draw
+2.0 mW per 256x128 bank and 0.9 mW for the delay line. Most of the power is
+in the tile rows (2.0 to 2.5 W/mm2), so the M8 and M9 straps over the tiles
+are wider than in the strips.
+
+Timing budgets
+--------------
+
+========================================  ===========================  ================
+item                                      value                        modes
+========================================  ===========================  ================
+core_clk period                           0.941 ns                     func, bypass
+reg_clk period                            1.882 ns                     func, bypass
+both clocks in shift                      10 ns                        shift
+uncertainty                               28 ps setup, 8 ps hold       all
+``in_*``, ``core_rst_n`` and other        0.376 ns                     func, bypass
+core_clk inputs
+``out_*``                                 0.470 ns                     func, bypass
+``s_axi_*`` and ``reg_rst_n``,            1.035 ns                     func, bypass
+from reg_clk
+every port in shift                       3.0 ns each way              shift
+tile inputs and outputs                   half a period each way       func
+corners                                   SS 0.63 V 100 C and FF,      all
+                                          5% OCV
+========================================  ===========================  ================
+
+The register-file read paths are reported as their own group, ``rf_read``.
+SLVT cells are at most 32% of each level. Insertion delay is budgeted as
+about 250 ps in the top to the tile pins and about 200 ps in the tile,
+within 595 ps, and skew of 100 ps or less is measured flat over the
+registers of both levels.

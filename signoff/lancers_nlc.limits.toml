@@ -1,0 +1,76 @@
+# lancers_nlc: the top level, with eight nlc_tile instances and four SRAM macros
+
+kind = "block"
+kit = "asap7"
+
+# estimate 14,000 cells of its own; ceiling at twice that
+cells = 28000
+
+[limits]
+# static drop is shared between the levels: 1.6% at the top, 0.4% in the tile
+ir_drop_pct = 1.6
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+# clocks
+
+[[timing.clock]]
+name = "reg_clk"
+modes = ["func", "bypass"]
+period_ns = 1.882
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name = "*"
+modes = ["func", "bypass"]
+period_ns = 0.941
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.028]
+
+# ports
+
+[[timing.port]]
+name = "s_axi_*"
+modes = ["func", "bypass"]
+input_ns = [0.0, 1.035]
+output_ns = [0.0, 1.035]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["func", "bypass"]
+input_ns = [0.0, 0.376]
+output_ns = [0.0, 0.470]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# throughput and latency, from the testbench's FIGURE lines
+
+[[goal]]
+figure = "bench_symbols_per_kcycle"
+min = 2000
+
+[[goal]]
+figure = "bench_max_latency_cycles"
+max = 36
+
+[[goal]]
+figure = "latency_spread_cycles"
+value = "bench_max_latency_cycles - bench_min_latency_cycles"
+max = 0
