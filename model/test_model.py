@@ -1,0 +1,117 @@
+import os
+import random
+import sys
+import unittest
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from nlc_model import (gain, join_sample, lane_weight, pack_weights, rnd, round_shift,  # noqa: E402
+                       sat, split_sample, symbol_output, unpack_weights)
+
+
+class Rounding(unittest.TestCase):
+    def test_ties_away_from_zero(self):
+        self.assertEqual([rnd(x, 2, 6) for x in (2, 6, 10, -2, -6, -10)], [1, 2, 3, -1, -2, -3])
+        self.assertEqual([rnd(x, 1, 8) for x in (1, 3, -1, -3)], [1, 2, -1, -2])
+
+    def test_nearest(self):
+        self.assertEqual([rnd(x, 2, 6) for x in (1, 3, 5, 7, -1, -3, -5, -7)],
+                         [0, 1, 1, 2, 0, -1, -1, -2])
+
+    def test_operand_saturation(self):
+        self.assertEqual([rnd(x, 2, 6) for x in (127, 126, 125, 124)], [31, 31, 31, 31])
+        self.assertEqual([rnd(x, 2, 6) for x in (-128, -127, -126, -125)], [-32, -32, -32, -31])
+
+    def test_zero_shift(self):
+        self.assertEqual([rnd(x, 0, 6) for x in (31, 32, 40, -32, -33)], [31, 31, 31, -32, -32])
+
+    def test_hardware_form(self):
+        for shift in range(1, 8):
+            for x in range(-600, 0):
+                self.assertEqual(round_shift(x, shift), (x + (1 << (shift - 1)) - 1) >> shift)
+
+    def test_sat(self):
+        self.assertEqual([sat(x, 8) for x in (127, 128, 300, -128, -129, -300)],
+                         [127, 127, 127, -128, -128, -128])
+
+
+class Tables(unittest.TestCase):
+    def test_gain_ends(self):
+        table = [(0, 0)] * 15 + [(2047, 2047)]
+        self.assertEqual(gain(2048, table), 524032)
+        table = [(0, 0)] * 15 + [(-2048, -2048)]
+        self.assertEqual(gain(2048, table), -524288)
+        table = [(5, 3)] + [(0, 0)] * 15
+        self.assertEqual(gain(127, table), 640 + 381)
+
+
+class Lanes(unittest.TestCase):
+    # lane by phase, as printed in the specification
+    table = '''
+        W2[X][0]     W1[0][X][-2] W1[0][X][0]  W1[0][X][+2]
+        W2[X][1]     W1[0][Y][-2] W1[0][Y][0]  W1[0][Y][+2]
+        W1[0][X][-3] W1[0][X][-1] W1[0][X][+1] W1[0][X][+3]
+        W1[0][Y][-3] W1[0][Y][-1] W1[0][Y][+1] W1[0][Y][+3]
+        W2[Y][0]     W1[1][X][-2] W1[1][X][0]  W1[1][X][+2]
+        W2[Y][1]     W1[1][Y][-2] W1[1][Y][0]  W1[1][Y][+2]
+        W1[1][X][-3] W1[1][X][-1] W1[1][X][+1] W1[1][X][+3]
+        W1[1][Y][-3] W1[1][Y][-1] W1[1][Y][+1] W1[1][Y][+3]
+    '''
+
+    def test_every_lane_and_phase(self):
+        words = [random.Random(phase).getrandbits(128) for phase in range(4)]
+        hidden, second = unpack_weights(words)
+        pol = {"X": 0, "Y": 1}
+        for lane, row in enumerate(self.table.split("\n")[1:9]):
+            for phase, name in enumerate(row.split()):
+                fields = name.replace("]", "").split("[")
+                if fields[0] == "W2":
+                    weight = second[pol[fields[1]]][int(fields[2])]
+                else:
+                    weight = hidden[int(fields[1])][pol[fields[2]]][int(fields[3]) + 3]
+                self.assertEqual(weight, lane_weight(words[phase], lane), name)
+
+
+class Symbol(unittest.TestCase):
+    # worked by hand: only W1[0][X][0], W1[0][Y][+1] and the second layer are set
+    words = [
+        0x0A24 | 0x807F << 16 | 0x0080 << 64 | 0x807F << 80,
+        0,
+        0x40 | 0x1000 << 48,
+        0,
+    ]
+
+    def test_lanes(self):
+        hidden, second = unpack_weights(self.words)
+        self.assertEqual(hidden[0][0][3], (64, 0))
+        self.assertEqual(hidden[0][1][4], (0, 16))
+        self.assertEqual(second[0], [(36, 10), (127, -128)])
+        self.assertEqual(second[1], [(-128, 0), (127, -128)])
+        for neuron, pol, tap in ((0, 0, 0), (0, 1, 6), (1, 0, 3), (1, 1, 2)):
+            self.assertEqual(hidden[neuron][pol][tap], (0, 0))
+        self.assertEqual(pack_weights(hidden, second), self.words)
+
+    def test_symbol(self):
+        table = [(64, 0)] * 16
+        table[3] = (60, -2)
+        window = [
+            (-128, 127, -128, 127),
+            (90, -90, 3, 4),
+            (127, 127, -128, -128),
+            (40, -20, 100, 60),
+            (127, -128, -8, 13),
+            (1, 2, 3, 4),
+            (-1, -2, -3, -4),
+        ]
+        # h0 = (592, -352), u0 = (19, -11) from a tie, p = 482, segment 3,
+        # G = 7484, a0 = (17, -10), cX = (712, -190) rounding to (45, -12)
+        # from a tie, cY = (-2176, 1280) rounding to (-128, 80) with saturation
+        self.assertEqual(symbol_output(window, self.words, table, (5, 13, 4)), (85, -32, -28, 127))
+
+    def test_sample_layout(self):
+        self.assertEqual(split_sample(0x80FF017F), (127, 1, -1, -128))
+        self.assertEqual(join_sample((127, 1, -1, -128)), 0x80FF017F)
+
+
+if __name__ == "__main__":
+    unittest.main()

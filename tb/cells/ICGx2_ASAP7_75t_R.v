@@ -1,0 +1,19 @@
+module ICGx2_ASAP7_75t_R (
+  input  wire CLK,
+  input  wire ENA,
+  input  wire SE,
+  output wire GCLK
+);
+
+  reg enable_latched;
+
+  // transparent while the clock is low
+  /* verilator lint_off LATCH */
+  always @*
+    if (!CLK)
+      enable_latched = ENA | SE;
+  /* verilator lint_on LATCH */
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule

@@ -1,0 +1,731 @@
+#!/usr/bin/env python3
+import argparse
+import collections
+import random
+import sys
+import time
+from pathlib import Path
+
+HERE = Path(__file__).resolve().parent
+sys.path.insert(0, str(HERE.parents[1] / "model"))
+
+import nlc_model as nlc  # noqa: E402
+
+WRITE_GAP = 6
+COMPLETION_GAP = 26
+SWITCH_WAIT = 40
+
+
+# stimulus and operations
+
+class Run:
+    def __init__(self, name, seed, length, random_idle=True):
+        self.name = name
+        self.random_idle = random_idle
+        self.rng = random.Random(seed)
+        self.length = length
+        self.core_rst_n = [1] * length
+        self.reg_rst_n = [1] * length
+        self.valid = [0] * length
+        self.train = [0] * length
+        self.data = [0] * length
+        self.operations = []
+        self.core_reset(0, 8)
+        self.reg_reset(0, 8)
+
+    def core_reset(self, start, cycles):
+        for cycle in range(start, start + cycles):
+            self.core_rst_n[cycle] = 0
+
+    def reg_reset(self, start, cycles):
+        assert start % 2 == 0 and cycles % 2 == 0
+        for cycle in range(start, start + cycles):
+            self.reg_rst_n[cycle] = 0
+
+    def pair(self, cycle, data, train=0):
+        self.valid[cycle] = 1
+        self.data[cycle] = data
+        self.train[cycle] = train
+
+    def traffic(self, start, stop, source, train_rate=0.0):
+        for cycle in range(start, stop):
+            train = sum(1 << half for half in range(2) if self.rng.random() < train_rate)
+            self.pair(cycle, source(), train)
+
+    def operation(self, issue, kind, address, data=0, strobe=0xF):
+        assert issue % 2 == 0, "issue cycles are even"
+        if self.operations:
+            assert issue >= self.operations[-1].issue, "operations are issued in file order"
+        self.operations.append(nlc.Operation(issue, kind, address, data, strobe))
+
+    def epoch_start(self, cycle):
+        last = max(k for k in range(cycle + 1) if self.core_rst_n[k] == 0)
+        return last + 3
+
+    def decision_after(self, edge):
+        start = self.epoch_start(edge)
+        decision = start + 4
+        while decision < edge:
+            decision += 4
+        return decision
+
+    def randomize_idle(self):
+        for cycle in range(self.length):
+            if not self.valid[cycle]:
+                self.data[cycle] = self.rng.getrandbits(64)
+                self.train[cycle] = self.rng.getrandbits(2)
+
+    def stimulus(self):
+        return [nlc.Cycle(self.core_rst_n[k], self.reg_rst_n[k], self.valid[k], self.train[k], self.data[k])
+                for k in range(self.length)]
+
+
+class Firmware:
+    def __init__(self, run, issue):
+        self.run = run
+        self.issue = issue
+        self.edge = None
+
+    def at(self, issue):
+        assert issue >= self.issue
+        self.issue = issue
+
+    def wait(self, cycles):
+        self.issue += cycles
+
+    def write(self, address, data, strobe=0xF, gap=WRITE_GAP):
+        self.run.operation(self.issue, nlc.WRITE, address, data, strobe)
+        # handshake edge if the slave is idle and nothing holds the write
+        self.edge = self.issue + 4
+        self.issue += gap
+
+    def read(self, address, gap=WRITE_GAP):
+        self.run.operation(self.issue, nlc.READ, address)
+        self.issue += gap
+
+    def load_words(self, address, words):
+        self.write(nlc.WADDR, address)
+        for word in words:
+            for index in range(4):
+                self.write(nlc.WDATA[index], (word >> (32 * index)) & 0xFFFFFFFF)
+
+    def pwl(self, entry, offset, slope):
+        self.write(nlc.PWL[entry], nlc.pwl_word(offset, slope), gap=COMPLETION_GAP)
+
+    def load_table(self, table, entries=range(16)):
+        for entry in entries:
+            self.pwl(entry, *table[entry])
+
+    def shift(self, shifts):
+        self.write(nlc.SHIFT, nlc.shift_word(*shifts))
+
+    def switch(self, bank, set_index):
+        self.write(nlc.SWITCH, bank << 8 | set_index)
+        return self.run.decision_after(self.edge)
+
+    def cap_index(self, entry):
+        self.write(nlc.CAP_INDEX, entry, gap=COMPLETION_GAP)
+
+    def configure(self, set_index, words, table, shifts, bank=1):
+        self.load_words(4 * set_index, words)
+        self.load_table(table)
+        self.shift(shifts)
+        self.switch(bank, set_index)
+        self.wait(SWITCH_WAIT)
+        self.write(nlc.CTRL, 0)
+
+
+# data, weights and tables
+
+def clip(value):
+    return max(-128, min(127, value))
+
+
+def qam_source(rng, full_scale=0.01, noise=7):
+    def component():
+        if rng.random() < full_scale:
+            return rng.choice((-128, 127))
+        return clip(rng.choice((-3, -1, 1, 3)) * 28 + round(rng.gauss(0, noise)))
+
+    def pair():
+        return nlc.join_pair(*[[component() for _ in range(4)] for _ in range(2)])
+    return pair
+
+
+def uniform_source(rng):
+    return lambda: rng.getrandbits(64)
+
+
+def extreme_source(rng):
+    values = (-128, -127, -126, -125, -2, -1, 0, 1, 2, 124, 125, 126, 127)
+
+    def pair():
+        return nlc.join_pair(*[[rng.choice(values) for _ in range(4)] for _ in range(2)])
+    return pair
+
+
+def random_words(rng):
+    return [rng.getrandbits(128) for _ in range(4)]
+
+
+def smooth_table(shift_act, coefficients):
+    unit = (1 << shift_act) / 128
+    offsets = []
+    for segment in range(17):
+        x = segment / 16
+        offsets.append(round(unit * sum(c * x ** power for power, c in enumerate(coefficients))))
+    table = [(offsets[s], offsets[s + 1] - offsets[s]) for s in range(16)]
+    assert all(-2048 <= value < 2048 for entry in table for value in entry)
+    return table
+
+
+def rough_table(rng):
+    table = [(rng.randint(-2048, 2047), rng.randint(-2048, 2047)) for _ in range(16)]
+    table[14] = (-2048, -2048)
+    table[15] = (2047, 2047)
+    return table
+
+
+def group_cycle(run, cycle):
+    return (cycle - run.epoch_start(cycle)) % 4
+
+
+def restart_at(run, cycle, phase):
+    while group_cycle(run, cycle) != phase:
+        cycle += 1
+    return cycle
+
+
+# runs
+
+def workload():
+    run = Run("workload", 101, 2720)
+    rng = run.rng
+    fw = Firmware(run, 80)
+    fw.configure(5, random_words(rng), smooth_table(13, (1.4, 0.3, -1.5)), (9, 13, 6))
+    start = fw.issue + 20
+    run.traffic(start, start + 2000, qam_source(rng), train_rate=0.01)
+    fw.at(start + 300)
+    for _ in range(4):
+        fw.read(nlc.STATUS)
+        fw.wait(400)
+    return run
+
+
+def bypass():
+    run = Run("bypass", 102, 2200)
+    rng = run.rng
+    source = uniform_source(rng)
+    cycle = 8
+    while cycle < 2150:
+        burst = rng.randint(1, 120)
+        run.traffic(cycle, min(cycle + burst, 2150), source, train_rate=0.05)
+        cycle += burst + rng.choice((0, 0, 1, 3, 10, 40))
+    run.core_reset(1200, 6)
+    fw = Firmware(run, 80)
+    for address in (nlc.ID, nlc.CTRL, nlc.STATUS, nlc.SWITCH, nlc.SHIFT, nlc.WADDR, nlc.CAP_DATA[0]):
+        fw.read(address)
+    fw.at(1200)
+    fw.read(nlc.STATUS)
+    fw.read(nlc.CTRL)
+    fw.wait(40)
+    fw.read(nlc.STATUS)
+    return run
+
+
+def idle():
+    run = Run("idle", 103, 2600, random_idle=False)
+    rng = run.rng
+    source = qam_source(rng)
+    run.traffic(20, 28, source)
+    fw = Firmware(run, 80)
+    fw.configure(2, random_words(rng), smooth_table(13, (1.2, 0.5, -1.4)), (9, 13, 7))
+    start = fw.issue + 30
+    run.traffic(start, start + 64, source, train_rate=0.02)
+    fw.at(start + 120)
+    fw.read(nlc.STATUS)
+    return run
+
+
+def bursts():
+    run = Run("bursts", 104, 2700)
+    rng = run.rng
+    source = qam_source(rng, full_scale=0.02)
+    fw = Firmware(run, 80)
+    fw.configure(11, random_words(rng), smooth_table(13, (1.5, -0.2, -0.9)), (9, 13, 6))
+
+    # exact gaps, bursts stretched to each group cycle
+    gaps = (3, 40, 1, 33, 8, 31, 100, 2, 32, 16, 64, 5, 34, 12, 50, 20, 32, 30, 45, 1, 70, 32, 33, 9, 31, 32)
+    cycle = fw.issue + 20
+    for index, gap in enumerate(gaps):
+        length = rng.choice((1, 2, 3, 5, 9, 17, 30, 60, 100))
+        while group_cycle(run, cycle + length + gap) != index % 4:
+            length += 1
+        run.traffic(cycle, cycle + length, source, train_rate=0.03)
+        cycle += length + gap
+    run.traffic(cycle, cycle + 40, source)
+    assert cycle + 80 < run.length
+    return run
+
+
+def edges():
+    run = Run("edges", 105, 2900)
+    rng = run.rng
+    fw = Firmware(run, 80)
+    set_index = 20
+    fw.configure(set_index, random_words(rng), rough_table(rng), (9, 19, 6))
+
+    # training at group edges
+    start = fw.issue + 20
+    qam = qam_source(rng, full_scale=0.05)
+    run.traffic(start, start + 300, qam)
+    for cycle in range(start, start + 300):
+        phase = group_cycle(run, cycle)
+        if phase == 0 and rng.random() < 0.4:
+            run.train[cycle] |= 1
+        if phase == 3 and rng.random() < 0.4:
+            run.train[cycle] |= 2
+        if rng.random() < 0.03:
+            run.train[cycle] |= rng.choice((1, 2, 3))
+
+    # full scale
+    cycle = start + 300
+    run.traffic(cycle, cycle + 300, extreme_source(rng), train_rate=0.02)
+    cycle += 300
+
+    # extreme shifts, each switched in flight
+    sources = (uniform_source(rng), extreme_source(rng), qam)
+    fw.at(cycle - 40)
+    for shifts in ((0, 19, 0), (15, 0, 15), (0, 0, 0), (15, 31, 0), (3, 25, 1), (0, 31, 15)):
+        fw.shift(shifts)
+        fw.switch(1, set_index)
+        run.traffic(cycle, cycle + 260, rng.choice(sources), train_rate=0.02)
+        cycle += 260
+        fw.at(cycle - 40)
+    assert cycle + 40 < run.length
+    return run
+
+
+def switch():
+    run = Run("switch", 106, 2500)
+    rng = run.rng
+    words = {3: random_words(rng), 4: random_words(rng), 7: random_words(rng)}
+    table_smooth = smooth_table(13, (1.3, 0.4, -1.2))
+    table_rough = rough_table(rng)
+
+    fw = Firmware(run, 80)
+    fw.load_words(12, words[3] + words[4])
+    fw.load_table(table_smooth)
+    fw.shift((9, 13, 6))
+    fw.switch(1, 3)
+    fw.wait(SWITCH_WAIT)
+    fw.write(nlc.CTRL, 0)
+    start = fw.issue + 10
+    run.traffic(start, run.length - 60, qam_source(rng), train_rate=0.01)
+
+    # set change in bank 1
+    fw.wait(150)
+    fw.switch(1, 4)
+    fw.wait(60)
+
+    # bank swap with a shift change, bank word held off
+    fw.load_words(28, words[7])
+    replaced = rng.getrandbits(128)
+    fw.write(nlc.WADDR, 12)
+    for index in range(3):
+        fw.write(nlc.WDATA[index], (replaced >> (32 * index)) & 0xFFFFFFFF)
+    fw.shift((8, 13, 7))
+    fw.switch(0, 7)
+    issue = fw.issue
+    fw.write(nlc.WDATA[3], replaced >> 96)
+    run.operation(issue, nlc.READ, nlc.STATUS)
+    fw.wait(80)
+
+    # swap back with no table load, table write held off
+    fw.switch(1, 3)
+    fw.pwl(0, *table_rough[0])
+    fw.wait(40)
+    fw.load_table(table_rough, range(1, 16))
+
+    # swap with the new table, then a second switch held off
+    fw.switch(0, 7)
+    fw.switch(1, 4)
+    fw.read(nlc.STATUS)
+    fw.wait(100)
+
+    # shift write held off, applied at the next switch
+    fw.switch(0, 7)
+    fw.shift((10, 13, 5))
+    fw.read(nlc.SHIFT)
+    fw.wait(100)
+    fw.switch(1, 3)
+    fw.wait(60)
+    fw.read(nlc.STATUS)
+
+    # odd group alignment, handshake edges one cycle before and after a decision
+    reset = fw.issue + 20
+    run.core_reset(reset, 7)
+    fw.at(reset + 60)
+    decision = run.decision_after(fw.issue + 4)
+    fw.at(decision - 3)
+    assert fw.switch(0, 7) == decision + 4
+    fw.wait(80)
+    decision = run.decision_after(fw.issue + 4)
+    fw.at(decision - 5)
+    assert fw.switch(1, 4) == decision
+    fw.wait(80)
+    fw.read(nlc.STATUS)
+    assert fw.issue + 100 < run.length
+    return run
+
+
+def pwl_bypass():
+    run = Run("pwl_bypass", 107, 2300)
+    rng = run.rng
+    source = qam_source(rng)
+    run.traffic(40, 1300, source, train_rate=0.01)
+    fw = Firmware(run, 80)
+    fw.configure(9, random_words(rng), smooth_table(16, (1.1, 0.8, -1.6)), (9, 16, 7))
+
+    # bypass again, tile clocks stop, new table entries, switch and leave bypass
+    fw.at(1200)
+    fw.write(nlc.CTRL, 1)
+    fw.at(1400)
+    table = smooth_table(16, (0.6, 1.4, -1.8))
+    fw.load_table(table, range(6))
+    run.traffic(1600, 2250, source, train_rate=0.01)
+    fw.at(1700)
+    fw.shift((9, 16, 6))
+    fw.switch(1, 9)
+    fw.wait(SWITCH_WAIT)
+    fw.write(nlc.CTRL, 0)
+    return run
+
+
+def bypass_toggle():
+    run = Run("bypass_toggle", 108, 2600)
+    rng = run.rng
+    source = qam_source(rng)
+    fw = Firmware(run, 80)
+    fw.configure(30, random_words(rng), smooth_table(13, (1.4, 0.0, -1.0)), (9, 13, 6))
+    start = fw.issue + 10
+    run.traffic(start, run.length - 40, source, train_rate=0.01)
+
+    # short bypass, exit 12 cycles after entry
+    fw.wait(100)
+    fw.write(nlc.CTRL, 1, gap=12)
+    fw.write(nlc.CTRL, 0)
+
+    # exits at both reachable group cycles, long and short bypasses
+    for on_cycles in (40, 58, 24, 14, 100, 18):
+        fw.wait(80)
+        fw.write(nlc.CTRL, 1, gap=on_cycles)
+        fw.write(nlc.CTRL, 0)
+
+    # a core reset that ends on an even cycle moves the groups by one cycle
+    fw.wait(60)
+    fw.write(nlc.CTRL, 1)
+    reset = fw.issue + 30
+    reset += reset % 2
+    run.core_reset(reset, 7)
+    fw.at(reset + 60)
+    for on_cycles in (12, 40, 58, 26, 100, 14):
+        fw.write(nlc.CTRL, 0, gap=80)
+        fw.write(nlc.CTRL, 1, gap=on_cycles)
+    fw.write(nlc.CTRL, 0)
+    assert fw.issue + 120 < run.length
+    return run
+
+
+def core_reset():
+    run = Run("core_reset", 109, 2500)
+    rng = run.rng
+    source = qam_source(rng)
+    fw = Firmware(run, 80)
+    fw.configure(2, random_words(rng), smooth_table(13, (1.3, 0.2, -1.1)), (9, 13, 6))
+    start = fw.issue + 10
+    run.traffic(start, run.length - 40, source, train_rate=0.01)
+
+    # reset alone while a bank word waits, then access and traffic at once
+    words = random_words(rng)
+    fw.wait(200)
+    fw.write(nlc.WADDR, 20)
+    for index in range(4):
+        fw.write(nlc.WDATA[index], (words[0] >> (32 * index)) & 0xFFFFFFFF)
+    for index in range(3):
+        fw.write(nlc.WDATA[index], (words[1] >> (32 * index)) & 0xFFFFFFFF)
+    reset = fw.issue
+    run.core_reset(reset, 10)
+    fw.write(nlc.WDATA[3], words[1] >> 96)
+    fw.read(nlc.STATUS)
+    fw.at(reset + 14)
+    fw.read(nlc.STATUS)
+    fw.wait(40)
+    for word in words[2:]:
+        for index in range(4):
+            fw.write(nlc.WDATA[index], (word >> (32 * index)) & 0xFFFFFFFF)
+
+    # reset during bypass, register writes taken while it lasts
+    fw.wait(100)
+    fw.write(nlc.CTRL, 1)
+    reset = fw.issue + 60
+    run.core_reset(reset, 40)
+    fw.at(reset + 4)
+    fw.write(nlc.WADDR, 0x40)
+    fw.read(nlc.WADDR)
+    fw.write(nlc.CTRL, 0)
+    fw.read(nlc.CTRL)
+    fw.read(nlc.STATUS)
+
+    # reset six cycles into a switch, before the tiles have copied
+    fw.wait(150)
+    fw.load_table(smooth_table(13, (0.8, 1.2, -1.6)), range(6))
+    fw.shift((8, 13, 7))
+    decision = fw.switch(0, 5)
+    reset = decision + 4
+    run.core_reset(reset, 6)
+    fw.at(reset + 2 - (reset % 2))
+    fw.read(nlc.STATUS)
+    fw.read(nlc.STATUS)
+    fw.wait(30)
+    fw.read(nlc.STATUS)
+    fw.read(nlc.STATUS)
+
+    # reset alone from an odd cycle, status as it starts, access right after
+    fw.wait(300)
+    reset = fw.issue + 1
+    run.core_reset(reset, 4)
+    fw.at(reset - 1)
+    fw.read(nlc.STATUS)
+    fw.at(reset + 5)
+    fw.write(nlc.CAP_CTRL, 1)
+    fw.read(nlc.STATUS)
+    assert fw.issue + 200 < run.length
+    return run
+
+
+def reg_reset():
+    run = Run("reg_reset", 110, 2300)
+    rng = run.rng
+    source = qam_source(rng)
+    fw = Firmware(run, 80)
+    fw.configure(6, random_words(rng), smooth_table(13, (1.2, 0.6, -1.5)), (9, 13, 6))
+    start = fw.issue + 10
+    run.traffic(start, run.length - 40, source, train_rate=0.01)
+
+    # two reg_clk cycles low from an even reg_clk cycle, accesses right after
+    # while the switch back to bank 0 holds the shift write off
+    reset = start + 300
+    reset += -reset % 4
+    run.reg_reset(reset, 4)
+    first = reset + 8
+    run.operation(first, nlc.WRITE, nlc.SHIFT, nlc.shift_word(9, 13, 7))
+    run.operation(first, nlc.READ, nlc.CTRL)
+    fw.at(first + 6)
+    for address in (nlc.STATUS, nlc.SHIFT, nlc.SWITCH, nlc.WDATA[0], nlc.CAP_INDEX, nlc.SHIFT, nlc.STATUS):
+        fw.read(address)
+    fw.write(nlc.WADDR, 32)
+    fw.read(nlc.WADDR)
+
+    fw.wait(20)
+    fw.configure(8, random_words(rng), smooth_table(13, (0.9, 0.9, -1.4)), (9, 13, 7))
+
+    # one reg_clk cycle low from an odd reg_clk cycle
+    reset = fw.issue + 300
+    reset += 2 - reset % 4
+    run.reg_reset(reset, 2)
+    fw.at(reset + 6)
+    fw.read(nlc.CTRL)
+    fw.read(nlc.STATUS)
+    assert fw.issue + 100 < run.length
+    return run
+
+
+def axi():
+    run = Run("axi", 111, 2500)
+    rng = run.rng
+    source = qam_source(rng)
+    fw = Firmware(run, 80)
+    fw.configure(1, random_words(rng), smooth_table(13, (1.3, 0.3, -1.3)), (9, 13, 6))
+    start = fw.issue + 10
+    run.traffic(start, run.length - 40, source, train_rate=0.02)
+
+    # write and read of one register in one cycle
+    for address, data in ((nlc.WADDR, 0x33), (nlc.SHIFT, 0xF1F0F)):
+        issue = fw.issue
+        fw.write(address, data)
+        run.operation(issue, nlc.READ, address)
+        fw.wait(6)
+
+    # unmapped, read-only and write-only registers, partial strobes
+    for address in (0x018, 0x03C, 0x050, 0x140, 0xFFC):
+        fw.read(address)
+    for address in (0x01C, 0x200, nlc.ID, nlc.STATUS, nlc.CAP_DATA[1]):
+        fw.write(address, 0xFFFFFFFF)
+    for address in (nlc.CAP_CTRL, nlc.PWL[3], nlc.PWL[15]):
+        fw.read(address)
+    fw.write(nlc.CTRL, 1, strobe=0x1)
+    fw.write(nlc.WADDR, 0x55, strobe=0x3)
+    fw.write(nlc.WDATA[1], 0x12345678, strobe=0xE)
+    fw.write(nlc.SWITCH, 0x101, strobe=0x0)
+    for address in (nlc.ID, nlc.CTRL, nlc.WADDR, nlc.WDATA[1], nlc.SWITCH, nlc.STATUS, nlc.CAP_DATA[1]):
+        fw.read(address)
+    fw.write(nlc.CAP_CTRL, 0)
+    fw.read(nlc.STATUS)
+
+    # full capture, one entry staged
+    fw.write(nlc.CAP_CTRL, 1)
+    fw.wait(300)
+    fw.read(nlc.STATUS)
+    fw.cap_index(5)
+    for address in nlc.CAP_DATA:
+        fw.read(address)
+
+    # index write while the next capture runs, then a restart
+    fw.write(nlc.CAP_CTRL, 1)
+    fw.write(nlc.CAP_INDEX, 7, gap=COMPLETION_GAP)
+    fw.read(nlc.STATUS)
+    fw.read(nlc.CAP_DATA[0])
+    fw.read(nlc.CAP_DATA[3])
+    fw.wait(40)
+    fw.write(nlc.CAP_CTRL, 1)
+    fw.wait(300)
+    fw.read(nlc.STATUS)
+
+    # word address wraps from 255 to 0
+    fw.write(nlc.WADDR, 0xFF)
+    fw.write(nlc.WDATA[3], 0x5A5A5A5A)
+    fw.read(nlc.WADDR)
+
+    # staged entries
+    for entry in (0, 1, 2, 3, 127, 128, 200, 254, 255):
+        fw.cap_index(entry)
+        for address in nlc.CAP_DATA:
+            fw.read(address)
+    fw.read(nlc.CAP_INDEX)
+    fw.read(nlc.STATUS)
+    assert fw.issue + 60 < run.length
+    return run
+
+
+def restart():
+    run = Run("restart", 112, 2600)
+    rng = run.rng
+    source = qam_source(rng, full_scale=0.03)
+    fw = Firmware(run, 80)
+    fw.configure(40, random_words(rng), smooth_table(13, (1.6, -0.6, -0.6)), (9, 13, 6))
+
+    # long gaps, restarts in every group cycle, training on most first pairs
+    cycle = fw.issue + 20
+    gaps = (64, 100, 40, 150, 33, 200, 80, 50, 120, 36, 90, 60)
+    for index, gap in enumerate(gaps):
+        length = rng.choice((1, 2, 4, 6, 12, 20))
+        run.traffic(cycle, cycle + length, source, train_rate=0.05)
+        if index % 3:
+            run.train[cycle] = (1, 2, 3)[index % 3]
+        cycle = restart_at(run, cycle + length + gap, (3, 0, 1, 2)[(index + 1) % 4])
+    run.traffic(cycle, cycle + 30, source)
+    run.train[cycle] = 3
+    assert cycle + 80 < run.length
+    return run
+
+
+RUNS = (workload, bypass, idle, bursts, edges, switch, pwl_bypass, bypass_toggle,
+        core_reset, reg_reset, axi, restart)
+
+
+# files
+
+def stimulus_lines(run):
+    lines = []
+    for k in range(run.length):
+        value = (run.core_rst_n[k] << 70 | run.reg_rst_n[k] << 69 | run.valid[k] << 68
+                 | run.train[k] << 66 | run.data[k])
+        lines.append("%018x" % value)
+    lines.append("%018x" % (1 << 71))
+    return lines
+
+
+def expected_lines(outputs):
+    lines = []
+    for cycle, (valid, train, data) in enumerate(outputs):
+        value = valid << 66 | train << 64 | data if cycle >= 4 else 0
+        lines.append("%018x" % value)
+    lines.append("%018x" % (1 << 71))
+    return lines
+
+
+def operation_lines(operations):
+    lines = []
+    for op in operations:
+        value = op.issue << 96 | op.kind << 92 | op.address << 80
+        if op.kind == nlc.WRITE:
+            value |= op.data << 48 | op.strobe << 44 | op.response << 42
+        else:
+            value |= op.response << 40 | op.rdata << 8 | int(op.compare)
+        lines.append("%032x" % value)
+    lines.append("%032x" % (15 << 92))
+    return lines
+
+
+def figures(run, outputs):
+    last_reset = max(k for k in range(run.length) if run.core_rst_n[k] == 0)
+    first_input = next(k for k in range(last_reset + 3, run.length) if run.valid[k])
+    first_output = next(k for k in range(first_input, run.length) if outputs[k][0])
+    result = {"latency_cycles": first_output - first_input}
+    if run.name == "workload":
+        window = range(first_output + 64, first_output + 64 + 1000)
+        assert window[-1] < run.length
+        result["symbols_per_kcycle"] = 2 * sum(outputs[k][0] for k in window)
+    return result
+
+
+def summary(run, block, outputs, result):
+    stats = block.stats
+    valid = sum(output[0] for output in outputs)
+    segments = sum(1 for s in range(16) if stats["segment_%d" % s])
+
+    def share(key):
+        return "%.1f%%" % (100.0 * stats[key + "_sat"] / stats[key]) if stats[key] else "-"
+    text = "%-14s %5d cycles %4d ops %5d valid out %6d corrected" % (
+        run.name, run.length, len(run.operations), valid, stats["corrected"])
+    text += "  sat hidden %s act %s corr %s out %s  segments %d" % (
+        share("hidden"), share("act"), share("corr"), share("out"), segments)
+    text += "  " + " ".join("%s %d" % item for item in result.items())
+    return text
+
+
+def generate(builder, directory, check_only):
+    run = builder()
+    if run.random_idle:
+        run.randomize_idle()
+    block, outputs = nlc.simulate(run.stimulus(), run.operations)
+    result = figures(run, outputs)
+    if result["latency_cycles"] != nlc.LATENCY:
+        raise nlc.ModelError("%s: latency %d" % (run.name, result["latency_cycles"]))
+    skipped = sum(1 for op in run.operations if op.kind == nlc.READ and not op.compare)
+    if not check_only:
+        for suffix, lines in ((".stim", stimulus_lines(run)), (".exp", expected_lines(outputs)),
+                              (".axi", operation_lines(run.operations))):
+            (directory / (run.name + suffix)).write_text("\n".join(lines) + "\n")
+    print(summary(run, block, outputs, result) + ("  unchecked reads %d" % skipped if skipped else ""))
+    return run, block
+
+
+def main():
+    parser = argparse.ArgumentParser(description="write the test vectors of lancers-nlc")
+    parser.add_argument("runs", nargs="*", help="names of runs to write (default: all)")
+    parser.add_argument("--check", action="store_true", help="run the model without writing files")
+    parser.add_argument("--out", type=Path, default=HERE, help="folder for the vectors (default: this one)")
+    arguments = parser.parse_args()
+    arguments.out.mkdir(parents=True, exist_ok=True)
+    builders = collections.OrderedDict((builder.__name__, builder) for builder in RUNS)
+    names = arguments.runs or list(builders)
+    started = time.time()
+    for name in names:
+        generate(builders[name], arguments.out, arguments.check)
+    print("%d runs in %.1f s" % (len(names), time.time() - started))
+
+
+if __name__ == "__main__":
+    main()
