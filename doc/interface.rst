@@ -126,8 +126,10 @@ address  name        access  reset      fields
 Register behaviour:
 
 * **STATUS** shows the core domain as it stands in the handshake cycle of
-  the read. ``switch_busy`` is 1 from the handshake edge of a ``SWITCH``
-  write until 24 cycles after the decision cycle of that switch.
+  the read. ``switch_busy`` is 1 while a switch is in progress: from the
+  handshake edge of a ``SWITCH`` write, or from a register reset that
+  changes the requested bank or set, until 24 cycles after the decision
+  cycle that takes the new values.
   ``capture_done`` stays 1 until the next capture starts or a core reset.
   The active bank and set are those the sequencer uses.
 * **SWITCH** write: the requested bank and set take the written values and

@@ -290,8 +290,11 @@ the table that is active. Firmware that writes only the weights and then
 switches keeps its table, and firmware that wants an earlier table back must
 load it again.
 
-A switch is in progress from the handshake edge of the ``SWITCH`` write
-until 24 cycles after the decision cycle; ``STATUS.switch_busy`` shows it.
+A switch is in progress while the requested bank, set or request count
+differ from those in use, and until 24 cycles after the decision cycle that
+takes them; ``STATUS.switch_busy`` shows it. It starts at the handshake edge
+of a ``SWITCH`` write, or at a register reset that changes the requested
+bank or set.
 While a switch is in progress the writes that would change what it copies or
 reads are held off: ``WDATA3`` (bank words), ``PWL``, ``SHIFT`` and a
 further ``SWITCH``.
@@ -304,8 +307,11 @@ configuration, so every tile copies the table and shifts once more (the
 shadow copies cannot have changed, because writes to them are held off).
 A register reset alone returns the requested bank and set to 0 and the
 shadow shifts to their defaults, turns bypass on, and ends a switch in
-progress. The sequencer then follows the requested bank and set at the next
-decision cycle. The active table and shifts are undefined after a register
+progress. If the sequencer uses another bank or set, it follows the
+requested ones at the next decision cycle as in any switch, and
+``switch_busy`` is 1 until 24 cycles after that decision. Both domains in
+reset together return the bank and set in use to 0, which gives a defined
+state at power-up. The active table and shifts are undefined after a register
 reset until firmware switches again, which it must do before it clears
 bypass.
 
