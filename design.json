@@ -53,7 +53,7 @@
   "model": "model/nlc_model.py",
   "macros": ["fakeram_256x128", "fakeregfile_64x64", "nlc_tile"],
   "platform": "asap7",
-  "flow": {"config": "flow/lancers_nlc/config.mk", "sdc": ["constraints/lancers_nlc.sdc"]},
+  "flow": {"config": "flow/lancers_nlc/config.mk", "sdc": ["constraints/lancers_nlc/func.sdc"]},
   "goal": {"figure": "symbols_per_kcycle", "claimed": 2000},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -52,7 +52,7 @@
   "model": "model/nlc_model.py",
   "macros": [],
   "platform": "asap7",
-  "flow": {"config": "flow/nlc_tile/config.mk", "sdc": ["constraints/nlc_tile.sdc"]},
+  "flow": {"config": "flow/nlc_tile/config.mk", "sdc": ["constraints/nlc_tile/func.sdc"]},
   "goal": {"figure": "symbols_per_kcycle", "claimed": 2000},
   "lineage": {"kind": "own", "documents": []}
 }

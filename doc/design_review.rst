@@ -6,7 +6,7 @@ and were given only the requirements and the plan. Each finding below is a
 fault they showed with a concrete case. The specification carries every fix,
 and each finding names the testbench run (``+test=NAME``), assertion or flow
 run that covers it. A second reading of the plan against the requirements
-gave the cases S1 to S5.
+gave the cases S1 to S5, and S6 was found while the RTL was tested.
 
 Findings
 --------
@@ -133,6 +133,16 @@ Findings
      - A switch copies the shadow table into the active one and leaves the
        shadow unchanged.
      - ``switch`` (two switches with one table load)
+
+   * - S6
+     - high
+     - Found while the RTL was tested: bypass set in traffic, traffic
+       stopped, bypass cleared in the gap. The tile clocks had stopped with
+       the rings holding samples from before bypass, and the first live
+       groups after the gap read them where the gap's zeros belonged.
+     - A pair that is not live is written into the ring as zero, so the
+       rings hold zeros before their clocks stop.
+     - ``restart`` (last sequence); it fails on the old ring
 
 Deviation
 ---------

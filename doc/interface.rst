@@ -234,7 +234,8 @@ port                   dir   width  function
 ``core_clk``           in    1      gated tile clock from the top
 ``core_rst_n``         in    1      core reset from the top's reset pipeline
 ``tile_id``            in    3      tile index i (tied at the top)
-``smp_valid``          in    1      the pair on ``smp_data`` is live; written into the ring
+``smp_valid``          in    1      the pair on ``smp_data`` is live; a pair that is not live
+                                    is written into the ring as zero
 ``smp_data``           in    64     pair, raw 8-bit components (invalid pairs zeroed)
 ``wgt_slot``           in    3      slot count: the pair index modulo 8 of the pair on
                                     ``smp_data`` in the same cycle; [1:0] is the phase of the

@@ -327,8 +327,10 @@ while a PWL transfer is pending and while a switch is in progress. The
 sequencer reads the active bank in cycle c when need held in cycle c-1 or in
 one of the 32 cycles before, so a group whose first valid pair arrives in
 its cycle 3 still has its phase-0 word read in cycle 5. The feeder holds the
-tiles' branch of its broadcast while bypass is on; the delay line's branch
-is never held.
+tiles' branch of its broadcast while bypass is on, and the tiles write a
+pair that is not live into the ring as zero. A ring therefore holds zeros
+when its clock stops after bypass, so a gap in which bypass is cleared reads
+as zeros once traffic resumes. The delay line's branch is never held.
 
 Units
 -----

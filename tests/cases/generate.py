@@ -609,7 +609,7 @@ def axi():
 
 
 def restart():
-    run = Run("restart", 112, 2600)
+    run = Run("restart", 112, 3200)
     rng = run.rng
     source = qam_source(rng, full_scale=0.03)
     fw = Firmware(run, 80)
@@ -626,6 +626,17 @@ def restart():
         cycle = restart_at(run, cycle + length + gap, (3, 0, 1, 2)[(index + 1) % 4])
     run.traffic(cycle, cycle + 30, source)
     run.train[cycle] = 3
+
+    # bypass set in traffic and cleared in the following long gap: the rings
+    # must hold zeros for the gap when traffic resumes with the tiles stopped
+    cycle += 60
+    run.traffic(cycle, cycle + 160, source)
+    fw.at((cycle + 60) & ~1)
+    fw.write(nlc.CTRL, 1)
+    fw.at((cycle + 220) & ~1)
+    fw.write(nlc.CTRL, 0)
+    cycle = restart_at(run, cycle + 300, 1)
+    run.traffic(cycle, cycle + 40, source)
     assert cycle + 80 < run.length
     return run
 
