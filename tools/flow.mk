@@ -1,0 +1,152 @@
+# synthesis by gatesyn, layout by laypnr through the stock flow's make stages
+FLOW_THREADS := 8
+FLOW_BUILD := build/flow
+GATESYN := gatesyn
+LAYPNR := /usr/local/bin/laypnr
+TOOL_VERSIONS = $(shell $(GATESYN) --version; $(LAYPNR) --version)
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS)
+
+.DELETE_ON_ERROR:
+.PHONY: FORCE synth-tile synth-top floorplan-tile place-tile views-tile floorplan-top place-top
+
+# A stamp holds the hash of its inputs and the tool versions, and is rewritten
+# only when that changes, so stages rebuild by content and not by date.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(sort $(filter-out FORCE %.def,$^)); echo '$(TOOL_VERSIONS) $(1)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@ changed"; fi
+endef
+
+rtl_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+
+# write_def reads a laypnr database, which openroad and signoff can't
+define write_def
+	ODB_FILE=$(1) DEF_FILE=$(2) $(LAYPNR) -exit -no_splash -threads $(FLOW_THREADS) flow/write_def.tcl > $(2).log 2>&1
+endef
+
+# tile
+TILE := $(FLOW_BUILD)/nlc_tile
+TILE_RESULTS := $(TILE)/results/asap7/nlc_tile/base
+TILE_SDC := constraints/nlc_tile/func.sdc
+TILE_RTL = $(call rtl_files,designs/nlc_tile.json)
+TILE_ORFS = $(ORFS) DESIGN_CONFIG=flow/nlc_tile/config.mk WORK_HOME=$(TILE)
+
+synth-tile: $(TILE)/synth/nlc_tile.v
+floorplan-tile: $(TILE)/floorplan.def
+place-tile: $(TILE)/place.def
+views-tile: $(TILE)/views/nlc_tile.lef
+
+$(TILE)/synth.stamp: tools/synth.tcl $(TILE_SDC) $(TILE_RTL) FORCE
+	$(call stamp)
+
+$(TILE)/synth/nlc_tile.v: $(TILE)/synth.stamp
+	@test -n "$(TILE_RTL)" || { echo "designs/nlc_tile.json lists no RTL"; exit 1; }
+	mkdir -p $(@D)
+	SYNTH_TOP=nlc_tile SYNTH_FILES="$(TILE_RTL)" SYNTH_SDC=$(TILE_SDC) SYNTH_OUT=$(@D) \
+	SYNTH_BLACKBOXES= SYNTH_MACRO_LIBS= SYNTH_THREADS=$(FLOW_THREADS) \
+	  $(GATESYN) tools/synth.tcl > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	grep -E 'FLOW-040|PROOF-001' $(@D)/synth.log
+
+$(TILE)/floorplan.stamp: $(TILE)/synth/nlc_tile.v flow/nlc_tile/config.mk flow/nlc_tile/outline.tcl \
+    flow/nlc_tile/pins.tcl flow/scan_swap.tcl flow/tapcell.tcl flow/nlc_tile/pdn.tcl $(TILE_SDC) FORCE
+	$(call stamp)
+
+$(TILE)/floorplan.def: $(TILE)/floorplan.stamp
+	$(TILE_ORFS) run RUN_SCRIPT=flow/nlc_tile/outline.tcl RUN_LOG_NAME_STEM=2_0_outline
+	$(TILE_ORFS) do-yosys do-1_synth do-floorplan
+	$(call write_def,$(TILE_RESULTS)/2_floorplan.odb,$@)
+
+$(TILE)/place.stamp: $(TILE)/floorplan.def $(TILE)/floorplan.stamp flow/scan_stitch.tcl flow/repair_placed.tcl \
+    flow/report_placed.tcl FORCE
+	$(call stamp)
+
+$(TILE)/place.def: $(TILE)/place.stamp
+	$(TILE_ORFS) do-place
+	$(call write_def,$(TILE_RESULTS)/3_place.odb,$@)
+	$(TILE_ORFS) run RUN_SCRIPT=flow/report_placed.tcl RUN_LOG_NAME_STEM=3_timing
+	cat $(TILE)/reports/asap7/nlc_tile/base/placed_timing.txt | head -8
+
+$(TILE)/views.stamp: $(TILE)/place.def $(TILE)/place.stamp flow/write_views.tcl FORCE
+	$(call stamp)
+
+# one session a corner
+$(TILE)/views/nlc_tile.lef: $(TILE)/views.stamp
+	for corner in WC TC BC; do \
+	  $(TILE_ORFS) run RUN_SCRIPT=flow/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    VIEW_CORNER=$$corner VIEW_SOURCE=3_place VIEWS_DIR=$(abspath $(TILE)/views) || exit 1; \
+	done
+
+# top
+# The tile is a black box in synthesis, though its RTL stays in the file list,
+# and a hardened macro in the layout.
+TOP := $(FLOW_BUILD)/lancers_nlc
+TOP_RESULTS := $(TOP)/results/asap7/lancers_nlc/base
+TOP_SDC := constraints/lancers_nlc/func.sdc
+TOP_RTL = $(call rtl_files,design.json)
+TOP_MACRO_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib \
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib
+TOP_ORFS = $(ORFS) DESIGN_CONFIG=flow/lancers_nlc/config.mk WORK_HOME=$(TOP) TILE_VIEWS=$(TILE)/views
+
+synth-top: $(TOP)/synth/lancers_nlc.v
+floorplan-top: $(TOP)/floorplan.def
+place-top: $(TOP)/place.def
+
+$(TOP)/synth.stamp: tools/synth.tcl $(TOP_SDC) $(TOP_RTL) FORCE
+	$(call stamp)
+
+$(TOP)/synth/lancers_nlc.v: $(TOP)/synth.stamp
+	@test -n "$(TOP_RTL)" || { echo "design.json lists no RTL"; exit 1; }
+	mkdir -p $(@D)
+	SYNTH_TOP=lancers_nlc SYNTH_FILES="$(TOP_RTL)" SYNTH_SDC=$(TOP_SDC) SYNTH_OUT=$(@D) \
+	SYNTH_BLACKBOXES=nlc_tile SYNTH_MACRO_LIBS="$(TOP_MACRO_LIBS)" SYNTH_THREADS=$(FLOW_THREADS) \
+	  $(GATESYN) tools/synth.tcl > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	grep -E 'FLOW-040|PROOF-001' $(@D)/synth.log
+
+$(TOP)/floorplan.stamp: $(TOP)/synth/lancers_nlc.v $(TILE)/views/nlc_tile.lef $(TILE)/views.stamp \
+    flow/lancers_nlc/config.mk flow/lancers_nlc/outline.tcl flow/lancers_nlc/pins.tcl \
+    flow/lancers_nlc/macros.tcl flow/lancers_nlc/pdn.tcl flow/lancers_nlc/bumps.tcl flow/scan_swap.tcl \
+    flow/tapcell.tcl $(TOP_SDC) FORCE
+	$(call stamp)
+
+$(TOP)/floorplan.def: $(TOP)/floorplan.stamp
+	$(TOP_ORFS) run RUN_SCRIPT=flow/lancers_nlc/outline.tcl RUN_LOG_NAME_STEM=2_0_outline
+	$(TOP_ORFS) do-yosys do-1_synth do-floorplan
+	$(call write_def,$(TOP_RESULTS)/2_floorplan.odb,$@)
+	cp $(TOP_RESULTS)/power_sources.toml $(TOP)/power_sources.toml
+
+$(TOP)/place.stamp: $(TOP)/floorplan.def $(TOP)/floorplan.stamp flow/lancers_nlc/units.tcl \
+    flow/scan_stitch.tcl flow/repair_placed.tcl flow/report_placed.tcl FORCE
+	$(call stamp)
+
+$(TOP)/place.def: $(TOP)/place.stamp
+	$(TOP_ORFS) do-place
+	$(call write_def,$(TOP_RESULTS)/3_place.odb,$@)
+	$(TOP_ORFS) run RUN_SCRIPT=flow/report_placed.tcl RUN_LOG_NAME_STEM=3_timing
+	cat $(TOP)/reports/asap7/lancers_nlc/base/placed_timing.txt | head -8
+
+# equivalence of the placed netlists with the RTL, in functional mode
+.PHONY: equivalence-tile equivalence-top
+equivalence-tile: $(TILE)/place.def
+	EQ_RTL="$(TILE_RTL)" EQ_THREADS=$(FLOW_THREADS) \
+	  tools/eqcheck.sh nlc_tile $(TILE_RESULTS)/3_place.odb $(TILE)/synth/stages $(TILE)/eqcheck core_clk
+
+equivalence-top: $(TOP)/place.def
+	EQ_RTL="$(TOP_RTL)" EQ_MACRO_LIBS="$(TOP_MACRO_LIBS)" EQ_THREADS=$(FLOW_THREADS) \
+	  tools/eqcheck.sh lancers_nlc $(TOP_RESULTS)/3_place.odb $(TOP)/synth/stages $(TOP)/eqcheck "core_clk reg_clk" nlc_tile
+
+# floorplan and scan targets on the placed layouts, by openroad on the DEFs
+.PHONY: check-floorplan check-floorplan-tile check-floorplan-top check-floorplan-damage
+check-floorplan: check-floorplan-tile check-floorplan-top
+
+check-floorplan-tile: $(TILE)/place.def
+	LEVEL=nlc_tile DEF=$(TILE)/place.def openroad -exit -no_splash -threads $(FLOW_THREADS) \
+	  flow/check_floorplan.tcl
+
+check-floorplan-top: $(TOP)/place.def
+	LEVEL=lancers_nlc DEF=$(TOP)/place.def TILE_LEF=$(TILE)/views/nlc_tile.lef \
+	  openroad -exit -no_splash -threads $(FLOW_THREADS) flow/check_floorplan.tcl
+
+# the check must fail on a damaged tile
+check-floorplan-damage: $(TILE)/place.def
+	! LEVEL=nlc_tile DEF=$(TILE)/place.def DAMAGE=tests/cases/floorplan_damage.tcl \
+	  openroad -exit -no_splash -threads $(FLOW_THREADS) flow/check_floorplan.tcl
