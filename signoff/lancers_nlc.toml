@@ -7,6 +7,18 @@ synth = "build/flow/lancers_nlc/synth/lancers_nlc.v"
 def = "build/flow/lancers_nlc/final/lancers_nlc.def"
 gds = "build/flow/lancers_nlc/final/lancers_nlc.gds"
 
+[[mode]]
+name = "func"
+sdc = ["constraints/lancers_nlc/func.sdc"]
+
+[[mode]]
+name = "bypass"
+sdc = ["constraints/lancers_nlc/bypass.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lancers_nlc/shift.sdc"]
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["rtl/models/fakeram_256x128.v"]

@@ -6,13 +6,31 @@ synth = "build/flow/nlc_tile/synth/nlc_tile.v"
 def = "build/flow/nlc_tile/final/nlc_tile.def"
 gds = "build/flow/nlc_tile/final/nlc_tile.gds"
 
-[[macro]]
-name = "fakeram_256x128"
-model = ["rtl/models/fakeram_256x128.v"]
+[[mode]]
+name = "func"
+sdc = ["constraints/nlc_tile/func.sdc"]
 
-[[macro]]
-name = "fakeregfile_64x64"
-model = ["rtl/models/fakeregfile_64x64.v"]
+[[mode]]
+name = "shift"
+sdc = ["constraints/nlc_tile/shift.sdc"]
+
+# the tile's own budgets: every input is registered and every output comes
+# from a register, so the top leaves half a period to each side
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.4705]
+output_ns = [0.0, 0.4705]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

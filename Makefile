@@ -1,0 +1,57 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := all
+.PHONY: all ci test model-test cases check-cases bench signoff-function signoff-early signoff
+
+# synthesis, layout and equivalence recipes
+include tools/flow.mk
+
+SIGNOFF_THREADS := 8
+RUNS := workload bypass idle bursts edges switch pwl_bypass bypass_toggle core_reset reg_reset axi restart
+TEST ?= $(RUNS)
+
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+RTL := $(call design_files,design.json)
+MEMORY_MODELS := rtl/models/fakeram_256x128.v rtl/models/fakeregfile_64x64.v
+CELL_MODELS := tb/cells/ICGx2_ASAP7_75t_R.v
+
+all: place-tile place-top
+
+# reference model and vectors
+model-test:
+	python3 -m unittest discover -s model -p 'test_*.py'
+
+cases:
+	python3 tests/cases/generate.py
+
+check-cases:
+	rm -rf build/cases
+	python3 tests/cases/generate.py --out build/cases
+	diff -rq --exclude='*.py' --exclude='*.rst' --exclude='*.tcl' --exclude='__pycache__' tests/cases build/cases
+
+# testbench on the RTL, in two-state simulation
+build/bench/obj/Vnlc_tb: tb/nlc_tb.sv $(RTL) $(MEMORY_MODELS) $(CELL_MODELS)
+	verilator --binary --timing --top-module nlc_tb -Mdir $(@D) -j 4 $^ > build/bench/build.log 2>&1 || { tail -20 build/bench/build.log; exit 1; }
+
+bench: | build/bench
+bench: build/bench/obj/Vnlc_tb
+	@for run in $(TEST); do \
+	  build/bench/obj/Vnlc_tb +test=$$run +period_ns=0.941 > build/bench/$$run.log 2>&1; \
+	  if [ "$$(grep -v '^- ' build/bench/$$run.log | tail -1)" = "BENCH PASS" ]; then echo "pass  $$run"; else echo "FAIL  $$run"; grep -m5 -i 'mismatch\|fail\|error' build/bench/$$run.log; failed=1; fi; \
+	done; test -z "$$failed"
+
+build/bench:
+	mkdir -p $@
+
+# sign-off groups that need only the sources
+signoff-function:
+	signoff run signoff/nlc_tile.toml --only lock,design,bench,mutants -j $(SIGNOFF_THREADS) --out build/signoff/nlc_tile.function
+	signoff run signoff/lancers_nlc.toml --only lock,design,bench,mutants -j $(SIGNOFF_THREADS) --out build/signoff/lancers_nlc.function
+
+# constraints and taps before routing
+signoff-early: place-tile synth-top
+	signoff run signoff/nlc_tile.toml --early $(TILE)/place.def -j $(SIGNOFF_THREADS)
+	signoff run signoff/lancers_nlc.toml --early $(TOP)/synth/lancers_nlc.v -j $(SIGNOFF_THREADS)
+
+test: model-test check-cases bench
+
+ci: test signoff-function place-tile equivalence-tile signoff-early check-floorplan-tile check-floorplan-damage

@@ -1,0 +1,42 @@
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+create_clock -name reg_clk -period 10000 [get_ports reg_clk]
+set_clock_uncertainty -setup 28 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# The memories have typical views only, so they take 10% each way.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram_256x128 */fakeregfile_64x64}]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x128 */fakeregfile_64x64}]
+
+# scan flops take their scan inputs
+set_case_analysis 1 [get_ports scan_en]
+# clock gates held open
+set_case_analysis 1 [get_ports test_mode]
+
+# port drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# core_clk ports
+set core [at_mean_arrival core_clk]
+set core_inputs [get_ports {in_* core_rst_n scan_en test_mode scan_in[*]}]
+set core_inputs [delete_from_list $core_inputs [get_ports scan_in[19]]]
+set_input_delay {*}$core -max 3000 $core_inputs
+set_input_delay {*}$core -min 0 $core_inputs
+set core_outputs [get_ports {out_* scan_out[*]}]
+set core_outputs [delete_from_list $core_outputs [get_ports scan_out[19]]]
+set_output_delay {*}$core -max 3000 $core_outputs
+set_output_delay {*}$core -min 0 $core_outputs
+
+# reg_clk ports
+set reg [at_mean_arrival reg_clk]
+set reg_inputs [get_ports {s_axi_* reg_rst_n scan_in[19]} -filter "direction == input"]
+set_input_delay {*}$reg -max 3000 $reg_inputs
+set_input_delay {*}$reg -min 0 $reg_inputs
+set reg_outputs [get_ports {s_axi_* scan_out[19]} -filter "direction == output"]
+set_output_delay {*}$reg -max 3000 $reg_outputs
+set_output_delay {*}$reg -min 0 $reg_outputs

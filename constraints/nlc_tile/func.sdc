@@ -1,0 +1,39 @@
+create_clock -name core_clk -period 941 [get_ports core_clk]
+set_clock_uncertainty -setup 28 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# scan flops take their data inputs
+set_case_analysis 0 [get_ports scan_en]
+# clock gates follow their enables
+set_case_analysis 0 [get_ports test_mode]
+
+# port drivers and loads
+# The timing views are written with timing_views set and no driver, since
+# write_timing_model would count the driver into every arc.
+if {![info exists ::timing_views]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 5 [all_outputs]
+
+# port budgets
+# Every input is registered in the tile and every output comes from a register,
+# so the top leaves half a period to each side of a tile port.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+set half_period [expr {941 / 2.0}]
+set inputs [delete_from_list [all_inputs] [get_ports core_clk]]
+set_input_delay {*}$outside -max $half_period $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max $half_period [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]
+
+# register file reads
+# Reported apart, from the read address registers through the read muxes to
+# the lanes' operand registers.
+group_path -name rf_read \
+  -from [get_cells u_rf.read_address*] \
+  -to [get_cells lanes*.u_lane.operand_q*]

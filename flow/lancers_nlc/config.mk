@@ -1,0 +1,54 @@
+export PLATFORM = asap7
+export DESIGN_NAME = lancers_nlc
+export DESIGN_NICKNAME = lancers_nlc
+export WORK_HOME = build/flow/lancers_nlc
+export TILE_VIEWS = build/flow/nlc_tile/views
+
+# netlist and constraints
+export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/lancers_nlc.v
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+export SDC_FILE = constraints/lancers_nlc/func.sdc
+export LEVEL_SDC = $(SDC_FILE)
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+
+# The platform assigns its own list after this file, and DFFHQx4 has no scan twin.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
+  DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL*
+
+# macros
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+  $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(TILE_VIEWS)/nlc_tile.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+  $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(TILE_VIEWS)/nlc_tile_slow.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# floorplan
+# outline.tcl writes the outline from the tile's abstract and these gaps,
+# which macros.tcl places the tiles by.
+export TILE_GAP = 10.368
+export CENTER_CHANNEL = 10.8
+export OUTLINE_FILE = $(WORK_HOME)/outline.mk
+-include $(OUTLINE_FILE)
+export IO_CONSTRAINTS = flow/lancers_nlc/pins.tcl
+export POST_FLOORPLAN_TCL = flow/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = flow/lancers_nlc/macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export TAPCELL_TCL = flow/tapcell.tcl
+export PDN_TCL = flow/lancers_nlc/pdn.tcl
+export POST_PDN_TCL = flow/lancers_nlc/bumps.tcl
+
+# routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+# placement
+export PLACE_DENSITY = 0.55
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = flow/lancers_nlc/units.tcl
+export SCAN_CHAINS = {core_clk 16 3} {reg_clk 19 1}
+export SCAN_BLOCKS = {u_tile_0 0 2} {u_tile_1 2 2} {u_tile_2 4 2} {u_tile_3 6 2} \
+  {u_tile_4 8 2} {u_tile_5 10 2} {u_tile_6 12 2} {u_tile_7 14 2}
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = flow/repair_placed.tcl
+export PATH_GROUPS =

@@ -1,0 +1,36 @@
+read_lef $::env(TECH_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+  read_lef $lef
+}
+set tile [[ord::get_db] findMaster nlc_tile]
+set bank [[ord::get_db] findMaster fakeram_256x128]
+set tile_width [ord::dbu_to_microns [$tile getWidth]]
+set tile_height [ord::dbu_to_microns [$tile getHeight]]
+
+# tile array
+# Two rows of four tiles around the center channel, with the gaps of the
+# configuration between the columns. The weight banks flank the same channel
+# on the west edge.
+set bank_height [ord::dbu_to_microns [$bank getHeight]]
+set array_width [expr {4 * $tile_width + 3 * $::env(TILE_GAP)}]
+set array_height [expr {2 * max($tile_height, $bank_height) + $::env(CENTER_CHANNEL)}]
+
+# die at 3:2
+# Each side holds its memories and about 12 um of logic beside them; the
+# north and south strips take what 3:2 leaves, at least 12 um each.
+set margin 1.08
+set side [expr {[ord::dbu_to_microns [$bank getWidth]] + 12 + $margin}]
+set width [expr {$array_width + 2 * $side}]
+set height [expr {$width / 1.5}]
+if {$height < $array_height + 24 + 2 * $margin} {
+  set height [expr {$array_height + 24 + 2 * $margin}]
+  set width [expr {1.5 * $height}]
+}
+set width [expr {1.728 * ceil($width / 1.728)}]
+set height [expr {2.16 * ceil($height / 2.16)}]
+
+set outline [open $::env(OUTLINE_FILE) w]
+puts $outline "# tile [format %.3f $tile_width] x [format %.3f $tile_height] um, array [format %.1f $array_width] x [format %.1f $array_height] um"
+puts $outline "export DIE_AREA = 0 0 [format %.3f $width] [format %.3f $height]"
+puts $outline "export CORE_AREA = $margin $margin [format %.3f [expr {$width - $margin}]] [format %.3f [expr {$height - $margin}]]"
+close $outline

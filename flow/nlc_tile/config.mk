@@ -1,0 +1,37 @@
+export PLATFORM = asap7
+export DESIGN_NAME = nlc_tile
+export DESIGN_NICKNAME = nlc_tile
+export WORK_HOME = build/flow/nlc_tile
+
+# netlist and constraints
+export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/nlc_tile.v
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+export SDC_FILE = constraints/nlc_tile/func.sdc
+export LEVEL_SDC = $(SDC_FILE)
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+
+# The platform assigns its own list after this file, and DFFHQx4 has no scan twin.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
+  DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL*
+
+# floorplan
+# outline.tcl writes the outline from the synthesized area.
+export OUTLINE_FILE = $(WORK_HOME)/outline.mk
+-include $(OUTLINE_FILE)
+export IO_CONSTRAINTS = flow/nlc_tile/pins.tcl
+export POST_FLOORPLAN_TCL = flow/scan_swap.tcl
+export TAPCELL_TCL = flow/tapcell.tcl
+export PDN_TCL = flow/nlc_tile/pdn.tcl
+
+# routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export MIN_CLK_ROUTING_LAYER = M4
+
+# placement
+export PLACE_DENSITY = 0.62
+export SCAN_CHAINS = {core_clk 0 2}
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = flow/repair_placed.tcl
+export PATH_GROUPS = rf_read
