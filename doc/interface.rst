@@ -125,8 +125,8 @@ address  name        access  reset      fields
 
 Register behaviour:
 
-* **STATUS** shows the core domain as it stands in the handshake cycle of
-  the read. ``switch_busy`` is 1 while a switch is in progress: from the
+* **STATUS** shows the core domain as it stands in the ``core_clk`` cycle
+  that ends at the read's handshake edge. ``switch_busy`` is 1 while a switch is in progress: from the
   handshake edge of a ``SWITCH`` write, or from a register reset that
   changes the requested bank or set, until 24 cycles after the decision
   cycle that takes the new values.
@@ -164,7 +164,8 @@ The slave serves one transaction at a time, in ``reg_clk`` cycles.
    step (PWL, CAP_INDEX), and stays high until BREADY.
 2. Otherwise, in an idle cycle n with ARVALID high, ARREADY is high in cycle
    n+1, and RVALID with RDATA and RRESP follows in cycle n+2 and stays until
-   RREADY. RDATA is the register as it stands in cycle n+1.
+   RREADY. RDATA is the register as it stands in cycle n+1 (for STATUS, in its
+   second ``core_clk`` cycle).
 3. A write waiting for a hold-off to end does not block a read: the read is
    served, and the write is taken in the first idle cycle after the hold
    ends. When both are valid and neither is held, the write goes first.

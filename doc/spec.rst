@@ -309,7 +309,9 @@ A register reset alone returns the requested bank and set to 0 and the
 shadow shifts to their defaults, turns bypass on, and ends a switch in
 progress. If the sequencer uses another bank or set, it follows the
 requested ones at the next decision cycle as in any switch, and
-``switch_busy`` is 1 until 24 cycles after that decision. Both domains in
+``switch_busy`` is 1 until 24 cycles after that decision. If it already uses
+bank 0 and set 0, no switch follows, whatever the request count was, because
+the register reset clears the count on both sides. Both domains in
 reset together return the bank and set in use to 0, which gives a defined
 state at power-up. The active table and shifts are undefined after a register
 reset until firmware switches again, which it must do before it clears
