@@ -6,6 +6,15 @@ synth = "build/flow/nlc_tile/synth/nlc_tile.v"
 def = "build/flow/nlc_tile/final/nlc_tile.def"
 gds = "build/flow/nlc_tile/final/nlc_tile.gds"
 
+# the memories belong to the top; the bench needs their models
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.v"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/nlc_tile/func.sdc"]
