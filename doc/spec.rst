@@ -470,6 +470,14 @@ edge mirrored (MY) so their pins face east, one above and one below the
 center channel; the delay line and the capture buffer stand on the east edge
 (R0) beside the collector.
 
+At the first synthesis the tile has 13,774 cells with 1,917 um2 of cell
+area (run nlc_tile-01), about half the estimate of 27,000 placed cells, with
+the function complete and LANES = 8. The first outline is therefore 1,917 x
+1.25 / 0.58 = 4,131 um2 of core at 2:3, which is 55.3 x 82.1 um on the site
+grid. With 10.4 um between tiles in a row and a center channel of 10.8 um,
+the die is 312.8 x 209.5 um. The planned size of the block is corrected to
+about 15,000 placed cells per tile and 12,000 of the top's own.
+
 The tiles route signals on M1 to M6, the top on M1 to M7; M8 and M9 carry
 power only.
 
