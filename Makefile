@@ -25,8 +25,12 @@ cases:
 
 check-cases:
 	rm -rf build/cases
-	python3 tests/cases/generate.py --out build/cases
-	diff -rq --exclude='*.py' --exclude='*.rst' --exclude='*.tcl' --exclude='__pycache__' tests/cases build/cases
+	python3 tests/cases/generate.py --out build/cases > build/cases.log
+	@for file in build/cases/*; do cmp $$file tests/cases/$$(basename $$file) || exit 1; done
+	@for file in tests/cases/*.stim tests/cases/*.exp tests/cases/*.axi; do \
+	  test -f build/cases/$$(basename $$file) || { echo "$$file is not made by the generator"; exit 1; }; \
+	done
+	@echo "vectors equal a fresh generation"
 
 # testbench on the RTL, in two-state simulation
 build/bench/obj/Vnlc_tb: tb/nlc_tb.sv $(RTL) $(MEMORY_MODELS) $(CELL_MODELS)

@@ -216,6 +216,8 @@ during a core reset                            or its first reset stage); taken 
 ``WDATA0`` to ``WDATA2`` during a core reset
 core reset during a switch in progress         the switch completes for group 0 after the reset
 core reset during a ``PWL`` transfer           the transfer is repeated after the reset, then answered
+core reset during a ``CAP_INDEX`` staging      the buffer read is repeated after the reset, then answered
+                                               (within 4 ``reg_clk`` cycles of the core domain leaving reset)
 register reset during any transaction          the transaction is abandoned; a ``PWL`` write that was not
                                                answered may or may not have reached the shadow table
 access in the first cycle after either reset   served as in an idle slave, with the hold conditions above

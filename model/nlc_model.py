@@ -313,6 +313,7 @@ class Block:
         self.slave_idle = 0
         self.pending_read = None
         self.quiet_until = -1
+        self.completion = None
 
     # stimulus structure
 
@@ -425,10 +426,7 @@ class Block:
         if self.stage2(cycle):
             self.sequence = (0, 0)
             self.config = Config(0, 0, None, None)
-        elif self.sequence == (0, 0):
-            # whether the reset request count starts a switch is left open
-            raise ModelError("register reset at cycle %d with bank 0 set 0 in use" % cycle)
-        else:
+        elif self.sequence != (0, 0):
             self.follow_pending = True
             self.switch_busy = True
 
@@ -690,8 +688,7 @@ class Block:
             values[CAP_DATA[index]] = self.cap_data[index]
         values[CAP_INDEX] = self.cap_index if self.cap_index_known else None
         if address == STATUS:
-            words = {self.status_word(first), self.status_word(first + 1)}
-            values[STATUS] = words.pop() if len(words) == 1 else None
+            values[STATUS] = self.status_word(first + 1)
         if address not in values:
             operation.response = SLVERR
             operation.rdata = 0
@@ -731,8 +728,10 @@ class Block:
             if outstanding:
                 raise ModelError("%r meets a register reset" % outstanding[0])
             return
-        if waiting and reg_cycle <= self.quiet_until:
-            raise ModelError("%r is presented while a completion step is pending" % waiting[0])
+        if reg_cycle <= self.quiet_until:
+            for operation in waiting:
+                if not self.staged_read(operation):
+                    raise ModelError("%r is presented while a completion step is pending" % operation)
         if reg_cycle < self.slave_idle:
             return
 
@@ -745,6 +744,7 @@ class Block:
                 # the response may come at any point of its bound
                 write.completed = write.handshake + 8
                 self.quiet_until = write.handshake + 11
+                self.completion = write
             else:
                 write.completed = reg_cycle + 2
             self.slave_idle = write.completed + 1
@@ -755,6 +755,17 @@ class Block:
             read.completed = reg_cycle + 2
             self.slave_idle = reg_cycle + 3
             self.pending_read = read
+            if self.staged_read(read):
+                # served at an unknown point after the staging response
+                self.quiet_until = read.completed + 3
+
+    def staged_read(self, operation):
+        # A read of the staging registers that waits behind a CAP_INDEX
+        # response returns the new entry whenever the response comes.
+        completion = self.completion
+        return (operation.kind == READ and operation.address in CAP_DATA + (CAP_INDEX,)
+                and completion is not None and completion.address == CAP_INDEX
+                and completion.presented <= operation.presented <= completion.completed)
 
     def finish(self):
         last = self.length // 2

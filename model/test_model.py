@@ -5,8 +5,9 @@ import unittest
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from nlc_model import (gain, join_sample, lane_weight, pack_weights, rnd, round_shift,  # noqa: E402
-                       sat, split_sample, symbol_output, unpack_weights)
+from nlc_model import (READ, STATUS, SWITCH, WRITE, Block, Cycle, Operation, gain,  # noqa: E402
+                       join_sample, lane_weight, pack_weights, rnd, round_shift, sat, split_sample,
+                       symbol_output, unpack_weights)
 
 
 class Rounding(unittest.TestCase):
@@ -112,6 +113,34 @@ class Symbol(unittest.TestCase):
         self.assertEqual(split_sample(0x80FF017F), (127, 1, -1, -128))
         self.assertEqual(join_sample((127, 1, -1, -128)), 0x80FF017F)
 
+
+class RegisterReset(unittest.TestCase):
+    def block(self, operations, register_reset=None, core_reset=None, length=400):
+        stimulus = []
+        for cycle in range(length):
+            core = int(cycle >= 8 and not (core_reset is not None and core_reset <= cycle < core_reset + 6))
+            register = int(cycle >= 8 and not (register_reset is not None
+                                               and register_reset <= cycle < register_reset + 4))
+            stimulus.append(Cycle(core, register, 0, 0, 0))
+        block = Block(stimulus, operations)
+        block.run()
+        return block
+
+    def test_no_switch_on_bank_0_set_0(self):
+        # one switch to bank 0 set 0 leaves the request count odd
+        operations = [Operation(100, WRITE, SWITCH, 0), Operation(220, READ, STATUS),
+                      Operation(248, READ, STATUS), Operation(300, READ, STATUS)]
+        self.block(operations, register_reset=240)
+        self.assertEqual([op.rdata for op in operations[1:]], [0, 0, 0])
+        self.assertTrue(all(op.compare for op in operations[1:]))
+
+    def test_status_from_second_core_cycle(self):
+        # the ARREADY cycle spans cycles 200 and 201, and the first reset stage rises in 201
+        operations = [Operation(198, READ, STATUS)]
+        self.block(operations, core_reset=200)
+        self.assertEqual(operations[0].handshake, 100)
+        self.assertTrue(operations[0].compare)
+        self.assertEqual(operations[0].rdata, 0x8)
 
 if __name__ == "__main__":
     unittest.main()

@@ -13,6 +13,7 @@ import nlc_model as nlc  # noqa: E402
 
 WRITE_GAP = 6
 COMPLETION_GAP = 26
+STAGED_GAP = 34
 SWITCH_WAIT = 40
 
 
@@ -269,7 +270,7 @@ def bursts():
 
 
 def edges():
-    run = Run("edges", 105, 2900)
+    run = Run("edges", 105, 4340)
     rng = run.rng
     fw = Firmware(run, 80)
     set_index = 20
@@ -299,8 +300,18 @@ def edges():
     for shifts in ((0, 19, 0), (15, 0, 15), (0, 0, 0), (15, 31, 0), (3, 25, 1), (0, 31, 15)):
         fw.shift(shifts)
         fw.switch(1, set_index)
-        run.traffic(cycle, cycle + 260, rng.choice(sources), train_rate=0.02)
-        cycle += 260
+        run.traffic(cycle, cycle + 160, rng.choice(sources), train_rate=0.02)
+        cycle += 160
+        fw.at(cycle - 40)
+
+    # every SHA value, a new one every 64 cycles
+    act_shifts = list(range(32))
+    rng.shuffle(act_shifts)
+    for shift_act in act_shifts:
+        fw.shift((rng.randint(0, 15), shift_act, rng.randint(0, 15)))
+        fw.switch(1, set_index)
+        run.traffic(cycle, cycle + 64, rng.choice(sources), train_rate=0.02)
+        cycle += 64
         fw.at(cycle - 40)
     assert cycle + 40 < run.length
     return run
@@ -355,7 +366,7 @@ def switch():
 
     # shift write held off, applied at the next switch
     fw.switch(0, 7)
-    fw.shift((10, 13, 5))
+    fw.shift((10, 14, 5))
     fw.read(nlc.SHIFT)
     fw.wait(100)
     fw.switch(1, 3)
@@ -438,7 +449,7 @@ def bypass_toggle():
 
 
 def core_reset():
-    run = Run("core_reset", 109, 2500)
+    run = Run("core_reset", 109, 2900)
     rng = run.rng
     source = qam_source(rng)
     fw = Firmware(run, 80)
@@ -500,12 +511,33 @@ def core_reset():
     fw.at(reset + 5)
     fw.write(nlc.CAP_CTRL, 1)
     fw.read(nlc.STATUS)
+
+    # status read in the cycle after core_rst_n returns high, when only the
+    # second reset stage still holds
+    fw.wait(100)
+    reset = fw.issue + 30
+    run.core_reset(reset, 6)
+    last = reset + 5
+    fw.at(last - 1)
+    fw.read(nlc.STATUS)
+
+    # a capture start presented there is held, so the read issued with it goes first
+    fw.wait(100)
+    reset = fw.issue + 30
+    run.core_reset(reset, 6)
+    last = reset + 5
+    fw.at(last + 1)
+    issue = fw.issue
+    fw.write(nlc.CAP_CTRL, 1)
+    run.operation(issue, nlc.READ, nlc.STATUS)
+    fw.wait(40)
+    fw.read(nlc.STATUS)
     assert fw.issue + 200 < run.length
     return run
 
 
 def reg_reset():
-    run = Run("reg_reset", 110, 2300)
+    run = Run("reg_reset", 110, 2700)
     rng = run.rng
     source = qam_source(rng)
     fw = Firmware(run, 80)
@@ -536,6 +568,23 @@ def reg_reset():
     run.reg_reset(reset, 2)
     fw.at(reset + 6)
     fw.read(nlc.CTRL)
+    fw.read(nlc.STATUS)
+
+    # one more switch to bank 0 set 0 leaves the request count odd; the
+    # register reset clears it on both sides, so no switch follows
+    fw.wait(80)
+    fw.switch(0, 0)
+    fw.wait(60)
+    fw.read(nlc.STATUS)
+    reset = fw.issue + 20
+    reset += -reset % 4
+    run.reg_reset(reset, 4)
+    first = reset + 8
+    run.operation(first, nlc.WRITE, nlc.SHIFT, nlc.shift_word(7, 21, 4))
+    run.operation(first, nlc.READ, nlc.SHIFT)
+    fw.at(first + 6)
+    fw.read(nlc.STATUS)
+    fw.wait(40)
     fw.read(nlc.STATUS)
     assert fw.issue + 100 < run.length
     return run
@@ -568,7 +617,14 @@ def axi():
     fw.write(nlc.WADDR, 0x55, strobe=0x3)
     fw.write(nlc.WDATA[1], 0x12345678, strobe=0xE)
     fw.write(nlc.SWITCH, 0x101, strobe=0x0)
-    for address in (nlc.ID, nlc.CTRL, nlc.WADDR, nlc.WDATA[1], nlc.SWITCH, nlc.STATUS, nlc.CAP_DATA[1]):
+    fw.write(nlc.SHIFT, nlc.shift_word(5, 22, 3))
+    fw.read(nlc.SHIFT)
+    fw.write(nlc.SHIFT, nlc.shift_word(7, 9, 2), strobe=0x7)
+    for address in (nlc.ID, nlc.CTRL, nlc.WADDR, nlc.WDATA[1], nlc.SWITCH, nlc.SHIFT, nlc.STATUS, nlc.CAP_DATA[1]):
+        fw.read(address)
+    fw.write(nlc.WDATA[2], 0x0F1E2D3C)
+    fw.write(nlc.WDATA[3], 0x4B5A6978, strobe=0x8)
+    for address in (nlc.WDATA[2], nlc.WDATA[3]):
         fw.read(address)
     fw.write(nlc.CAP_CTRL, 0)
     fw.read(nlc.STATUS)
@@ -597,9 +653,11 @@ def axi():
     fw.write(nlc.WDATA[3], 0x5A5A5A5A)
     fw.read(nlc.WADDR)
 
-    # staged entries
+    # staged entries, the first read waiting behind the response
     for entry in (0, 1, 2, 3, 127, 128, 200, 254, 255):
-        fw.cap_index(entry)
+        issue = fw.issue
+        fw.write(nlc.CAP_INDEX, entry, gap=STAGED_GAP)
+        run.operation(issue, nlc.READ, nlc.CAP_DATA[entry % 4])
         for address in nlc.CAP_DATA:
             fw.read(address)
     fw.read(nlc.CAP_INDEX)
