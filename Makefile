@@ -48,8 +48,8 @@ build/bench:
 
 # sign-off groups that need only the sources
 signoff-function:
-	signoff run signoff/nlc_tile.toml --only lock,design,bench,mutants -j $(SIGNOFF_THREADS) --out build/signoff/nlc_tile.function
-	signoff run signoff/lancers_nlc.toml --only lock,design,bench,mutants -j $(SIGNOFF_THREADS) --out build/signoff/lancers_nlc.function
+	signoff run signoff/nlc_tile.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) --out build/signoff/nlc_tile.function
+	signoff run signoff/lancers_nlc.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) --out build/signoff/lancers_nlc.function
 
 # constraints and taps before routing
 signoff-early: place-tile synth-top
