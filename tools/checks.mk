@@ -1,0 +1,184 @@
+# the project's own checks beside sign-off, simulated in poppy and timed in laypnr
+CHECKS := build/checks
+CHECK_THREADS ?= $(FLOW_THREADS)
+CHECK_TOOL = $(LAYPNR) -exit -no_splash -threads $(CHECK_THREADS)
+POPPY := poppy
+NETLIST_SIMULATE = $(POPPY) sim -nospecify --threads $(CHECK_THREADS) --top {top} -f {files}
+RTL_SIMULATE = $(POPPY) sim --threads $(CHECK_THREADS) --top {top} -f {files}
+
+.PHONY: checks checks-bad check-scan-shift check-scan-shift-tile check-scan-shift-top check-scan-shift-bad \
+  check-four-state check-four-state-netlist check-four-state-bad check-slvt check-slvt-bad \
+  check-utilization check-utilization-bad check-channels check-channels-bad \
+  check-clock-tree check-clock-tree-bad check-flat-timing check-flat-timing-bad \
+  check-bench-netlist check-bench-figures check-bench-figures-bad check-idle-power check-idle-power-bad \
+  check-ir-sum check-ir-sum-bad
+
+checks: check-scan-shift check-four-state check-four-state-netlist check-slvt check-utilization check-channels \
+  check-clock-tree check-flat-timing check-bench-figures check-idle-power check-ir-sum
+
+checks-bad: check-scan-shift-bad check-four-state-bad check-slvt-bad check-utilization-bad check-channels-bad \
+  check-clock-tree-bad check-flat-timing-bad check-bench-figures-bad check-idle-power-bad check-ir-sum-bad
+
+# inputs
+# Each level is taken at its last stage, final or placed, and its netlist is
+# written from that stage's database.
+last_stage = $(if $(wildcard $(1)/6_final.odb),6_final,3_place)
+TILE_STAGE ?= $(call last_stage,$(TILE_RESULTS))
+TOP_STAGE ?= $(call last_stage,$(TOP_RESULTS))
+TILE_NETLIST ?= $(CHECKS)/nlc_tile/$(TILE_STAGE).v
+TOP_NETLIST ?= $(CHECKS)/lancers_nlc/$(TOP_STAGE).v
+TILE_DEF ?= $(firstword $(wildcard $(TILE)/final/nlc_tile.def) $(TILE)/place.def)
+TOP_DEF ?= $(firstword $(wildcard $(TOP)/final/lancers_nlc.def) $(TOP)/place.def)
+TILE_LEF ?= $(TILE)/views/nlc_tile.lef
+TILE_SIGNOFF ?= build/signoff/nlc_tile
+TOP_SIGNOFF ?= build/signoff/lancers_nlc
+TILE_FINAL_NETLIST ?= $(TILE_SIGNOFF)/layout/final.v
+TOP_FINAL_NETLIST ?= $(TOP_SIGNOFF)/layout/final.v
+
+$(CHECKS)/nlc_tile/%.v: $(TILE_RESULTS)/%.odb flow/write_netlist.tcl
+	@mkdir -p $(@D)
+	ODB_FILE=$< NETLIST_DROP_PORTS= NETLIST_FILE=$@ $(CHECK_TOOL) flow/write_netlist.tcl > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
+
+$(CHECKS)/lancers_nlc/%.v: $(TOP_RESULTS)/%.odb flow/write_netlist.tcl
+	@mkdir -p $(@D)
+	ODB_FILE=$< NETLIST_DROP_PORTS= NETLIST_FILE=$@ $(CHECK_TOOL) flow/write_netlist.tcl > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
+
+# The kit models only the RVT cells, so the LVT and SLVT ones are renamed
+# copies, without the primitives that the RVT file already defines.
+KIT_MODELS = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_*.v))
+NETLIST_MODELS = $(CHECKS)/cells/asap7_R.v $(CHECKS)/cells/asap7_L.v $(CHECKS)/cells/asap7_SL.v
+TOP_MODELS = $(NETLIST_MODELS) rtl/models/fakeram_256x128.v rtl/models/fakeregfile_64x64.v
+
+$(CHECKS)/cells/asap7_R.v: $(KIT_MODELS)
+	@test -n "$^" || { echo "no cell models under $(FLOW_HOME)"; exit 1; }
+	@mkdir -p $(@D)
+	cat $^ > $@
+
+$(CHECKS)/cells/asap7_%.v: $(CHECKS)/cells/asap7_R.v
+	sed -e '/^primitive/,/^endprimitive/d' -e 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' $< > $@
+
+# scan shift through every chain
+SCAN_SHIFT = SIMULATE="$(NETLIST_SIMULATE)" python3 checks/scan_shift.py
+
+check-scan-shift: check-scan-shift-tile check-scan-shift-top
+
+check-scan-shift-tile: $(TILE_NETLIST) $(NETLIST_MODELS)
+	$(SCAN_SHIFT) --top nlc_tile --netlist $(TILE_NETLIST) $(addprefix --cells ,$(NETLIST_MODELS)) \
+	  --clocks core_clk --work $(CHECKS)/scan_shift/nlc_tile
+
+check-scan-shift-top: $(TOP_NETLIST) $(TILE_NETLIST) $(TOP_MODELS)
+	$(SCAN_SHIFT) --top lancers_nlc --netlist $(TOP_NETLIST) --netlist $(TILE_NETLIST) \
+	  $(addprefix --cells ,$(TOP_MODELS)) --work $(CHECKS)/scan_shift/lancers_nlc
+
+check-scan-shift-bad: $(NETLIST_MODELS)
+	! $(SCAN_SHIFT) --top scan_shift_case --netlist tests/cases/scan_shift.v \
+	  $(addprefix --cells ,$(NETLIST_MODELS)) --clocks core_clk --work $(CHECKS)/scan_shift/case
+
+# known outputs after reset
+FOUR_STATE = python3 checks/four_state.py
+
+check-four-state:
+	SIMULATE="$(RTL_SIMULATE)" $(FOUR_STATE) --level lancers_nlc \
+	  --files $(TOP_RTL) $(MEMORY_MODELS) tb/cells/ICGx2_ASAP7_75t_R.v --work $(CHECKS)/four_state/lancers_nlc.rtl
+	SIMULATE="$(RTL_SIMULATE)" $(FOUR_STATE) --level nlc_tile \
+	  --files $(TILE_RTL) tb/cells/ICGx2_ASAP7_75t_R.v --work $(CHECKS)/four_state/nlc_tile.rtl
+
+check-four-state-netlist: $(TOP_NETLIST) $(TILE_NETLIST) $(TOP_MODELS)
+	SIMULATE="$(NETLIST_SIMULATE)" $(FOUR_STATE) --level lancers_nlc \
+	  --files $(TOP_NETLIST) $(TILE_NETLIST) $(TOP_MODELS) --work $(CHECKS)/four_state/lancers_nlc.netlist
+	SIMULATE="$(NETLIST_SIMULATE)" $(FOUR_STATE) --level nlc_tile \
+	  --files $(TILE_NETLIST) $(NETLIST_MODELS) --work $(CHECKS)/four_state/nlc_tile.netlist
+
+check-four-state-bad:
+	! SIMULATE="$(RTL_SIMULATE)" $(FOUR_STATE) --level nlc_tile --files tests/cases/four_state.sv \
+	  --work $(CHECKS)/four_state/case
+
+# SLVT share of each level
+MACRO_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
+
+check-slvt:
+	DEF=$(TILE_DEF) $(CHECK_TOOL) checks/slvt_share.tcl
+	DEF=$(TOP_DEF) MACRO_LEFS="$(MACRO_LEFS) $(TILE_LEF)" $(CHECK_TOOL) checks/slvt_share.tcl
+
+check-slvt-bad:
+	! DEF=tests/cases/slvt_share.def $(CHECK_TOOL) checks/slvt_share.tcl
+
+# tile utilization and channels between tiles
+check-utilization:
+	DEF=$(TILE_DEF) $(CHECK_TOOL) checks/tile_utilization.tcl
+
+check-utilization-bad:
+	! DEF=tests/cases/tile_utilization.def $(CHECK_TOOL) checks/tile_utilization.tcl
+
+check-channels:
+	DEF=$(TOP_DEF) TILE_LEF=$(TILE_LEF) $(CHECK_TOOL) checks/channels.tcl
+
+check-channels-bad:
+	! DEF=tests/cases/channels.def TILE_LEF=$(TILE_LEF) $(CHECK_TOOL) checks/channels.tcl
+
+# clock tree and timing, flat over both levels
+FLAT = TOP_NETLIST=$(TOP_FINAL_NETLIST) TILE_NETLIST=$(TILE_FINAL_NETLIST)
+FLAT_CASE = TOP_NETLIST=tests/cases/flat_timing/lancers_nlc.v TILE_NETLIST=tests/cases/flat_timing/nlc_tile.v \
+  TOP_SPEF=tests/cases/flat_timing/lancers_nlc.spef TILE_SPEF=tests/cases/flat_timing/nlc_tile.spef \
+  SDC=tests/cases/flat_timing/func.sdc
+
+check-clock-tree:
+	$(FLAT) TOP_SPEF=$(TOP_SIGNOFF)/parasitics/SS.spef TILE_SPEF=$(TILE_SIGNOFF)/parasitics/SS.spef \
+	  SDC=constraints/lancers_nlc/func.sdc $(CHECK_TOOL) checks/clock_tree.tcl
+
+check-clock-tree-bad:
+	! $(FLAT_CASE) $(CHECK_TOOL) checks/clock_tree.tcl
+
+# every mode at both corners, all of them run even after a failure
+check-flat-timing:
+	@mkdir -p $(CHECKS); failed=0; \
+	for corner in SS FF; do for mode in func bypass shift; do \
+	  $(FLAT) TOP_SPEF=$(TOP_SIGNOFF)/parasitics/$$corner.spef TILE_SPEF=$(TILE_SIGNOFF)/parasitics/$$corner.spef \
+	    SDC=constraints/lancers_nlc/$$mode.sdc CORNER=$$corner $(CHECK_TOOL) checks/flat_timing.tcl \
+	    > $(CHECKS)/flat_timing.$$mode.$$corner.log 2>&1 || failed=1; \
+	  grep -E "^(FAIL|flat_timing|$$mode)" $(CHECKS)/flat_timing.$$mode.$$corner.log; \
+	done; done; test $$failed = 0
+
+check-flat-timing-bad:
+	! $(FLAT_CASE) CORNER=SS $(CHECK_TOOL) checks/flat_timing.tcl
+
+# bench figures and idle power on the final netlists
+BENCH_NETLIST = $(CHECKS)/bench
+POWER_RUNS := workload bypass idle
+
+$(BENCH_NETLIST)/files.f: $(TOP_FINAL_NETLIST) $(TILE_FINAL_NETLIST) $(TOP_MODELS) tb/nlc_tb.sv
+	@mkdir -p $(@D)
+	printf '%s\n' tb/nlc_tb.sv $(TOP_FINAL_NETLIST) $(TILE_FINAL_NETLIST) $(TOP_MODELS) > $@
+
+# the power runs also dump their activity
+check-bench-netlist: $(BENCH_NETLIST)/files.f
+	@for run in $(RUNS); do \
+	  dump=$$(case " $(POWER_RUNS) " in *" $$run "*) echo "-vcd $(BENCH_NETLIST)/$$run.vcd";; esac); \
+	  $(POPPY) sim -nospecify --threads $(CHECK_THREADS) --top nlc_tb -f $< +test=$$run +period_ns=0.941 $$dump \
+	    > $(BENCH_NETLIST)/$$run.log 2>&1; \
+	  echo "$$run: $$(tail -1 $(BENCH_NETLIST)/$$run.log)"; \
+	done
+
+check-bench-figures: check-bench-netlist
+	python3 checks/bench_figures.py --logs $(BENCH_NETLIST) $(RUNS)
+
+check-bench-figures-bad:
+	! python3 checks/bench_figures.py --logs tests/cases/bench_figures workload bypass
+
+check-idle-power: check-bench-netlist
+	$(FLAT) TOP_SPEF=$(TOP_SIGNOFF)/parasitics/TT.spef TILE_SPEF=$(TILE_SIGNOFF)/parasitics/TT.spef \
+	  SDC=constraints/lancers_nlc/func.sdc CORNER=TT WORKLOAD_LOG=$(BENCH_NETLIST)/workload.log \
+	  WORKLOAD_VCD=$(BENCH_NETLIST)/workload.vcd BYPASS_VCD=$(BENCH_NETLIST)/bypass.vcd IDLE_VCD=$(BENCH_NETLIST)/idle.vcd \
+	  $(CHECK_TOOL) checks/idle_power.tcl
+
+check-idle-power-bad:
+	! $(FLAT_CASE) CORNER=TT WORKLOAD_VCD=tests/cases/idle_power/workload.vcd \
+	  BYPASS_VCD=tests/cases/idle_power/bypass.vcd IDLE_VCD=tests/cases/idle_power/idle.vcd \
+	  $(CHECK_TOOL) checks/idle_power.tcl
+
+# static drop of both levels
+check-ir-sum:
+	python3 checks/ir_drop_sum.py $(TILE_SIGNOFF)/report.json $(TOP_SIGNOFF)/report.json
+
+check-ir-sum-bad:
+	! python3 checks/ir_drop_sum.py tests/cases/ir_drop_sum/nlc_tile.json tests/cases/ir_drop_sum/lancers_nlc.json
