@@ -4,6 +4,7 @@ SHELL := /bin/bash
 
 # synthesis, layout and equivalence recipes
 include tools/flow.mk
+include tools/checks.mk
 
 SIGNOFF_THREADS := 8
 RUNS := workload bypass idle bursts edges switch pwl_bypass bypass_toggle core_reset reg_reset axi restart
