@@ -624,7 +624,9 @@ class Block:
                 self.capture_index = 0
                 self.capture_start = cycle + 2
         elif address == CAP_INDEX:
-            self.check_core_reset_clear(cycle, 10)
+            # A core reset from the AWREADY cycle on only repeats the buffer
+            # read, so just one that starts next to the hold decision is refused.
+            self.check_core_reset_clear(cycle, -3)
             seen = [self.status[c][1] for c in range(cycle - 3, cycle)]
             if None in seen or len(set(seen + [int(self.capture_active)])) > 1:
                 raise ModelError("CAP_INDEX written at cycle %d as a capture starts or ends" % cycle)
@@ -743,7 +745,9 @@ class Block:
             if write.address in PWL or write.address == CAP_INDEX:
                 # the response may come at any point of its bound
                 write.completed = write.handshake + 8
-                self.quiet_until = write.handshake + 11
+                if write.address == CAP_INDEX and write.response == OKAY:
+                    write.completed = max(write.completed, self.staging_bound(2 * reg_cycle + 4))
+                self.quiet_until = write.completed + 3
                 self.completion = write
             else:
                 write.completed = reg_cycle + 2
@@ -758,6 +762,19 @@ class Block:
             if self.staged_read(read):
                 # served at an unknown point after the staging response
                 self.quiet_until = read.completed + 3
+
+    def staging_bound(self, cycle):
+        # A core reset in the core domain from the handshake edge to the end
+        # of the bound repeats the staging, which is then answered within 4
+        # reg_clk cycles of the core domain leaving reset.
+        bound = cycle // 2 + 7
+        for start in range(cycle - 2, min(2 * bound, self.length)):
+            if self.core_low(start) and not self.core_low(start - 1):
+                last = start
+                while last + 1 < self.length and self.core_low(last + 1):
+                    last += 1
+                return max(bound, (last + 3) // 2 + 4)
+        return bound
 
     def staged_read(self, operation):
         # A read of the staging registers that waits behind a CAP_INDEX

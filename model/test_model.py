@@ -5,9 +5,9 @@ import unittest
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from nlc_model import (READ, STATUS, SWITCH, WRITE, Block, Cycle, Operation, gain,  # noqa: E402
-                       join_sample, lane_weight, pack_weights, rnd, round_shift, sat, split_sample,
-                       symbol_output, unpack_weights)
+from nlc_model import (CAP_DATA, CAP_INDEX, OKAY, READ, STATUS, SWITCH, WRITE, Block, Cycle,  # noqa: E402
+                       ModelError, Operation, gain, join_sample, lane_weight, pack_weights, rnd,
+                       round_shift, sat, split_sample, symbol_output, unpack_weights)
 
 
 class Rounding(unittest.TestCase):
@@ -141,6 +141,31 @@ class RegisterReset(unittest.TestCase):
         self.assertEqual(operations[0].handshake, 100)
         self.assertTrue(operations[0].compare)
         self.assertEqual(operations[0].rdata, 0x8)
+
+
+class Staging(unittest.TestCase):
+    def block(self, reset_start, reset_cycles):
+        stimulus = [Cycle(int(cycle >= 8 and not reset_start <= cycle < reset_start + reset_cycles), 1, 0, 0, 0)
+                    for cycle in range(400)]
+        for cycle in range(8):
+            stimulus[cycle] = Cycle(0, 0, 0, 0, 0)
+        operations = [Operation(200, WRITE, CAP_INDEX, 9), Operation(200, READ, CAP_DATA[0])]
+        Block(stimulus, operations).run()
+        return operations
+
+    def test_reset_at_handshake_edge(self):
+        # the handshake edge opens cycle 204, so the core domain is in reset from there
+        write, read = self.block(202, 2)
+        self.assertEqual((write.handshake, write.response, write.completed), (101, OKAY, 109))
+        self.assertGreater(read.handshake, write.completed)
+
+    def test_long_reset_extends_the_bound(self):
+        write, _ = self.block(202, 20)
+        self.assertEqual(write.completed, (224 // 2) + 4)
+
+    def test_reset_near_hold_decision(self):
+        with self.assertRaises(ModelError):
+            self.block(201, 2)
 
 if __name__ == "__main__":
     unittest.main()

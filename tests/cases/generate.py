@@ -169,6 +169,20 @@ def random_words(rng):
     return [rng.getrandbits(128) for _ in range(4)]
 
 
+def small_words(rng):
+    def weight(values):
+        return rng.choice(values), rng.choice(values)
+    hidden = [[[weight((-1, 0, 1)) for _ in range(7)] for _ in range(2)] for _ in range(2)]
+    second = [[weight((-2, -1, 1, 2)) for _ in range(2)] for _ in range(2)]
+    return nlc.pack_weights(hidden, second)
+
+
+def small_source(rng, limit=40):
+    def pair():
+        return nlc.join_pair(*[[rng.randint(-limit, limit) for _ in range(4)] for _ in range(2)])
+    return pair
+
+
 def smooth_table(shift_act, coefficients):
     unit = (1 << shift_act) / 128
     offsets = []
@@ -270,7 +284,7 @@ def bursts():
 
 
 def edges():
-    run = Run("edges", 105, 4340)
+    run = Run("edges", 105, 5480)
     rng = run.rng
     fw = Firmware(run, 80)
     set_index = 20
@@ -312,6 +326,22 @@ def edges():
         fw.switch(1, set_index)
         run.traffic(cycle, cycle + 64, rng.choice(sources), train_rate=0.02)
         cycle += 64
+        fw.at(cycle - 40)
+
+    # rounding ties: small weights and inputs keep the sums unsaturated at
+    # SH1 and SH2 of 1 and 2, and a flat gain of 2^17 passes u through at
+    # SHA 17 and as u/4 at SHA 19, where bit 17 is the only bit under the half
+    small = small_source(rng)
+    fw.load_words(4 * (set_index + 1), small_words(rng))
+    fw.load_table([(1024, 0)] * 16)
+    run.traffic(cycle, fw.issue + 40, small)
+    cycle = fw.issue + 40
+    fw.at(cycle - 40)
+    for shifts in ((1, 17, 0), (2, 17, 0), (1, 17, 1), (2, 17, 2), (2, 19, 0), (1, 19, 1)):
+        fw.shift(shifts)
+        fw.switch(0, set_index + 1)
+        run.traffic(cycle, cycle + 100, small, train_rate=0.02)
+        cycle += 100
         fw.at(cycle - 40)
     assert cycle + 40 < run.length
     return run
@@ -660,6 +690,18 @@ def axi():
         run.operation(issue, nlc.READ, nlc.CAP_DATA[entry % 4])
         for address in nlc.CAP_DATA:
             fw.read(address)
+    fw.read(nlc.CAP_INDEX)
+    fw.read(nlc.STATUS)
+
+    # a two-cycle core reset that reaches the core domain at the handshake
+    # edge of a staging: the buffer read is repeated after it
+    fw.wait(20)
+    issue = fw.issue
+    run.core_reset(issue + 2, 2)
+    fw.write(nlc.CAP_INDEX, 77, gap=STAGED_GAP)
+    run.operation(issue, nlc.READ, nlc.CAP_DATA[1])
+    for address in nlc.CAP_DATA:
+        fw.read(address)
     fw.read(nlc.CAP_INDEX)
     fw.read(nlc.STATUS)
     assert fw.issue + 60 < run.length
