@@ -1,0 +1,81 @@
+Verification
+============
+
+The block is verified against a bit-exact reference model written from the
+specification. The model (``model/nlc_model.py``) computes the network for
+every symbol and simulates the ports cycle by cycle, including the resets,
+the switch decisions, the hold-offs, capture and the AXI slave. The
+generator ``tests/cases/generate.py`` builds twelve scenarios, runs the model
+and writes their stimulus and expected outputs into ``tests/cases``. The
+testbench ``tb/nlc_tb.sv``, written from the specification apart from the
+RTL, replays them against ``lancers_nlc`` and compares every output bit in
+every cycle and every AXI response.
+
+Runs
+----
+
+Each run and the review findings it covers are listed in
+``tests/cases/README.rst`` and in the review table. All twelve runs take
+about 3 s together in Verilator. Every run that passes samples gives a
+latency of 28 cycles, and the workload run gives 2,000 symbols per 1,000
+cycles.
+
+The tile is tested where it stands: its sign-off configuration names the
+same bench with the instance ``dut.u_tile_0``, and all eight copies are
+exercised.
+
+Coverage and mutants
+--------------------
+
+================================  ==============  ==============
+figure (sign-off function runs)   nlc_tile        lancers_nlc
+================================  ==============  ==============
+line coverage                     100%            100%
+branch coverage                   100%            100%
+mutants caught, all (bar 26/30)   29/30           29/30
+mutants caught, control (14/20)   17/20           19/20
+================================  ==============  ==============
+
+Every survivor of the first two draws was given a test where an input can
+show it. The ones that remain change nothing that any input to the top can
+show, for these reasons:
+
+* Tile 9, 95 and 103, top 97: the load enables of the activation's lookup
+  and product registers stuck at 1, or the hold path of the slope register
+  inverted. These registers are read only on the tile clock edge after
+  their load, and the stage before them loads the same value in both
+  designs. A difference needs a slot jump, which happens only on the fourth
+  edge after a stopped tile clock restarts, and a group whose activation
+  meets it has no valid live pair, so its corrections never reach
+  ``out_data``.
+* Tile 97: the write enable of shadow entry 7 inverted. Address and data of
+  the PWL bus change only at a PWL write, so the mutant writes entry 7 with
+  the data of its own last write within three tile clock edges, long before
+  any switch can copy the table.
+* Top 18: a constant of the activated rounding changed from 25 to 29. It
+  matters only for an activation shift of 26 and a product of exactly
+  -2^24, and the product of a 6-bit value and a 20-bit gain never reaches
+  it.
+
+Own checks
+----------
+
+The sign-off command covers the bench on RTL and netlists, coverage,
+mutants and equivalence. The project's own scripts in ``checks/`` cover a
+scan shift through every chain, a four-state run in which no control output
+is unknown after reset, and the targets in the README that the command does
+not measure. Each is seen to fail on a bad input kept in ``tests/cases``
+(``make checks-bad``).
+
+Known weaknesses
+----------------
+
+* The assertions in ``nlc_rf`` are disabled only by the tile's reset input,
+  so they fire in the first cycles of an RTL simulation started from random
+  state, before the reset has acted. Sign-off's gate-level runs carry no
+  assertions and are not affected.
+* The bench does not compare ``scan_out``, which the RTL ties to 0 while a
+  netlist carries the chains on it; the scan shift check covers the chains.
+* The bench checks AXI responses and read data but not the cycle of each
+  READY, which the outputs and read values would show only through the
+  effects of a write.
