@@ -1,5 +1,5 @@
 # synthesis by gatesyn, layout by laypnr through the stock flow's make stages
-FLOW_THREADS := 8
+FLOW_THREADS := 6
 FLOW_BUILD := build/flow
 GATESYN := gatesyn
 LAYPNR := /usr/local/bin/laypnr
@@ -7,7 +7,8 @@ TOOL_VERSIONS = $(shell $(GATESYN) --version; $(LAYPNR) --version)
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS)
 
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth-tile synth-top floorplan-tile place-tile views-tile floorplan-top place-top
+.PHONY: FORCE synth-tile synth-top floorplan-tile place-tile cts-tile route-tile final-tile gds-tile views-tile \
+  signoff-tile floorplan-top place-top cts-top grt-top route-top final-top
 
 # A stamp holds the hash of its inputs and the tool versions, and is rewritten
 # only when that changes, so stages rebuild by content and not by date.
@@ -34,6 +35,9 @@ TILE_ORFS = $(ORFS) DESIGN_CONFIG=flow/nlc_tile/config.mk WORK_HOME=$(TILE)
 synth-tile: $(TILE)/synth/nlc_tile.v
 floorplan-tile: $(TILE)/floorplan.def
 place-tile: $(TILE)/place.def
+cts-tile: $(TILE)/cts.def
+route-tile: $(TILE)/route.def
+final-tile gds-tile: $(TILE)/final/nlc_tile.def
 views-tile: $(TILE)/views/nlc_tile.lef
 
 $(TILE)/synth.stamp: tools/synth.tcl $(TILE_SDC) $(TILE_RTL) FORCE
@@ -66,15 +70,48 @@ $(TILE)/place.def: $(TILE)/place.stamp
 	$(TILE_ORFS) run RUN_SCRIPT=flow/report_placed.tcl RUN_LOG_NAME_STEM=3_timing
 	cat $(TILE)/reports/asap7/nlc_tile/base/placed_timing.txt | head -8
 
-$(TILE)/views.stamp: $(TILE)/place.def $(TILE)/place.stamp flow/write_views.tcl FORCE
+# laypnr's tree builder spends skew on setup unless -max_skew bounds it, and
+# the registers at the ports must stay near the mean arrival.
+TILE_CTS_ARGS := -sink_clustering_enable -repair_clock_nets -max_skew 40
+
+$(TILE)/cts.stamp: $(TILE)/place.def $(TILE)/place.stamp flow/pre_cts.tcl flow/post_cts.tcl FORCE
+	$(call stamp,$(TILE_CTS_ARGS))
+
+$(TILE)/cts.def: $(TILE)/cts.stamp
+	$(TILE_ORFS) do-cts CTS_ARGS="$(TILE_CTS_ARGS)"
+	$(call write_def,$(TILE_RESULTS)/4_cts.odb,$@)
+
+$(TILE)/route.stamp: $(TILE)/cts.def $(TILE)/cts.stamp FORCE
 	$(call stamp)
 
-# one session a corner
+$(TILE)/route.def: $(TILE)/route.stamp
+	$(TILE_ORFS) do-route
+	$(call write_def,$(TILE_RESULTS)/5_route.odb,$@)
+
+$(TILE)/final.stamp: $(TILE)/route.def $(TILE)/route.stamp FORCE
+	$(call stamp)
+
+# the final report writes the DEF, klayout streams the GDS from it
+$(TILE)/final/nlc_tile.def: $(TILE)/final.stamp
+	$(TILE_ORFS) do-finish
+	$(TILE_ORFS) do-gds
+	mkdir -p $(@D)
+	cp $(TILE_RESULTS)/6_final.gds $(@D)/nlc_tile.gds
+	cp $(TILE_RESULTS)/6_final.def $@
+
+$(TILE)/views.stamp: $(TILE)/final/nlc_tile.def $(TILE)/final.stamp flow/write_views.tcl FORCE
+	$(call stamp)
+
+# one session a corner, from the routed tile
 $(TILE)/views/nlc_tile.lef: $(TILE)/views.stamp
 	for corner in WC TC BC; do \
 	  $(TILE_ORFS) run RUN_SCRIPT=flow/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-	    VIEW_CORNER=$$corner VIEW_SOURCE=3_place VIEWS_DIR=$(abspath $(TILE)/views) || exit 1; \
+	    VIEW_CORNER=$$corner VIEW_SOURCE=6_final VIEW_ROUTED=1 VIEWS_DIR=$(abspath $(TILE)/views) || exit 1; \
 	done
+	cp $(TILE)/final/nlc_tile.gds $(TILE)/views/nlc_tile.gds
+
+signoff-tile: $(TILE)/final/nlc_tile.def
+	signoff run signoff/nlc_tile.toml -j $(FLOW_THREADS)
 
 # top
 # The tile is a black box in synthesis, though its RTL stays in the file list,
@@ -85,7 +122,10 @@ TOP_SDC := constraints/lancers_nlc/func.sdc
 TOP_RTL = $(call rtl_files,design.json)
 TOP_MACRO_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib \
   $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib
-TOP_ORFS = $(ORFS) DESIGN_CONFIG=flow/lancers_nlc/config.mk WORK_HOME=$(TOP) TILE_VIEWS=$(TILE)/views
+# noise_cures.tcl is sourced before the floorplan, and its setting stays in
+# the database for every later stage. route_eco.tcl ends detailed routing.
+TOP_ORFS = $(ORFS) DESIGN_CONFIG=flow/lancers_nlc/config.mk WORK_HOME=$(TOP) TILE_VIEWS=$(TILE)/views \
+  PRE_FLOORPLAN_TCL=tools/noise_cures.tcl POST_DETAIL_ROUTE_TCL=tools/route_eco.tcl
 
 synth-top: $(TOP)/synth/lancers_nlc.v
 floorplan-top: $(TOP)/floorplan.def
@@ -105,7 +145,7 @@ $(TOP)/synth/lancers_nlc.v: $(TOP)/synth.stamp
 $(TOP)/floorplan.stamp: $(TOP)/synth/lancers_nlc.v $(TILE)/views/nlc_tile.lef $(TILE)/views.stamp \
     flow/lancers_nlc/config.mk flow/lancers_nlc/outline.tcl flow/lancers_nlc/pins.tcl \
     flow/lancers_nlc/macros.tcl flow/lancers_nlc/pdn.tcl flow/lancers_nlc/bumps.tcl flow/scan_swap.tcl \
-    flow/tapcell.tcl $(TOP_SDC) FORCE
+    flow/tapcell.tcl tools/noise_cures.tcl $(TOP_SDC) FORCE
 	$(call stamp)
 
 $(TOP)/floorplan.def: $(TOP)/floorplan.stamp
@@ -123,6 +163,59 @@ $(TOP)/place.def: $(TOP)/place.stamp
 	$(call write_def,$(TOP_RESULTS)/3_place.odb,$@)
 	$(TOP_ORFS) run RUN_SCRIPT=flow/report_placed.tcl RUN_LOG_NAME_STEM=3_timing
 	cat $(TOP)/reports/asap7/lancers_nlc/base/placed_timing.txt | head -8
+
+# Each stage of the top after placement writes a summary of slack by corner,
+# clock latency and skew beside its DEF. The tree's skew is bounded as in the
+# tile.
+TOP_REPORTS := $(TOP)/reports/asap7/lancers_nlc/base
+TOP_CTS_ARGS := -sink_clustering_enable -repair_clock_nets -max_skew 50
+report_top = $(TOP_ORFS) run RUN_SCRIPT=flow/lancers_nlc/report_stage.tcl RUN_LOG_NAME_STEM=$(1)_summary \
+  REPORT_STAGE=$(1) > /dev/null && head -6 $(TOP_REPORTS)/$(1)_summary.txt
+
+cts-top: $(TOP)/cts.def
+grt-top: $(TOP)/grt.def
+route-top: $(TOP)/route.def
+final-top: $(TOP)/final/lancers_nlc.def
+
+$(TOP)/cts.stamp: $(TOP)/place.def $(TOP)/place.stamp flow/pre_cts.tcl flow/post_cts.tcl \
+    flow/lancers_nlc/post_cts.tcl FORCE
+	$(call stamp,$(TOP_CTS_ARGS))
+
+$(TOP)/cts.def: $(TOP)/cts.stamp
+	$(TOP_ORFS) do-cts CTS_ARGS="$(TOP_CTS_ARGS)"
+	$(call write_def,$(TOP_RESULTS)/4_cts.odb,$@)
+	$(call report_top,4_cts)
+
+# judged here, before detailed routing: overflow, congestion and a picture
+$(TOP)/grt.stamp: $(TOP)/cts.def $(TOP)/cts.stamp flow/lancers_nlc/fastroute.tcl FORCE
+	$(call stamp)
+
+$(TOP)/grt.def: $(TOP)/grt.stamp
+	$(TOP_ORFS) do-grt
+	$(call write_def,$(TOP_RESULTS)/5_1_grt.odb,$@)
+	$(call report_top,5_1_grt)
+	grep -E 'GRT-0096|overflow' $(TOP)/logs/asap7/lancers_nlc/base/5_1_grt.log | tail -4
+	LEVEL=lancers_nlc DEF=$@ TILE_LEF=$(TILE)/views/nlc_tile.lef IMAGE=$(TOP_REPORTS)/5_1_grt.png \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(FLOW_THREADS) flow/lancers_nlc/picture.tcl > $(@D)/picture.log 2>&1
+
+$(TOP)/route.stamp: $(TOP)/grt.def $(TOP)/grt.stamp tools/route_eco.tcl FORCE
+	$(call stamp)
+
+$(TOP)/route.def: $(TOP)/route.stamp
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call write_def,$(TOP_RESULTS)/5_route.odb,$@)
+	$(call report_top,5_route)
+
+# The tiles' layout comes from their own GDS, the memories have none.
+$(TOP)/final.stamp: $(TOP)/route.def $(TOP)/route.stamp $(TILE)/views/nlc_tile.gds FORCE
+	$(call stamp)
+
+$(TOP)/final/lancers_nlc.def: $(TOP)/final.stamp
+	$(TOP_ORFS) do-finish
+	$(TOP_ORFS) do-gds ADDITIONAL_GDS=$(abspath $(TILE)/views/nlc_tile.gds)
+	mkdir -p $(@D)
+	cp $(TOP_RESULTS)/6_final.gds $(@D)/lancers_nlc.gds
+	cp $(TOP_RESULTS)/6_final.def $@
 
 # equivalence of the placed netlists with the RTL, in functional mode
 .PHONY: equivalence-tile equivalence-top
