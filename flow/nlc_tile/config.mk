@@ -11,6 +11,12 @@ export LEVEL_SDC = $(SDC_FILE)
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 
+# corners
+# Repairs after the tree see setup at the slow corner and hold at the fast one.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
 # The platform assigns its own list after this file, and DFFHQx4 has no scan twin.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
   DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL*
@@ -35,3 +41,14 @@ export SCAN_CHAINS = {core_clk 0 2}
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = flow/repair_placed.tcl
 export PATH_GROUPS = rf_read
+
+# clock tree
+# Timing is repaired in the POST_CTS hook, after the port budgets have been
+# moved to the tree's mean arrival. scan_en is freed there so that hold is
+# repaired on the scan paths too.
+export PRE_CTS_TCL = flow/pre_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/post_cts.tcl
+export UNCASE_PORTS = scan_en
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 10

@@ -1,0 +1,22 @@
+# port budgets follow the tree
+# The budgets count from the mean arrival at the registers, which exists only
+# once the tree is built, so the constraints are read again.
+set ::clock_tree_built 1
+read_sdc $::env(LEVEL_SDC)
+set_propagated_clock [all_clocks]
+
+# Ports held by case analysis in the functional constraints (scan_en) are freed,
+# so that the scan paths of shift mode get hold repair as well. Their own paths
+# stay untimed, since every mode holds them constant.
+if {[info exists ::env(UNCASE_PORTS)] && $::env(UNCASE_PORTS) ne ""} {
+  unset_case_analysis [get_ports $::env(UNCASE_PORTS)]
+  set_false_path -from [get_ports $::env(UNCASE_PORTS)]
+}
+
+# setup and hold at both corners
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
