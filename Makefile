@@ -35,17 +35,14 @@ check-cases:
 
 # testbench on the RTL, in two-state simulation
 build/bench/obj/Vnlc_tb: tb/nlc_tb.sv $(RTL) $(MEMORY_MODELS) $(CELL_MODELS)
+	mkdir -p build/bench
 	verilator --binary --timing --top-module nlc_tb -Mdir $(@D) -j 4 $^ > build/bench/build.log 2>&1 || { tail -20 build/bench/build.log; exit 1; }
 
-bench: | build/bench
 bench: build/bench/obj/Vnlc_tb
 	@for run in $(TEST); do \
 	  build/bench/obj/Vnlc_tb +test=$$run +period_ns=0.941 > build/bench/$$run.log 2>&1; \
 	  if [ "$$(grep -v '^- ' build/bench/$$run.log | tail -1)" = "BENCH PASS" ]; then echo "pass  $$run"; else echo "FAIL  $$run"; grep -m5 -i 'mismatch\|fail\|error' build/bench/$$run.log; failed=1; fi; \
 	done; test -z "$$failed"
-
-build/bench:
-	mkdir -p $@
 
 # sign-off groups that need only the sources
 signoff-function:
