@@ -14,6 +14,7 @@ design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(op
 RTL := $(call design_files,design.json)
 MEMORY_MODELS := rtl/models/fakeram_256x128.v rtl/models/fakeregfile_64x64.v
 CELL_MODELS := tb/cells/ICGx2_ASAP7_75t_R.v
+BENCH_CHECKS := tb/nlc_rf_checks.sv
 
 all: place-tile place-top
 
@@ -34,7 +35,7 @@ check-cases:
 	@echo "vectors equal a fresh generation"
 
 # testbench on the RTL, in two-state simulation
-build/bench/obj/Vnlc_tb: tb/nlc_tb.sv $(RTL) $(MEMORY_MODELS) $(CELL_MODELS)
+build/bench/obj/Vnlc_tb: tb/nlc_tb.sv $(BENCH_CHECKS) $(RTL) $(MEMORY_MODELS) $(CELL_MODELS)
 	mkdir -p build/bench
 	verilator --binary --timing --top-module nlc_tb -Mdir $(@D) -j 4 $^ > build/bench/build.log 2>&1 || { tail -20 build/bench/build.log; exit 1; }
 

@@ -68,8 +68,8 @@ Findings
        a sample was overwritten before tile 0 read it.
      - The broadcast carries a three-bit slot count; the ring has 16 sample
        entries and one hidden entry.
-     - ``workload`` bit-exact over many groups; ring-overwrite assertion in
-       ``nlc_rf``
+     - ``workload`` bit-exact over many groups; ring-overwrite assertions
+       bound into ``nlc_rf`` in ``make bench``
    * - R7
      - medium
      - A core reset alone cleared the bank pointer and the PWL copies while
@@ -162,4 +162,4 @@ Deviation
        schedule reads 16 sample entries and one hidden entry.
      - The register file has 17 entries; seven more would hold nothing that
        a lane reads.
-     - ``workload`` bit-exact; ring-overwrite assertion
+     - ``workload`` bit-exact; ring-overwrite assertions

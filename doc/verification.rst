@@ -70,10 +70,12 @@ not measure. Each is seen to fail on a bad input kept in ``tests/cases``
 Known weaknesses
 ----------------
 
-* The assertions in ``nlc_rf`` are disabled only by the tile's reset input,
-  so they fire in the first cycles of an RTL simulation started from random
-  state, before the reset has acted. Sign-off's gate-level runs carry no
-  assertions and are not affected.
+* The register-file assertions (ring reads within the last five pairs
+  written, hidden entry read in the cycle after its write) stand in
+  ``tb/nlc_rf_checks.sv`` and are bound into every ``nlc_rf`` by ``make
+  bench`` only. In the RTL they fired before the first reset when sign-off
+  simulated netlists from a random start (the top's netlist carries the
+  tiles as RTL), so they are not part of the design's files.
 * The bench does not compare ``scan_out``, which the RTL ties to 0 while a
   netlist carries the chains on it; the scan shift check covers the chains.
 * The bench checks AXI responses and read data but not the cycle of each

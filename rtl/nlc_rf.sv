@@ -75,16 +75,4 @@ module nlc_rf #(
     end
   end
 
-  // ring reads stay within the five pairs written last
-  for (genvar lane = 0; lane < LANES; lane++) begin : window
-    assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
-      $past(reset_n) |-> 3'($past(ring_pointer) - read_address_q[lane][3:1]) <= 3'd4);
-  end
-
-  // the hidden entry is read in the cycle after its write
-  for (genvar index = 0; index < LANES/2; index++) begin : hidden_window
-    assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
-      read_address_hidden_q[index] |-> $past(hidden_write));
-  end
-
 endmodule
