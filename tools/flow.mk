@@ -216,6 +216,7 @@ $(TOP)/final/lancers_nlc.def: $(TOP)/final.stamp
 	mkdir -p $(@D)
 	cp $(TOP_RESULTS)/6_final.gds $(@D)/lancers_nlc.gds
 	cp $(TOP_RESULTS)/6_final.def $@
+	$(call report_top,6_final)
 
 # equivalence of the placed netlists with the RTL, in functional mode
 .PHONY: equivalence-tile equivalence-top

@@ -1,0 +1,16 @@
+# ECO after detailed routing
+# The budgets are read again from the routed tree, and the ends that miss on
+# extracted wires are repaired, routed and extracted again by laypnr, which
+# takes back rounds that lose. The router's last markers are mended after.
+set ::clock_tree_built 1
+read_sdc $::env(LEVEL_SDC)
+set_propagated_clock [all_clocks]
+if {[info exists ::env(UNCASE_PORTS)] && $::env(UNCASE_PORTS) ne ""} {
+  unset_case_analysis [get_ports $::env(UNCASE_PORTS)]
+  set_false_path -from [get_ports $::env(UNCASE_PORTS)]
+}
+set_dont_use $::env(DONT_USE_CELLS)
+
+repair_routed_timing -setup_margin $::env(ROUTE_SETUP_MARGIN) -hold_margin $::env(ROUTE_HOLD_MARGIN) \
+  -extract_args [list -ext_model_file $::env(RCX_RULES)]
+utl::info FLW 971 "[finish_route] router markers left"
