@@ -1,8 +1,10 @@
 # bump sources
-# VDD and VSS bumps each stand on a 50 um grid, VSS shifted by 25 um both
-# ways, as 16 um pads on M9. Sign-off feeds each rail at points on the M9
-# straps under its pads: three points along each strap, at the pad's center
-# and 6 um to either side. Pads that would cross the die edge are left out.
+# VDD and VSS bumps each stand on a 50 um grid as 16 um pads on M9. VSS is
+# shifted by 25 um up and by 30 um across, and VDD starts 20 um from the west
+# edge, so that both rails have a column beside the east edge, where the
+# delay line sits. Sign-off feeds each rail at points on the M9 straps under
+# its pads: three points along each strap, at the pad's center and 6 um to
+# either side. Pads that would cross the die edge are left out.
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set width [ord::dbu_to_microns [$die xMax]]
@@ -12,7 +14,7 @@ set pitch 50.0
 
 set sources [open $::env(RESULTS_DIR)/power_sources.toml w]
 puts $sources "\[power\]"
-foreach {net offset} {VDD 25.0 VSS 50.0} {
+foreach {net across up} {VDD 20.0 25.0 VSS 50.0 50.0} {
   set straps {}
   foreach swire [[$block findNet $net] getSWires] {
     foreach box [$swire getWires] {
@@ -21,8 +23,8 @@ foreach {net offset} {VDD 25.0 VSS 50.0} {
     }
   }
   set points {}
-  for {set x $offset} {$x + $pad / 2 <= $width} {set x [expr {$x + $pitch}]} {
-    for {set y $offset} {$y + $pad / 2 <= $height} {set y [expr {$y + $pitch}]} {
+  for {set x $across} {$x + $pad / 2 <= $width} {set x [expr {$x + $pitch}]} {
+    for {set y $up} {$y + $pad / 2 <= $height} {set y [expr {$y + $pitch}]} {
       foreach strap [lsort -unique $straps] {
         set middle [expr {([lindex $strap 0] + [lindex $strap 1]) / 2}]
         if {abs($middle - $x) > $pad / 2} continue

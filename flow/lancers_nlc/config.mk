@@ -12,6 +12,14 @@ export LEVEL_SDC = $(SDC_FILE)
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 
+# corners
+# Repair sees the slow and the fast corner together, with the memories and the
+# tile in both; the memories have a typical view only.
+MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS) $(TILE_VIEWS)/nlc_tile_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS) $(TILE_VIEWS)/nlc_tile_fast.lib
+
 # The platform assigns its own list after this file, and DFFHQx4 has no scan twin.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
   DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL*
@@ -19,15 +27,14 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
 # macros
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
   $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(TILE_VIEWS)/nlc_tile.lef
-export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
-  $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(TILE_VIEWS)/nlc_tile_slow.lib
+export ADDITIONAL_LIBS = $(MACRO_LIBS) $(TILE_VIEWS)/nlc_tile_slow.lib
 export GDS_ALLOW_EMPTY = fake.*
 
 # floorplan
 # outline.tcl writes the outline from the tile's abstract and these gaps,
 # which macros.tcl places the tiles by.
 export TILE_GAP = 10.368
-export CENTER_CHANNEL = 10.8
+export CENTER_CHANNEL = 11.88
 export OUTLINE_FILE = $(WORK_HOME)/outline.mk
 -include $(OUTLINE_FILE)
 export IO_CONSTRAINTS = flow/lancers_nlc/pins.tcl
@@ -42,6 +49,7 @@ export POST_PDN_TCL = flow/lancers_nlc/bumps.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4
+export FASTROUTE_TCL = flow/lancers_nlc/fastroute.tcl
 
 # placement
 export PLACE_DENSITY = 0.55
@@ -52,3 +60,22 @@ export SCAN_BLOCKS = {u_tile_0 0 2} {u_tile_1 2 2} {u_tile_2 4 2} {u_tile_3 6 2}
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = flow/repair_placed.tcl
 export PATH_GROUPS =
+
+# clock tree
+# Repair waits for the port budgets, which follow the built tree. scan_en is
+# freed there, so the scan paths get hold repair and scan_en a buffer tree.
+export PRE_CTS_TCL = flow/pre_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/lancers_nlc/post_cts.tcl
+export UNCASE_PORTS = scan_en
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 15
+
+# routing
+# After detailed routing, timing is read on extracted wires and repaired
+# with these margins (ps).
+export ROUTE_SETUP_MARGIN = 5
+export ROUTE_HOLD_MARGIN = 10
+
+# final report
+export PRE_FINAL_REPORT_TCL = flow/lancers_nlc/final_rc.tcl

@@ -16,10 +16,13 @@ set array_width [expr {4 * $tile_width + 3 * $::env(TILE_GAP)}]
 set array_height [expr {2 * max($tile_height, $bank_height) + $::env(CENTER_CHANNEL)}]
 
 # die at 3:2
-# Each side holds its memories and about 12 um of logic beside them; the
+# Each side holds its memories and rows for their logic beside them. Both the
+# memories and the tiles keep a 2 um halo, and a row under 14 um gets no tap,
+# so the rows are given 16 um to stay above that after the tiles snap. The
 # north and south strips take what 3:2 leaves, at least 12 um each.
 set margin 1.08
-set side [expr {[ord::dbu_to_microns [$bank getWidth]] + 12 + $margin}]
+set halo 2.0
+set side [expr {[ord::dbu_to_microns [$bank getWidth]] + 2 * $halo + 16 + $margin}]
 set width [expr {$array_width + 2 * $side}]
 set height [expr {$width / 1.5}]
 if {$height < $array_height + 24 + 2 * $margin} {

@@ -16,7 +16,7 @@ define_pdn_grid -name die -voltage_domains CORE -pins M9
 add_pdn_stripe -grid die -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid die -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid die -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
-add_pdn_stripe -grid die -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
+add_pdn_stripe -grid die -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid die -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 2
 add_pdn_stripe -grid die -layer M8 -width 2.0 -spacing 2.0 -pitch 8 -offset 2
 add_pdn_stripe -grid die -layer M9 -width 2.0 -spacing 2.0 -pitch 8 -offset 2
@@ -34,8 +34,14 @@ define_pdn_grid -name tiles -voltage_domains CORE -macro -cells nlc_tile -halo {
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # memories
-# Their pins are M4 straps, which M5 straps over them cross.
+# Their pins are M4 straps, which M5 straps over them cross. Each memory's
+# current enters at its center, so the grid over it is made dense from M5 to
+# M7: with the die's own M5 to M7 the delay line dropped 25 mV.
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeram_256x128 fakeregfile_64x64} -halo {2 2 2 2}
-add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+add_pdn_stripe -grid memories -layer M5 -width 0.312 -spacing 0.096 -pitch 1.35 -offset 0.3
+add_pdn_stripe -grid memories -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
+add_pdn_stripe -grid memories -layer M7 -width 0.544 -spacing 0.256 -pitch 1.6 -offset 0.5
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
+add_pdn_connect -grid memories -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid memories -layers {M7 M8}

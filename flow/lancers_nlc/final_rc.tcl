@@ -1,0 +1,5 @@
+# M8 and M9 carry only the grid, and the platform gives them no resistance,
+# which stops the drop analysis of the final report. The values are the
+# extraction rules' (kohm per um, as the platform's other layers).
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3

@@ -1,0 +1,30 @@
+# reg_clk delayed to core_clk
+# reg_clk reaches its registers through no clock gate and some 220 ps before
+# core_clk, and the tree builder does not wait for core_clk on the crossings.
+# A chain of buffers after the port brings its mean arrival at the slow corner
+# to that of core_clk, so the crossings into the memories need little hold
+# repair.
+set ::clock_tree_built 1
+read_sdc $::env(LEVEL_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set port [[ord::get_db_block] findBTerm reg_clk]
+set box [[lindex [$port getBPins] 0] getBBox]
+set location [list [ord::dbu_to_microns [$box xMin]] [expr {[ord::dbu_to_microns [$box yMin]] - 3}]]
+set gap [expr {[mean_clock_arrival core_clk slow] - [mean_clock_arrival reg_clk slow]}]
+set count 0
+set step 30.0
+while {$gap > $step / 2 && $count < 16} {
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets [[$port getNet] getName]] -location $location \
+    -buffer_name reg_clk_delay -net_name reg_clk_delay
+  estimate_parasitics -placement
+  set before $gap
+  set gap [expr {[mean_clock_arrival core_clk slow] - [mean_clock_arrival reg_clk slow]}]
+  set step [expr {$before - $gap}]
+  incr count
+}
+utl::info FLW 961 "reg_clk delayed by $count buffers, [format %.1f $gap] ps before core_clk at the slow corner"
+detailed_placement
+
+source flow/post_cts.tcl
