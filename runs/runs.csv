@@ -6,8 +6,8 @@ lancers_nlc-02,lancers_nlc,placement,89.0,0,,,,,add6c81,ideal clocks at SS with 
 nlc_tile-03,nlc_tile,cts,26.2,0,10.0,,,2207,ff81265,estimated wires; latency 204-224 ps and skew 19.7 ps; 613 hold buffers; scan_en freed for hold with a false path from the port
 nlc_tile-04,nlc_tile,route,27.8,0,5.1,0,0,2234,ff81265,flow's final report on extracted wires; core_clk pin moved inside the die onto an M5 track; 15525 cells; utilization 52.6%; SLVT 8.5%
 nlc_tile-05,nlc_tile,signoff,32.9,0,4.0,0,0,2234,ff81265,SIGNOFF PASS (26 checks); latency 193 ps; skew 17.7 ps; IR drop 0.13%; 5.68 mW
-lancers_nlc-03,lancers_nlc,cts,60.7,0,13.2,,,1463,ae8937b,estimated wires on the final floorplan and the routed tile views; reg_clk delayed by 6 BUFx4 to the mean arrival of core_clk; skew bound 50 ps
-lancers_nlc-04,lancers_nlc,grt,45.9,0,13.9,5144,,1674,ae8937b,tracks over the 85% adjusted capacity on 4187 edges and none over raw capacity; tightest 133%; center channel 11.88 um; die M6 pitch 5.4 um; noise cures off
-lancers_nlc-05,lancers_nlc,route,9.0,0,11.2,0,0,1675,ae8937b,flow's extraction after the ECO; clock pins moved inside the die onto M5 tracks; 11648 cells; SLVT 2.6%; GDS merged with the tile's
-lancers_nlc-06,lancers_nlc,signoff,62.0,0,10.8,0,0,1672,ae8937b,SIGNOFF FAIL (26 passed): gatesim; crossings (clocks not declared related); ir 3.61%; record; latency 401 ps; skew 46 ps; 75.8 mW
-lancers_nlc-07,lancers_nlc,signoff,47.5,0,8.4,0,,1674,ae8937b,partial runs on the rebuilt layout (dense memory grid; VDD bumps from x = 20 um): ir 0.59% VDD and 0.92% VSS; crossings slack clocks routing lvs equiv pass; drc not rerun; latency 400 ps; skew 37 ps
+lancers_nlc-03,lancers_nlc,cts,60.7,0,13.2,,,1463,6bc37ab,estimated wires on the final floorplan and the routed tile views; reg_clk delayed by 6 BUFx4 to the mean arrival of core_clk; skew bound 50 ps
+lancers_nlc-04,lancers_nlc,grt,45.9,0,13.9,5144,,1674,6bc37ab,tracks over the 85% adjusted capacity on 4187 edges and none over raw capacity; tightest 133%; center channel 11.88 um; die M6 pitch 5.4 um; noise cures off
+lancers_nlc-05,lancers_nlc,route,9.0,0,11.2,0,0,1675,6bc37ab,flow's extraction after the ECO; clock pins moved inside the die onto M5 tracks; 11648 cells; SLVT 2.6%; GDS merged with the tile's
+lancers_nlc-06,lancers_nlc,signoff,62.0,0,10.8,0,0,1672,6bc37ab,SIGNOFF FAIL (26 passed): gatesim; crossings (clocks not declared related); ir 3.61%; record; latency 401 ps; skew 46 ps; 75.8 mW
+lancers_nlc-07,lancers_nlc,signoff,47.5,0,8.4,0,,1674,6bc37ab,partial runs on the rebuilt layout (dense memory grid; VDD bumps from x = 20 um): ir 0.59% VDD and 0.92% VSS; crossings slack clocks routing lvs equiv pass; drc not rerun; latency 400 ps; skew 37 ps
