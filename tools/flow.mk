@@ -218,6 +218,22 @@ $(TOP)/final/lancers_nlc.def: $(TOP)/final.stamp
 	cp $(TOP_RESULTS)/6_final.def $@
 	$(call report_top,6_final)
 
+# the top's views for chip integration, one session a corner
+views-top: $(TOP)/views/lancers_nlc.lef
+
+$(TOP)/views.stamp: $(TOP)/final/lancers_nlc.def $(TOP)/final.stamp flow/write_views.tcl \
+    flow/lancers_nlc/write_views.tcl FORCE
+	$(call stamp)
+
+$(TOP)/views/lancers_nlc.lef: $(TOP)/views.stamp
+	for corner in WC TC BC; do \
+	  name=$$(case $$corner in WC) echo slow;; TC) echo typical;; BC) echo fast;; esac); \
+	  $(TOP_ORFS) run RUN_SCRIPT=flow/lancers_nlc/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    VIEW_CORNER=$$corner VIEW_SOURCE=6_final VIEW_ROUTED=1 VIEWS_DIR=$(abspath $(TOP)/views) \
+	    VIEW_EXTRA_LIBS="$(TOP_MACRO_LIBS) $(abspath $(TILE)/views)/nlc_tile_$$name.lib" || exit 1; \
+	done
+	cp $(TOP)/final/lancers_nlc.gds $(TOP)/views/lancers_nlc.gds
+
 # equivalence of the placed netlists with the RTL, in functional mode
 .PHONY: equivalence-tile equivalence-top
 equivalence-tile: $(TILE)/place.def
