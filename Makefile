@@ -16,7 +16,7 @@ MEMORY_MODELS := rtl/models/fakeram_256x128.v rtl/models/fakeregfile_64x64.v
 CELL_MODELS := tb/cells/ICGx2_ASAP7_75t_R.v
 BENCH_CHECKS := tb/nlc_rf_checks.sv
 
-all: place-tile place-top
+all: views
 
 # reference model and vectors
 model-test:
@@ -58,3 +58,27 @@ signoff-early: place-tile synth-top
 test: model-test check-cases bench
 
 ci: test signoff-function place-tile equivalence-tile signoff-early check-floorplan-tile check-floorplan-damage
+
+# every level from a clean checkout to GDS, each signed off whole, tile first,
+# then the project's own checks on the signed-off layouts
+signoff:
+	$(MAKE) final-tile views-tile
+	signoff run signoff/nlc_tile.toml -j $(SIGNOFF_THREADS)
+	$(MAKE) final-top
+	signoff run signoff/lancers_nlc.toml -j $(SIGNOFF_THREADS)
+	$(MAKE) checks
+
+# hand-off views for chip integration
+HANDOFF := build/handoff
+.PHONY: views
+views: views-tile views-top
+	mkdir -p $(HANDOFF)/nlc_tile $(HANDOFF)/lancers_nlc
+	cp build/flow/nlc_tile/views/nlc_tile.lef build/flow/nlc_tile/views/nlc_tile.gds build/flow/nlc_tile/views/nlc_tile_*.lib $(HANDOFF)/nlc_tile/
+	cp build/flow/lancers_nlc/views/lancers_nlc.lef build/flow/lancers_nlc/views/lancers_nlc.gds build/flow/lancers_nlc/views/lancers_nlc_*.lib $(HANDOFF)/lancers_nlc/
+	cp constraints/nlc_tile/*.sdc $(HANDOFF)/nlc_tile/
+	cp constraints/lancers_nlc/*.sdc $(HANDOFF)/lancers_nlc/
+	for level in nlc_tile lancers_nlc; do \
+	  test -f build/signoff/$$level/layout/final.v || { echo "run make signoff first: no signed-off netlist of $$level"; exit 1; }; \
+	  cp build/signoff/$$level/layout/final.v $(HANDOFF)/$$level/$$level.v; \
+	  for corner in SS TT FF; do cp build/signoff/$$level/parasitics/$$corner.spef $(HANDOFF)/$$level/$$level.$$corner.spef; done; \
+	done

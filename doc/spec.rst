@@ -478,6 +478,12 @@ grid. With 10.4 um between tiles in a row and a center channel of 10.8 um,
 the die is 312.8 x 209.5 um. The planned size of the block is corrected to
 about 15,000 placed cells per tile and 12,000 of the top's own.
 
+The outline was frozen with the RTL after the first full pass (run
+nlc_tile-06). The routed tile held 2,259 um2 of cells and taps, which at 58%
+asks for 3,895 um2 of core. The smallest die on the 1.728 um and 4.32 um
+grids within 2:3 that holds this much core is 53.568 x 82.080 um (4,397 um2,
+with 4,108 um2 of core), and the tile was laid out again on it.
+
 The tiles route signals on M1 to M6, the top on M1 to M7; M8 and M9 carry
 power only.
 

@@ -17,7 +17,7 @@ macro_mw.fakeregfile_64x64 = 0.9
 # The bumps: VDD and VSS each on a 50 um pitch, fed at three points along
 # each M9 strap under a 16 um pad. Written by flow/lancers_nlc/bumps.tcl
 # (the floorplan's POST_PDN hook, into power_sources.toml beside the
-# floorplan) for the 328.32 x 220.32 um die, with VDD columns from x = 20 um.
+# floorplan) for the 321.408 x 216.000 um die, with VDD columns from x = 20 um.
 sources.VDD = [
   ["M9", 15.080, 19.000],
   ["M9", 15.080, 25.000],
@@ -163,30 +163,6 @@ sources.VDD = [
   ["M9", 271.080, 169.000],
   ["M9", 271.080, 175.000],
   ["M9", 271.080, 181.000],
-  ["M9", 319.080, 19.000],
-  ["M9", 319.080, 25.000],
-  ["M9", 319.080, 31.000],
-  ["M9", 327.080, 19.000],
-  ["M9", 327.080, 25.000],
-  ["M9", 327.080, 31.000],
-  ["M9", 319.080, 69.000],
-  ["M9", 319.080, 75.000],
-  ["M9", 319.080, 81.000],
-  ["M9", 327.080, 69.000],
-  ["M9", 327.080, 75.000],
-  ["M9", 327.080, 81.000],
-  ["M9", 319.080, 119.000],
-  ["M9", 319.080, 125.000],
-  ["M9", 319.080, 131.000],
-  ["M9", 327.080, 119.000],
-  ["M9", 327.080, 125.000],
-  ["M9", 327.080, 131.000],
-  ["M9", 319.080, 169.000],
-  ["M9", 319.080, 175.000],
-  ["M9", 319.080, 181.000],
-  ["M9", 327.080, 169.000],
-  ["M9", 327.080, 175.000],
-  ["M9", 327.080, 181.000],
 ]
 sources.VSS = [
   ["M9", 43.080, 44.000],
@@ -334,6 +310,7 @@ sources.VSS = [
   ["M9", 307.080, 200.000],
   ["M9", 307.080, 206.000],
 ]
+
 
 [[mode]]
 name = "func"

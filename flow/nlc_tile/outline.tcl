@@ -25,6 +25,13 @@ set margin 1.08
 set width [expr {1.728 * ceil((sqrt($core / 1.5) + 2 * $margin) / 1.728)}]
 set height [expr {4.32 * ceil((1.5 * sqrt($core / 1.5) + 2 * $margin) / 4.32)}]
 
+# frozen outline
+# From the RTL freeze on, the outline comes from the routed area of the first
+# full pass and no longer follows synthesis.
+if {[info exists ::env(TILE_FROZEN_OUTLINE)]} {
+  lassign $::env(TILE_FROZEN_OUTLINE) width height
+}
+
 set outline [open $::env(OUTLINE_FILE) w]
 puts $outline "# synthesized area [format %.1f $area] um2, core [format %.1f $core] um2"
 puts $outline "export DIE_AREA = 0 0 [format %.3f $width] [format %.3f $height]"
