@@ -11,3 +11,5 @@ lancers_nlc-04,lancers_nlc,grt,45.9,0,13.9,5144,,1674,6bc37ab,tracks over the 85
 lancers_nlc-05,lancers_nlc,route,9.0,0,11.2,0,0,1675,6bc37ab,flow's extraction after the ECO; clock pins moved inside the die onto M5 tracks; 11648 cells; SLVT 2.6%; GDS merged with the tile's
 lancers_nlc-06,lancers_nlc,signoff,62.0,0,10.8,0,0,1672,6bc37ab,SIGNOFF FAIL (26 passed): gatesim; crossings (clocks not declared related); ir 3.61%; record; latency 401 ps; skew 46 ps; 75.8 mW
 lancers_nlc-07,lancers_nlc,signoff,47.5,0,8.4,0,,1674,6bc37ab,partial runs on the rebuilt layout (dense memory grid; VDD bumps from x = 20 um): ir 0.59% VDD and 0.92% VSS; crossings slack clocks routing lvs equiv pass; drc not rerun; latency 400 ps; skew 37 ps
+nlc_tile-06,nlc_tile,route,25.6,0,6.6,0,0,2248,016dadb,frozen outline 53.568 x 82.080 um; utilization 54.7%; 15334 cells; SLVT 7.0%
+nlc_tile-07,nlc_tile,signoff,30.7,0,5.3,0,0,2222,016dadb,SIGNOFF PASS (26 checks) on the frozen outline; 5.61 mW; figures recorded in runs/signoff.csv
