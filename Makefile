@@ -82,3 +82,10 @@ views: views-tile views-top
 	  cp build/signoff/$$level/layout/final.v $(HANDOFF)/$$level/$$level.v; \
 	  for corner in SS TT FF; do cp build/signoff/$$level/parasitics/$$corner.spef $(HANDOFF)/$$level/$$level.$$corner.spef; done; \
 	done
+
+# the README's picture of the routed top
+.PHONY: picture
+picture: final-top views-tile
+	QT_QPA_PLATFORM=offscreen DEF=build/flow/lancers_nlc/final/lancers_nlc.def \
+	  TILE_LEF=build/flow/nlc_tile/views/nlc_tile.lef IMAGE=doc/layout.png \
+	  openroad -exit -no_splash -threads 2 flow/lancers_nlc/layout_picture.tcl > build/picture.log 2>&1

@@ -1,0 +1,13 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram_256x128.lef
+read_lef $platform/lef/fakeregfile_64x64.lef
+read_lef $::env(TILE_LEF)
+read_def $::env(DEF)
+
+# routed top, signal wires and cells, without the power grid
+save_image -resolution 0.5 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Misc/Instances/Names false} $::env(IMAGE)
