@@ -145,9 +145,9 @@ Register behaviour:
   cycles of the handshake.
 * **CAP_CTRL** write with bit 0 set starts a capture: the next 256 output
   cycles with ``out_valid`` high, from the second cycle after the handshake
-  edge on, are stored as entries 0 to 255, each as {output pair, input pair
-  of the same cycle}. A start while a capture runs begins again at entry 0.
-  A write with bit 0 clear does nothing.
+  edge on, are stored as entries 0 to 255, each as {output pair, the input
+  pair it came from, presented 28 cycles earlier}. A start while a capture
+  runs begins again at entry 0. A write with bit 0 clear does nothing.
 * **CAP_INDEX** write while no capture runs: entry CAP_INDEX is read from the
   capture buffer into CAP_DATA0 to CAP_DATA3, and the response is sent once
   they hold it, within 4 ``reg_clk`` cycles of the handshake.
