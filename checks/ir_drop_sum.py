@@ -27,6 +27,9 @@ def drops(path):
     figures.update(check.get("figures", {}))
     result = {}
     for name, value in figures.items():
+        # a check's own figures carry their value in a record
+        if isinstance(value, dict):
+            value = value.get("value")
         match = re.fullmatch(r"ir_drop_(?:(\w+)_)?pct", name)
         if match and isinstance(value, (int, float)):
             result[match.group(1) or "*"] = float(value)

@@ -13,3 +13,5 @@ lancers_nlc-06,lancers_nlc,signoff,62.0,0,10.8,0,0,1672,6bc37ab,SIGNOFF FAIL (26
 lancers_nlc-07,lancers_nlc,signoff,47.5,0,8.4,0,,1674,6bc37ab,partial runs on the rebuilt layout (dense memory grid; VDD bumps from x = 20 um): ir 0.59% VDD and 0.92% VSS; crossings slack clocks routing lvs equiv pass; drc not rerun; latency 400 ps; skew 37 ps
 nlc_tile-06,nlc_tile,route,25.6,0,6.6,0,0,2248,016dadb,frozen outline 53.568 x 82.080 um; utilization 54.7%; 15334 cells; SLVT 7.0%
 nlc_tile-07,nlc_tile,signoff,30.7,0,5.3,0,0,2222,016dadb,SIGNOFF PASS (26 checks) on the frozen outline; 5.61 mW; figures recorded in runs/signoff.csv
+lancers_nlc-08,lancers_nlc,signoff,59.3,0,10.9,0,0,1668,016dadb,SIGNOFF PASS (29 checks) on the frozen tile; die 321.408 x 216.000 um; IR 1.59% of 1.6%; latency 387 ps; skew 36 ps; 75.1 mW; figures recorded in runs/signoff.csv
+checks-01,both,own checks,30.3,0,8.3,,,,016dadb,flat over both levels at SS and FF in every mode; insertion 414 ps; skew 38.8 ps; rf_read +296 ps; idle 8.5% and bypass 5.1%; IR sum 1.68%

@@ -1,4 +1,21 @@
 name,figure,value
+lancers_nlc,bench_latency_cycles,28
+lancers_nlc,bench_symbols_per_kcycle,2000
+lancers_nlc,bench_window_end_ns,1664.16
+lancers_nlc,bench_window_start_ns,723.159
+lancers_nlc,cell_area_um2,1667.72
+lancers_nlc,core_area_um2,68268
+lancers_nlc,die_area_um2,69424.1
+lancers_nlc,excepted_endpoints,0
+lancers_nlc,exceptions,6
+lancers_nlc,hold_slack_ns,0.010886
+lancers_nlc,latency_spread_cycles,0
+lancers_nlc,period_ns,0.941
+lancers_nlc,power_mw,75.1327
+lancers_nlc,setup_slack_ns,0.059308
+lancers_nlc,synth_cells,5732
+lancers_nlc,timed_endpoints,21712
+lancers_nlc,wire_length_um,288901
 nlc_tile,bench_latency_cycles,28
 nlc_tile,bench_symbols_per_kcycle,2000
 nlc_tile,bench_window_end_ns,1664.16
