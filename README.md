@@ -9,11 +9,12 @@ corrections to the delayed input with saturation. It is hardened on ASAP7 as
 one logic-only tile (`nlc_tile`), placed eight times under the top level
 (`lancers_nlc`) with four SRAM macros.
 
-![lancers_nlc placed: eight tiles in two rows, weight banks on the west edge, capture buffer and delay line on the east](doc/layout.png)
+![lancers_nlc routed: eight tiles in two rows, weight banks on the west edge, capture buffer and delay line on the east](doc/layout.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the review table in
-[doc/design_review.rst](doc/design_review.rst) and the integration notes in
+[doc/design_review.rst](doc/design_review.rst), the verification in
+[doc/verification.rst](doc/verification.rst) and the integration notes in
 [doc/integration.rst](doc/integration.rst).
 
 ## Status
@@ -46,8 +47,8 @@ the layout of commit 016dadb (runs/ has the table and a record of each run).
 | mutants | 26/30 and 14/20 | tile 29/30 and 17/20, top 29/30 and 19/20 | sign-off mutants |
 
 Every figure that depends on the SRAM macros rests on their typical-only
-Liberty, derated by 10%, and is an estimate. Open items stand in
-`signoff/pending` (none at present). The requirements name a 24-entry
+Liberty, derated by 10%, and is an estimate. No item is open, so
+there is no `signoff/pending`. The requirements name a 24-entry
 register file; the design has 17 entries, which the review table records as
 deviation D1.
 
@@ -64,6 +65,9 @@ them: Verilator, OpenROAD and Python 3.
 | `make bench` | the twelve testbench runs on the RTL (`TEST=NAME` for one) |
 | `make cases` | regenerates the vectors in `tests/cases/` from the reference model |
 | `make place-tile place-top` | synthesis, floorplan and placement of both levels |
+| `make signoff` | every level from the sources to GDS, the sign-off of the tile and then the top, and the own checks |
+| `make views` (or `make`) | the hand-off views in `build/handoff`: GDS, LEF, Liberty per corner, netlist, SPEF per corner and SDC of both levels |
+| `make checks`, `make checks-bad` | the own checks on the signed-off layouts, and each on its bad input |
 
 Results and build folders go to `build/`, which is never committed.
 
@@ -78,6 +82,7 @@ Results and build folders go to `build/`, which is never committed.
 | `constraints/` | SDC by level and mode |
 | `flow/` | floorplan, power grid, scan, placement and checks of the layout |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
-| `signoff/` | sign-off configurations, the locked limits and the pending list |
+| `signoff/` | sign-off configurations, the locked limits, and the figures recorded by the last whole runs in `runs/signoff.csv` |
+| `checks/` | the project's own checks for the targets the sign-off command does not measure |
 | `runs/` | the table of runs and a record of each run that decided something |
-| `doc/` | specification, interface, review table and integration notes |
+| `doc/` | specification, interface, review table, verification and integration notes |
