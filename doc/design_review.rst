@@ -84,16 +84,18 @@ Findings
        clock tree and repair would have put a routed tile at 70 to 81%.
      - First outline from the synthesized area times 1.25 over 0.58,
        recomputed from the routed area at the RTL freeze.
-     - floorplan check in CI; utilization of the routed tile (not yet run)
+     - floorplan check in CI; utilization of the routed tile (54.7% on the
+       frozen outline)
    * - R9
      - high
      - Most of the power is in the tile rows, and a 1.5% top share of static
        drop was short by scaling from a known case.
      - Drop shared as 0.4% tile and 1.6% top; 16 um bumps on a 50 um pitch
-       per rail fed at points on the M9 straps; wider M8 and M9 straps over
-       the tiles.
-     - sign-off ``ir`` at both levels with the bump sources, and the sum of
-       the two levels' drops (not yet run)
+       per rail fed at points on the M9 straps; M8 and M9 straps at their
+       widest (2 um) over the whole die, and a denser grid over the
+       memories.
+     - sign-off ``ir`` at both levels with the bump sources (0.10% and
+       1.59%), and the sum of the two levels' drops (1.68%)
    * - S1
      - high
      - After an idle gap longer than 32 cycles the sequencer stopped

@@ -497,8 +497,12 @@ strips. VDD and VSS bumps stand on a 50 um pitch per rail, each a 16 um pad
 fed at source points on the M9 straps under it. The static drop is shared as
 0.4% in the tile and 1.6% at the top, because the two add. The macros draw
 2.0 mW per 256x128 bank and 0.9 mW for the delay line. Most of the power is
-in the tile rows (2.0 to 2.5 W/mm2), so the M8 and M9 straps over the tiles
-are wider than in the strips.
+in the tile rows (2.0 to 2.5 W/mm2), so the M8 and M9 straps are 2 um wide,
+the widest the layers allow, on an 8 um pitch over the whole die; the
+planned narrower straps over the strips would not line up with the tiles'
+grids, because those are anchored at each tile's corner. The memories get a
+denser M5 to M7 grid of their own, since the delay line, fed from the die's
+grid alone, dropped 25 mV.
 
 Timing budgets
 --------------
