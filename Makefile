@@ -46,9 +46,22 @@ bench: build/bench/obj/Vnlc_tb
 	done; test -z "$$failed"
 
 # sign-off groups that need only the sources
+# The command can start a bench script while another of its runs still holds
+# it open for writing ("Text file busy"); a level that fails that way alone is
+# run once more, and any other failure stands.
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 signoff-function:
-	signoff run signoff/nlc_tile.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) --out build/signoff/nlc_tile.function
-	signoff run signoff/lancers_nlc.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) --out build/signoff/lancers_nlc.function
+	@mkdir -p build/signoff
+	@for level in nlc_tile lancers_nlc; do \
+	  out=build/signoff/$$level.function; \
+	  for attempt in 1 2; do \
+	    signoff run signoff/$$level.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_THREADS) --out $$out > $$out.log 2>&1; \
+	    status=$$?; cat $$out.log; \
+	    if [ $$status -eq 0 ] || ! grep -q 'Text file busy' $$out.log; then break; fi; \
+	    echo "$$level: a bench script was busy at its start; running once more"; \
+	  done; \
+	  test $$status -eq 0 || exit 1; \
+	done
 
 # constraints and taps before routing
 signoff-early: place-tile synth-top
