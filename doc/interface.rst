@@ -9,36 +9,34 @@ numbers are ``core_clk`` cycles unless a table says otherwise, and a value
 Top-level ports
 ---------------
 
-=================  ====  =====  ========  =====  ===========================================
-port               dir   width  clock     side   function
-=================  ====  =====  ========  =====  ===========================================
-``core_clk``       in    1                north  datapath clock, 941 ps
-``reg_clk``        in    1                north  register clock, 1,882 ps, ``core_clk`` / 2
-``core_rst_n``     in    1      core_clk  north  core reset, active low, synchronous
-``reg_rst_n``      in    1      reg_clk   north  register reset, active low, synchronous
-``in_valid``       in    1      core_clk  west   the pair on ``in_data`` is valid
-``in_train``       in    2      core_clk  west   bit 0 flags sample 2m, bit 1 sample 2m+1
-``in_data``        in    64     core_clk  west   [31:0] sample 2m, [63:32] sample 2m+1
-``out_valid``      out   1      core_clk  east   the pair on ``out_data`` is valid
-``out_train``      out   2      core_clk  east   training flags of the pair
-``out_data``       out   64     core_clk  east   output pair, same layout as ``in_data``
-``s_axi_aw*``      in    1, 12  reg_clk   north  ``awvalid``, ``awaddr[11:0]``
-``s_axi_awready``  out   1      reg_clk   north
-``s_axi_w*``       in    1, 32, reg_clk   north  ``wvalid``, ``wdata[31:0]``, ``wstrb[3:0]``
-                         4
-``s_axi_wready``   out   1      reg_clk   north
-``s_axi_b*``       out   1, 2   reg_clk   north  ``bvalid``, ``bresp[1:0]``
-``s_axi_bready``   in    1      reg_clk   north
-``s_axi_ar*``      in    1, 12  reg_clk   north  ``arvalid``, ``araddr[11:0]``
-``s_axi_arready``  out   1      reg_clk   north
-``s_axi_r*``       out   1, 32, reg_clk   north  ``rvalid``, ``rdata[31:0]``, ``rresp[1:0]``
-                         2
-``s_axi_rready``   in    1      reg_clk   north
-``scan_en``        in    1                north  scan shift enable
-``test_mode``      in    1                north  clock gates pass the clock
-``scan_in``        in    20               north  chain inputs
-``scan_out``       out   20               north  chain outputs
-=================  ====  =====  ========  =====  ===========================================
+=================  ===  ========  ========  =====  ===========================================
+port               dir  width     clock     side   function
+=================  ===  ========  ========  =====  ===========================================
+``core_clk``       in   1                   north  datapath clock, 941 ps
+``reg_clk``        in   1                   north  register clock, 1,882 ps, ``core_clk`` / 2
+``core_rst_n``     in   1         core_clk  north  core reset, active low, synchronous
+``reg_rst_n``      in   1         reg_clk   north  register reset, active low, synchronous
+``in_valid``       in   1         core_clk  west   the pair on ``in_data`` is valid
+``in_train``       in   2         core_clk  west   bit 0 flags sample 2m, bit 1 sample 2m+1
+``in_data``        in   64        core_clk  west   [31:0] sample 2m, [63:32] sample 2m+1
+``out_valid``      out  1         core_clk  east   the pair on ``out_data`` is valid
+``out_train``      out  2         core_clk  east   training flags of the pair
+``out_data``       out  64        core_clk  east   output pair, same layout as ``in_data``
+``s_axi_aw*``      in   1, 12     reg_clk   north  ``awvalid``, ``awaddr[11:0]``
+``s_axi_awready``  out  1         reg_clk   north
+``s_axi_w*``       in   1, 32, 4  reg_clk   north  ``wvalid``, ``wdata[31:0]``, ``wstrb[3:0]``
+``s_axi_wready``   out  1         reg_clk   north
+``s_axi_b*``       out  1, 2      reg_clk   north  ``bvalid``, ``bresp[1:0]``
+``s_axi_bready``   in   1         reg_clk   north
+``s_axi_ar*``      in   1, 12     reg_clk   north  ``arvalid``, ``araddr[11:0]``
+``s_axi_arready``  out  1         reg_clk   north
+``s_axi_r*``       out  1, 32, 2  reg_clk   north  ``rvalid``, ``rdata[31:0]``, ``rresp[1:0]``
+``s_axi_rready``   in   1         reg_clk   north
+``scan_en``        in   1                   north  scan shift enable
+``test_mode``      in   1                   north  clock gates pass the clock
+``scan_in``        in   20                  north  chain inputs
+``scan_out``       out  20                  north  chain outputs
+=================  ===  ========  ========  =====  ===========================================
 
 Within a sample, bits [7:0] are X I, [15:8] X Q, [23:16] Y I and [31:24] Y Q,
 each 8-bit two's complement. Scan chains 2i and 2i+1 are those of tile i,
@@ -69,20 +67,24 @@ window pairs were presented with bypass off (see the specification, section
 Reset behaviour
 ---------------
 
-============================  ==================================================================
-event                         what is seen
-============================  ==================================================================
-``core_rst_n`` presented low  the core domain is in reset in cycles a+2 to b+2; pairs presented
-in cycles a to b              in cycles a to b+2 are dropped; ``out_*`` is 0 from cycle a+3
-                              until the first pair after the reset leaves; the first pair taken
-                              is the one presented in cycle b+3 (pair index 0); the
-                              configuration, bank contents, PWL tables and registers are kept
-``reg_rst_n`` presented low   the register domain is in reset in ``reg_clk`` cycles a+2 to b+2
-in ``reg_clk`` cycles a to b  and holds its defaults from cycle a+3; AWREADY, WREADY, BVALID,
-                              ARREADY and RVALID are low, and a transaction in progress is
-                              abandoned without a response; a request presented in cycle b+3 is
-                              served as by an idle slave
-============================  ==================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - event
+     - what is seen
+   * - ``core_rst_n`` presented low in cycles a to b
+     - The core domain is in reset in cycles a+2 to b+2. Pairs presented in
+       cycles a to b+2 are dropped, and ``out_*`` is 0 from cycle a+3 until
+       the first pair after the reset leaves. The first pair taken is the
+       one presented in cycle b+3 (pair index 0). The configuration, bank
+       contents, PWL tables and registers are kept.
+   * - ``reg_rst_n`` presented low in ``reg_clk`` cycles a to b
+     - The register domain is in reset in ``reg_clk`` cycles a+2 to b+2 and
+       holds its defaults from cycle a+3. AWREADY, WREADY, BVALID, ARREADY
+       and RVALID are low, and a transaction in progress is abandoned
+       without a response. A request presented in cycle b+3 is served as by
+       an idle slave.
 
 ``STATUS.core_in_reset`` is 1 while either stage of the core reset pipeline
 is asserted, and the register domain holds off transfers to the core domain
@@ -96,32 +98,27 @@ Register map
 Addresses are byte addresses; every register is 32 bits wide and aligned.
 Unlisted bits read as 0 and are ignored on write.
 
-=======  ==========  ======  =========  ==================================================
-address  name        access  reset      fields
-=======  ==========  ======  =========  ==================================================
-0x000    ID          RO      0x4E4C4301 block identifier and version
-0x004    CTRL        RW      0x1        [0] bypass
-0x008    STATUS      RO      \-         [0] switch_busy, [1] capture_active,
-                                        [2] capture_done, [3] core_in_reset,
-                                        [4] active bank, [13:8] active set
-0x00C    SWITCH      RW      0x0        [5:0] requested set, [8] requested bank; a write
-                                        requests a switch
-0x010    SHIFT       RW      0x6_0D0C   [3:0] hidden (SH1), [12:8] act (SHA),
-                                        [19:16] out (SH2); shadow copy
-0x014    WADDR       RW      0x0        [7:0] bank word address {set, phase}
-0x020    WDATA0      RW      0x0        bank word bits [31:0]
-0x024    WDATA1      RW      0x0        bank word bits [63:32]
-0x028    WDATA2      RW      0x0        bank word bits [95:64]
-0x02C    WDATA3      RW      0x0        bank word bits [127:96]; a write commits the word
-0x030    CAP_CTRL    WO      \-         [0] start a capture
-0x034    CAP_INDEX   RW      0x0        [7:0] entry to stage; a write stages the entry
-0x040    CAP_DATA0   RO      0x0        staged entry bits [31:0] (input pair, sample 2m)
-0x044    CAP_DATA1   RO      0x0        staged entry bits [63:32] (input pair, sample 2m+1)
-0x048    CAP_DATA2   RO      0x0        staged entry bits [95:64] (output pair, sample 2m)
-0x04C    CAP_DATA3   RO      0x0        staged entry bits [127:96] (output pair, sample 2m+1)
-0x100+4k PWL k       WO      \-         k = 0..15: [11:0] OFFSET[k], [27:16] SLOPE[k];
-                                        shadow table of every tile
-=======  ==========  ======  =========  ==================================================
+========  =========  ======  ==========  ============================================================================================================
+address   name       access  reset       fields
+========  =========  ======  ==========  ============================================================================================================
+0x000     ID         RO      0x4E4C4301  block identifier and version
+0x004     CTRL       RW      0x1         [0] bypass
+0x008     STATUS     RO      \-          [0] switch_busy, [1] capture_active, [2] capture_done, [3] core_in_reset, [4] active bank, [13:8] active set
+0x00C     SWITCH     RW      0x0         [5:0] requested set, [8] requested bank; a write requests a switch
+0x010     SHIFT      RW      0x6_0D0C    [3:0] hidden (SH1), [12:8] act (SHA), [19:16] out (SH2); shadow copy
+0x014     WADDR      RW      0x0         [7:0] bank word address {set, phase}
+0x020     WDATA0     RW      0x0         bank word bits [31:0]
+0x024     WDATA1     RW      0x0         bank word bits [63:32]
+0x028     WDATA2     RW      0x0         bank word bits [95:64]
+0x02C     WDATA3     RW      0x0         bank word bits [127:96]; a write commits the word
+0x030     CAP_CTRL   WO      \-          [0] start a capture
+0x034     CAP_INDEX  RW      0x0         [7:0] entry to stage; a write stages the entry
+0x040     CAP_DATA0  RO      0x0         staged entry bits [31:0] (input pair, sample 2m)
+0x044     CAP_DATA1  RO      0x0         staged entry bits [63:32] (input pair, sample 2m+1)
+0x048     CAP_DATA2  RO      0x0         staged entry bits [95:64] (output pair, sample 2m)
+0x04C     CAP_DATA3  RO      0x0         staged entry bits [127:96] (output pair, sample 2m+1)
+0x100+4k  PWL k      WO      \-          k = 0..15: [11:0] OFFSET[k], [27:16] SLOPE[k]; shadow table of every tile
+========  =========  ======  ==========  ============================================================================================================
 
 Register behaviour:
 
@@ -192,36 +189,44 @@ Meeting requests
 Where requests can meet on one address or resource, the outcome is fixed as
 follows.
 
-=============================================  ==============================================================
-case                                           outcome
-=============================================  ==============================================================
-``WDATA3`` while a switch is in progress       held off until the switch ends; the word then goes to the
-                                               bank that is inactive after the switch
-``WDATA3`` after a switch ends                 written to the bank that the switch left inactive; the bank
-                                               being read is never written
-``PWL`` or ``SHIFT`` write while a switch is   held off until the switch ends; the switch copies the shadow
-in progress                                    as it was before the write
-``PWL`` or ``SHIFT`` write before a switch     the write completes first (the ``SWITCH`` write can only
-                                               follow its response), so the switch copies it
-``SWITCH`` while a switch is in progress       held off until the switch ends, then starts a new switch
-two switches, one table load between           the second switch keeps the table loaded before the first;
-                                               a switch copies the shadow, never exchanges the copies
-``CAP_INDEX`` while a capture runs             SLVERR, no buffer read, staging unchanged
-``CAP_CTRL`` start while a capture runs        the capture restarts at entry 0
-read and write of one register in one cycle    the write goes first; the read returns the new value
-``WDATA3``, ``PWL``, ``CAP_CTRL``, ``CAP_INDEX``  held off while the core domain is in reset (``core_in_reset``
-during a core reset                            or its first reset stage); taken in the first idle cycle after
-                                               the core domain leaves reset
-``SWITCH``, ``SHIFT``, ``CTRL``, ``WADDR``,    taken during a core reset; they are register-domain state
-``WDATA0`` to ``WDATA2`` during a core reset
-core reset during a switch in progress         the switch completes for group 0 after the reset
-core reset during a ``PWL`` transfer           the transfer is repeated after the reset, then answered
-core reset during a ``CAP_INDEX`` staging      the buffer read is repeated after the reset, then answered
-                                               (within 4 ``reg_clk`` cycles of the core domain leaving reset)
-register reset during any transaction          the transaction is abandoned; a ``PWL`` write that was not
-                                               answered may or may not have reached the shadow table
-access in the first cycle after either reset   served as in an idle slave, with the hold conditions above
-=============================================  ==============================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - outcome
+   * - ``WDATA3`` while a switch is in progress
+     - held off until the switch ends; the word then goes to the bank that is inactive after the switch
+   * - ``WDATA3`` after a switch ends
+     - written to the bank that the switch left inactive; the bank being read is never written
+   * - ``PWL`` or ``SHIFT`` write while a switch is in progress
+     - held off until the switch ends; the switch copies the shadow as it was before the write
+   * - ``PWL`` or ``SHIFT`` write before a switch
+     - the write completes first (the ``SWITCH`` write can only follow its response), so the switch copies it
+   * - ``SWITCH`` while a switch is in progress
+     - held off until the switch ends, then starts a new switch
+   * - two switches, one table load between
+     - the second switch keeps the table loaded before the first; a switch copies the shadow, never exchanges the copies
+   * - ``CAP_INDEX`` while a capture runs
+     - SLVERR, no buffer read, staging unchanged
+   * - ``CAP_CTRL`` start while a capture runs
+     - the capture restarts at entry 0
+   * - read and write of one register in one cycle
+     - the write goes first; the read returns the new value
+   * - ``WDATA3``, ``PWL``, ``CAP_CTRL``, ``CAP_INDEX`` during a core reset
+     - held off while the core domain is in reset (``core_in_reset`` or its first reset stage); taken in the first idle cycle after the core domain leaves reset
+   * - ``SWITCH``, ``SHIFT``, ``CTRL``, ``WADDR``, ``WDATA0`` to ``WDATA2`` during a core reset
+     - taken during a core reset; they are register-domain state
+   * - core reset during a switch in progress
+     - the switch completes for group 0 after the reset
+   * - core reset during a ``PWL`` transfer
+     - the transfer is repeated after the reset, then answered
+   * - core reset during a ``CAP_INDEX`` staging
+     - the buffer read is repeated after the reset, then answered (within 4 ``reg_clk`` cycles of the core domain leaving reset)
+   * - register reset during any transaction
+     - the transaction is abandoned; a ``PWL`` write that was not answered may or may not have reached the shadow table
+   * - access in the first cycle after either reset
+     - served as in an idle slave, with the hold conditions above
 
 Tile ports
 ----------

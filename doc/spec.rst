@@ -199,36 +199,36 @@ Cycle numbers count from the cycle in which the first pair of group g (pair
 4g) is on ``in_data``. A register loaded at the end of cycle c holds its
 value during cycle c+1.
 
-====  ==========================================================================
-cycle event
-====  ==========================================================================
-0-3   pairs 4g to 4g+3 on ``in_data``
-1     input register (pair 4g, with its live flag)
-2-3   two delay stages of the tiles' branch
-4-5   two broadcast stages along the center channel
-6-9   tile input register for pairs 4g to 4g+3; each is written into the ring
-      at the end of its cycle, so sample j of the group is readable from
-      floor(j/2)+7
-5-8   weight sequencer presents the address of phase 0 to 3 of group g to
-      the active bank
-9-12  phase 0 to 3: register-file read (address register to lane operand register)
-10-13 phase 0 to 3: complex multiply (operand register and the tile's weight
-      input register, which holds the word of that phase)
-11-14 phase 0 to 3: accumulation of the four lanes of each neuron
-15    hidden rounding (SH1)
-16    squares, ``p``, segment and ``r``
-17    table lookup
-18    gain ``G``
-19    product ``u * G``
-20    activated rounding (SHA), hidden entry written; readable from cycle 21
-21    second layer: phase 0 of group g+3 reads the hidden entry of group g
-22    second-layer multiply
-23    correction sums
-24    correction rounding (SH2); tile output register holds the correction in 25
-26    collector strip register
-27    collector hold register; pair 4g+k is added in cycle 27+k
-28-31 ``out_`` register holds pairs 4g to 4g+3
-====  ==========================================================================
+======  ==========================================================================
+cycle   event
+======  ==========================================================================
+0-3     pairs 4g to 4g+3 on ``in_data``
+1       input register (pair 4g, with its live flag)
+2-3     two delay stages of the tiles' branch
+4-5     two broadcast stages along the center channel
+6-9     tile input register for pairs 4g to 4g+3; each is written into the ring
+        at the end of its cycle, so sample j of the group is readable from
+        floor(j/2)+7
+5-8     weight sequencer presents the address of phase 0 to 3 of group g to
+        the active bank
+9-12    phase 0 to 3: register-file read (address register to lane operand register)
+10-13   phase 0 to 3: complex multiply (operand register and the tile's weight
+        input register, which holds the word of that phase)
+11-14   phase 0 to 3: accumulation of the four lanes of each neuron
+15      hidden rounding (SH1)
+16      squares, ``p``, segment and ``r``
+17      table lookup
+18      gain ``G``
+19      product ``u * G``
+20      activated rounding (SHA), hidden entry written; readable from cycle 21
+21      second layer: phase 0 of group g+3 reads the hidden entry of group g
+22      second-layer multiply
+23      correction sums
+24      correction rounding (SH2); tile output register holds the correction in 25
+26      collector strip register
+27      collector hold register; pair 4g+k is added in cycle 27+k
+28-31   ``out_`` register holds pairs 4g to 4g+3
+======  ==========================================================================
 
 Every pair leaves 28 cycles after it arrives, in every mode, against the
 limit of 36. The phase of each tap is chosen so that the latest taps are
@@ -356,15 +356,21 @@ unit                level  function
 
 Inside the tile:
 
-================  ===================================================================
-unit              function
-================  ===================================================================
-``nlc_rf``        16-sample ring and hidden entry, eight read ports, three write ports
-``nlc_lane``      complex 6-bit by 8-bit multiplier with its operand register
-``nlc_act``       hidden rounding, ``|u|^2``, segment, gain and activated rounding
-``nlc_tile_ctrl`` read addresses, phase, ring pointers and symbol slot from ``wgt_slot``
-                  and ``tile_id``; shadow and active PWL tables and shifts; switch marker
-================  ===================================================================
+===================  ==============================================================
+unit                 function
+===================  ==============================================================
+``nlc_rf``           16-sample ring and hidden entry, eight read ports, three write
+                     ports
+``nlc_lane``         complex 6-bit by 8-bit multiplier with its operand register
+``nlc_accumulator``  neuron sums of four lanes each, correction sums and their
+                     rounding (SH2)
+``nlc_round``        the rounding operation, used at every rounding point
+``nlc_act``          hidden rounding, ``|u|^2``, segment, gain and activated
+                     rounding
+``nlc_tile_ctrl``    read addresses, phase, ring pointers and symbol slot from
+                     ``wgt_slot`` and ``tile_id``; shadow and active PWL tables and
+                     shifts; switch marker
+===================  ==============================================================
 
 ``LANES`` is a parameter of the tile, 8 by default and never overridden. The
 schedule above assumes 8; with 8 lanes the block delivers LANES/4 = 2
@@ -514,11 +520,9 @@ core_clk period                           0.941 ns                     func, byp
 reg_clk period                            1.882 ns                     func, bypass
 both clocks in shift                      10 ns                        shift
 uncertainty                               28 ps setup, 8 ps hold       all
-``in_*``, ``core_rst_n`` and other        0.376 ns                     func, bypass
-core_clk inputs
+``in_*``, ``core_rst_n``, other inputs    0.376 ns                     func, bypass
 ``out_*``                                 0.470 ns                     func, bypass
-``s_axi_*`` and ``reg_rst_n``,            1.035 ns                     func, bypass
-from reg_clk
+``s_axi_*``, ``reg_rst_n`` (reg_clk)      1.035 ns                     func, bypass
 every port in shift                       3.0 ns each way              shift
 tile inputs and outputs                   half a period each way       func
 corners                                   SS 0.63 V 100 C and FF,      all
