@@ -21,16 +21,16 @@ the 1.728 um and 4.32 um grids within 2:3 that holds the required core.
 
 The frozen tile, routed on it with the same scripts:
 
-=====================  ==========  ===========
-figure                 nlc_tile-05  nlc_tile-06
-=====================  ==========  ===========
-die (um)               55.3 x 82.1  53.6 x 82.1
-routed cells           15,525      15,334
-cell and tap area      2,259       2,248
-utilization            53.2%       54.7%
-flow setup WNS (ps)    +27.8       +25.6
-router markers         0           0
-=====================  ==========  ===========
+===================  ===========  ===========
+figure               nlc_tile-05  nlc_tile-06
+===================  ===========  ===========
+die (um)             55.3 x 82.1  53.6 x 82.1
+routed cells         15,525       15,334
+cell and tap area    2,259        2,248
+utilization          53.2%        54.7%
+flow setup WNS (ps)  +27.8        +25.6
+router markers       0            0
+===================  ===========  ===========
 
 The top was laid out again on the frozen tile (lancers_nlc-08); its die is
 321.408 x 216.000 um (69,424 um2).

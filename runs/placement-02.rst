@@ -7,12 +7,12 @@ stitched by location after global placement, the root clock gates at the die
 center, and timing read at SS with 5% OCV and 28 ps of uncertainty, with
 ideal clocks. The top used the placed tile's abstract and timing views.
 
-==========  =========  ==========  =====  ========  ===========
-level       WNS (ps)   TNS (ps)    SLVT   cells     utilization
-==========  =========  ==========  =====  ========  ===========
-nlc_tile    +40.2      0           8.2%   14,509    51.0%
-lancers_nlc +89.0      0           3.5%   11,713    \-
-==========  =========  ==========  =====  ========  ===========
+===========  =========  ==========  =====  ========  ===========
+level        WNS (ps)   TNS (ps)    SLVT   cells     utilization
+===========  =========  ==========  =====  ========  ===========
+nlc_tile     +40.2      0           8.2%   14,509    51.0%
+lancers_nlc  +89.0      0           3.5%   11,713    \-
+===========  =========  ==========  =====  ========  ===========
 
 The ``rf_read`` group of the tile has +289.8 ps
 (``u_rf.read_address_q[9]`` to ``lanes[2].u_lane.operand_q[7]``). The worst
