@@ -7,8 +7,8 @@ kit = "asap7"
 cells = 28000
 
 [limits]
-# static drop is shared between the levels: 1.6% at the top, 0.4% in the tile
-ir_drop_pct = 1.6
+# static drop is shared between the levels: 1.7% at the top, 0.3% in the tile
+ir_drop_pct = 1.7
 
 [routing]
 top_layer = "M7"
@@ -74,3 +74,12 @@ max = 36
 figure = "latency_spread_cycles"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
+
+# outline at RTL freeze
+# Two rows of four tiles at 58% utilization, the center channel, the west and
+# east strips of the memories and their logic, and 3:2: about 321.0 x 214.0 um
+# before the grids, 321.408 x 213.840 um on them.
+
+[[goal]]
+figure = "die_area_um2"
+max = 68900

@@ -7,8 +7,8 @@ kit = "asap7"
 cells = 54000
 
 [limits]
-# static drop is shared between the levels: 0.4% in the tile, 1.6% at the top
-ir_drop_pct = 0.4
+# static drop is shared between the levels: 0.3% in the tile, 1.7% at the top
+ir_drop_pct = 0.3
 
 [routing]
 top_layer = "M6"
@@ -25,3 +25,12 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# outline at RTL freeze
+# The routed tile of the first full pass held 2,259 um2 of cells and taps,
+# which at 58% utilization asks for 3,895 um2 of core. The die of that core
+# on the tile's 1.728 um and 4.32 um grids is 53.568 x 77.760 um.
+
+[[goal]]
+figure = "die_area_um2"
+max = 4166
