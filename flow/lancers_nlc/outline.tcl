@@ -19,7 +19,8 @@ set array_height [expr {2 * max($tile_height, $bank_height) + $::env(CENTER_CHAN
 # Each side holds its memories and rows for their logic beside them. Both the
 # memories and the tiles keep a 2 um halo, and a row under 14 um gets no tap,
 # so the rows are given 16 um to stay above that after the tiles snap. The
-# north and south strips take what 3:2 leaves, at least 12 um each.
+# north and south strips take what 3:2 leaves, at least 12 um each. The
+# height is the row multiple nearest 3:2 once the width has snapped.
 set margin 1.08
 set halo 2.0
 set side [expr {[ord::dbu_to_microns [$bank getWidth]] + 2 * $halo + 16 + $margin}]
@@ -30,7 +31,10 @@ if {$height < $array_height + 24 + 2 * $margin} {
   set width [expr {1.5 * $height}]
 }
 set width [expr {1.728 * ceil($width / 1.728)}]
-set height [expr {2.16 * ceil($height / 2.16)}]
+set height [expr {2.16 * round($width / 1.5 / 2.16)}]
+if {$height < $array_height + 24 + 2 * $margin} {
+  set height [expr {2.16 * ceil(($array_height + 24 + 2 * $margin) / 2.16)}]
+}
 
 set outline [open $::env(OUTLINE_FILE) w]
 puts $outline "# tile [format %.3f $tile_width] x [format %.3f $tile_height] um, array [format %.1f $array_width] x [format %.1f $array_height] um"

@@ -24,9 +24,9 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
 # floorplan
 # outline.tcl writes the outline, frozen with the RTL: the routed tile of the
 # first full pass holds 2,259 um2 of cells and taps, which at 58% asks for
-# 3,895 um2 of core. The smallest die on the 1.728 um and 4.32 um grids at
-# about 2:3 with that much core is 53.568 x 82.080 um (4,108 um2 of core).
-export TILE_FROZEN_OUTLINE = 53.568 82.080
+# 3,895 um2 of core. On the 1.728 um and 4.32 um grids that is a die of
+# 53.568 x 77.760 um (3,886 um2 of core).
+export TILE_FROZEN_OUTLINE = 53.568 77.760
 export OUTLINE_FILE = $(WORK_HOME)/outline.mk
 -include $(OUTLINE_FILE)
 export IO_CONSTRAINTS = flow/nlc_tile/pins.tcl
