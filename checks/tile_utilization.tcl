@@ -1,5 +1,7 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
+# the target is held to within a point either way
 set target 58.0
+set band 1.0
 
 if {![info exists ::env(DEF)] || ![file exists $::env(DEF)]} {
   puts "FAIL tile_utilization: no layout given in DEF or the file is missing"
@@ -46,8 +48,8 @@ if {!$cells} {
 
 set utilization [expr {100.0 * $area / $core_area}]
 puts "[$block getName]: $cells cells and $taps taps, [format %.1f $area] um2 on a core of [format %.1f $core_area] um2"
-if {$utilization > $target} {
-  puts "FAIL tile_utilization [$block getName]: [format %.1f $utilization]%, over the target of $target%"
+if {abs($utilization - $target) > $band} {
+  puts "FAIL tile_utilization [$block getName]: [format %.1f $utilization]%, more than $band point from the target of $target%"
   exit 1
 }
-puts "tile_utilization [$block getName]: [format %.1f $utilization]% against the target of $target%"
+puts "tile_utilization [$block getName]: [format %.1f $utilization]%, within $band point of the target of $target%"
