@@ -11,13 +11,15 @@ RTL_SIMULATE = $(POPPY) sim --threads $(CHECK_THREADS) --top {top} -f {files}
   check-utilization check-utilization-bad check-channels check-channels-bad \
   check-clock-tree check-clock-tree-bad check-flat-timing check-flat-timing-bad \
   check-bench-netlist check-bench-figures check-bench-figures-bad check-idle-power check-idle-power-bad \
-  check-ir-sum check-ir-sum-bad
+  check-ir-sum check-ir-sum-bad check-power-sources check-power-sources-bad
 
 checks: check-scan-shift check-four-state check-four-state-netlist check-slvt check-utilization check-channels \
-  check-clock-tree check-flat-timing check-bench-figures check-idle-power check-ir-sum
+  check-clock-tree check-flat-timing check-bench-figures check-idle-power check-ir-sum \
+  check-power-sources
 
 checks-bad: check-scan-shift-bad check-four-state-bad check-slvt-bad check-utilization-bad check-channels-bad \
-  check-clock-tree-bad check-flat-timing-bad check-bench-figures-bad check-idle-power-bad check-ir-sum-bad
+  check-clock-tree-bad check-flat-timing-bad check-bench-figures-bad check-idle-power-bad check-ir-sum-bad \
+  check-power-sources-bad
 
 # inputs
 # Each level is taken at its last stage, final or placed, and its netlist is
@@ -165,11 +167,15 @@ check-bench-figures: check-bench-netlist
 check-bench-figures-bad:
 	! python3 checks/bench_figures.py --logs tests/cases/bench_figures workload bypass
 
+# The targets are stated at SS, and TT is the corner of the sign-off's power.
 check-idle-power: check-bench-netlist
-	$(FLAT) TOP_SPEF=$(TOP_SIGNOFF)/parasitics/TT.spef TILE_SPEF=$(TILE_SIGNOFF)/parasitics/TT.spef \
-	  SDC=constraints/lancers_nlc/func.sdc CORNER=TT WORKLOAD_LOG=$(BENCH_NETLIST)/workload.log \
-	  WORKLOAD_VCD=$(BENCH_NETLIST)/workload.vcd BYPASS_VCD=$(BENCH_NETLIST)/bypass.vcd IDLE_VCD=$(BENCH_NETLIST)/idle.vcd \
-	  $(CHECK_TOOL) checks/idle_power.tcl
+	@for corner in TT SS; do \
+	  echo "corner $$corner"; \
+	  $(FLAT) TOP_SPEF=$(TOP_SIGNOFF)/parasitics/$$corner.spef TILE_SPEF=$(TILE_SIGNOFF)/parasitics/$$corner.spef \
+	    SDC=constraints/lancers_nlc/func.sdc CORNER=$$corner WORKLOAD_LOG=$(BENCH_NETLIST)/workload.log \
+	    WORKLOAD_VCD=$(BENCH_NETLIST)/workload.vcd BYPASS_VCD=$(BENCH_NETLIST)/bypass.vcd IDLE_VCD=$(BENCH_NETLIST)/idle.vcd \
+	    $(CHECK_TOOL) checks/idle_power.tcl || exit 1; \
+	done
 
 check-idle-power-bad:
 	! $(FLAT_CASE) CORNER=TT WORKLOAD_VCD=tests/cases/idle_power/workload.vcd \
@@ -182,3 +188,10 @@ check-ir-sum:
 
 check-ir-sum-bad:
 	! python3 checks/ir_drop_sum.py tests/cases/ir_drop_sum/nlc_tile.json tests/cases/ir_drop_sum/lancers_nlc.json
+
+# the bumps in the sign-off configuration are those the floorplan placed
+check-power-sources:
+	python3 checks/power_sources.py signoff/lancers_nlc.toml $(TOP)/power_sources.toml
+
+check-power-sources-bad:
+	! python3 checks/power_sources.py signoff/lancers_nlc.toml tests/cases/power_sources/placed.toml
