@@ -73,13 +73,17 @@ test: model-test check-cases bench
 ci: test signoff-function place-tile equivalence-tile signoff-early check-floorplan-tile check-floorplan-damage
 
 # every level from a clean checkout to GDS, each signed off whole, tile first,
-# then the project's own checks on the signed-off layouts
+# then the project's own checks on the signed-off layouts and the hand-off
+# views. A release run passes SIGNOFF_FLAGS="--release --record".
+SIGNOFF_FLAGS ?=
 signoff:
+	@echo "signoff started $$(date -u '+%F %T') UTC at commit $$(git rev-parse --short HEAD)"
 	$(MAKE) final-tile views-tile
-	signoff run signoff/nlc_tile.toml -j $(SIGNOFF_THREADS)
-	$(MAKE) final-top
-	signoff run signoff/lancers_nlc.toml -j $(SIGNOFF_THREADS)
-	$(MAKE) checks
+	signoff run signoff/nlc_tile.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
+	$(MAKE) final-top views-top
+	signoff run signoff/lancers_nlc.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
+	$(MAKE) checks checks-bad views
+	@echo "signoff ended $$(date -u '+%F %T') UTC"
 
 # hand-off views for chip integration
 HANDOFF := build/handoff
@@ -95,6 +99,8 @@ views: views-tile views-top
 	  cp build/signoff/$$level/layout/final.v $(HANDOFF)/$$level/$$level.v; \
 	  for corner in SS TT FF; do cp build/signoff/$$level/parasitics/$$corner.spef $(HANDOFF)/$$level/$$level.$$corner.spef; done; \
 	done
+	cd $(HANDOFF) && find nlc_tile lancers_nlc -type f | sort | xargs stat -c '%s %n' > manifest.txt
+	cat $(HANDOFF)/manifest.txt
 
 # the README's picture of the routed top
 .PHONY: picture

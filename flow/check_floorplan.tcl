@@ -124,7 +124,7 @@ proc expect_side {pattern want {low ""} {high ""}} {
 proc source_of {net} {
   while {$net ne "NULL"} {
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![regexp {^(BUF|HB|INV)} [[[$driver getInst] getMaster] getName]]} {
+    if {$driver eq "NULL" || ![regexp {^(BUF|HB|INV|CKINV)} [[[$driver getInst] getMaster] getName]]} {
       return [list $net $driver]
     }
     set net [[[$driver getInst] findITerm A] getNet]
