@@ -9,7 +9,10 @@ generator ``tests/cases/generate.py`` builds twelve scenarios, runs the model
 and writes their stimulus and expected outputs into ``tests/cases``. The
 testbench ``tb/nlc_tb.sv``, written from the specification apart from the
 RTL, replays them against ``lancers_nlc`` and compares every output bit in
-every cycle and every AXI response.
+every cycle, every AXI response, and the ``reg_clk`` cycle of every AXI READY
+and VALID. It also checks the resets from the stimulus alone: no output
+while a core reset flushes the pipeline, the pair of cycle b+3 taken after
+it, and no READY or VALID while the register domain is in reset.
 
 Runs
 ----
@@ -78,6 +81,9 @@ Known weaknesses
   tiles as RTL), so they are not part of the design's files.
 * The bench does not compare ``scan_out``, which the RTL ties to 0 while a
   netlist carries the chains on it; the scan shift check covers the chains.
-* The bench checks AXI responses and read data but not the cycle of each
-  READY, which the outputs and read values would show only through the
-  effects of a write.
+* The response to a ``PWL`` or ``CAP_INDEX`` write is checked only against
+  a bound, because the interface leaves its cycle open. The model allows 8
+  ``reg_clk`` cycles after the handshake for both, so a ``CAP_INDEX``
+  response later than the 4 cycles of the interface would pass. In the runs
+  it comes 3 cycles after the handshake, 4 when a core reset repeats the
+  buffer read, and a ``PWL`` response 4 or 5.

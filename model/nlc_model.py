@@ -226,6 +226,8 @@ class Operation:
         self.presented = None
         self.handshake = None
         self.completed = None
+        self.bounded = False
+        self.behind = None
 
     def __repr__(self):
         kind = "write" if self.kind == WRITE else "read"
@@ -744,6 +746,7 @@ class Block:
             write.response = self.write_response(write)
             if write.address in PWL or write.address == CAP_INDEX:
                 # the response may come at any point of its bound
+                write.bounded = True
                 write.completed = write.handshake + 8
                 if write.address == CAP_INDEX and write.response == OKAY:
                     write.completed = max(write.completed, self.staging_bound(2 * reg_cycle + 4))
@@ -761,6 +764,7 @@ class Block:
             self.pending_read = read
             if self.staged_read(read):
                 # served at an unknown point after the staging response
+                read.behind = self.completion
                 self.quiet_until = read.completed + 3
 
     def staging_bound(self, cycle):

@@ -16,6 +16,11 @@ module nlc_tb;
   localparam logic [3:0] KindRead = 4'd2;
   localparam logic [3:0] KindEnd = 4'd15;
 
+  localparam logic [1:0] TimingExact = 2'd0;
+  localparam logic [1:0] TimingBound = 2'd1;
+  localparam logic [1:0] TimingBehind = 2'd2;
+  localparam logic [1:0] TimingAbandoned = 2'd3;
+
   typedef enum logic [1:0] {
     Free,
     Address,
@@ -94,7 +99,8 @@ module nlc_tb;
   // vectors
   logic [71:0]  stimulus [MaxCycles];
   logic [71:0]  expected [MaxCycles];
-  logic [127:0] operations [MaxOperations];
+  logic [191:0] operations [MaxOperations];
+  int           response_seen [MaxOperations];
 
   string test_name = "";
   real   period_ns = 0.941;
@@ -120,8 +126,23 @@ module nlc_tb;
   int read_index = 0;
   int write_start = 0;
   int read_start = 0;
+  int read_behind = -1;
+  int read_handshake = 0;
+  bit write_in_reset = 1'b0;
+  bit read_in_reset = 1'b0;
   int next_operation = 0;
   int responses = 0;
+
+  // reset cases met
+  int core_resets = 0;
+  int core_dropped_pairs = 0;
+  int core_first_pairs = 0;
+  int core_reset_requests = 0;
+  int core_first_requests = 0;
+  int reg_resets = 0;
+  int reg_reset_requests = 0;
+  int reg_abandoned = 0;
+  int reg_first_requests = 0;
 
   task automatic report(input string message);
     reported++;
@@ -141,7 +162,10 @@ module nlc_tb;
       stimulus[k] = 72'd0;
       expected[k] = 72'd0;
     end
-    for (int i = 0; i < MaxOperations; i++) operations[i] = 128'd0;
+    for (int i = 0; i < MaxOperations; i++) begin
+      operations[i] = 192'd0;
+      response_seen[i] = -1;
+    end
 
     path = {"tests/cases/", test_name};
     $readmemh({path, ".stim"}, stimulus);
@@ -179,9 +203,34 @@ module nlc_tb;
     last_reset = -1;
     for (int k = 0; k < cycle_count; k++)
       if (stimulus[k][70] !== 1'b1) last_reset = k;
+
+    for (int k = 0; k < cycle_count; k++) begin
+      if (core_low(k) && (k == 0 || !core_low(k - 1))) core_resets++;
+      if (k % 2 == 0 && reg_low(k / 2) && (k == 0 || !reg_low(k / 2 - 1))) reg_resets++;
+    end
     for (int k = last_reset + 3; k < cycle_count && first_input < 0; k++)
       if (stimulus[k][68] === 1'b1) first_input = k;
   endtask
+
+  // core_rst_n and reg_rst_n as presented; both are low before cycle 0
+  function automatic bit core_low(input int cycle);
+    if (cycle < 0) return 1'b1;
+    if (cycle >= cycle_count) return 1'b0;
+    return stimulus[cycle][70] !== 1'b1;
+  endfunction
+
+  function automatic bit reg_low(input int reg_cycle);
+    if (reg_cycle < 0) return 1'b1;
+    if (2 * reg_cycle >= cycle_count) return 1'b0;
+    return stimulus[2 * reg_cycle][69] !== 1'b1;
+  endfunction
+
+  // out_* stays 0 from cycle a+3 to b+30 of a core reset presented in cycles a to b
+  function automatic bit core_flushed(input int cycle);
+    for (int j = cycle - 30; j <= cycle - 3; j++)
+      if (core_low(j)) return 1'b1;
+    return 1'b0;
+  endfunction
 
   task automatic drive_cycle(input int cycle);
     core_rst_n = stimulus[cycle][70];
@@ -212,6 +261,26 @@ module nlc_tb;
                        got[66], got[65:64], got[63:0]));
     end
 
+    // core reset: pairs presented in cycles a to b+2 are dropped, the one of b+3 is taken
+    if (stimulus[cycle][68] === 1'b1 && (core_low(cycle) || core_low(cycle - 1) || core_low(cycle - 2)))
+      core_dropped_pairs++;
+    if (cycle >= FirstComparedCycle) begin
+      if (core_flushed(cycle)) begin
+        if (got !== 67'd0) begin
+          output_mismatches++;
+          report($sformatf("cycle %0d: outputs not 0 while a core reset flushes them, got valid %b train %b data %h",
+                           cycle, got[66], got[65:64], got[63:0]));
+        end
+      end else if (core_low(cycle - 31) && stimulus[cycle - 28][68] === 1'b1) begin
+        core_first_pairs++;
+        if (out_valid !== 1'b1 || out_train !== stimulus[cycle - 28][67:66]) begin
+          output_mismatches++;
+          report($sformatf("cycle %0d: first pair after the core reset, presented in cycle %0d, not taken (valid %b train %b)",
+                           cycle, cycle - 28, out_valid, out_train));
+        end
+      end
+    end
+
     // figures
     if (first_output < 0 && first_input >= 0 && cycle >= first_input && out_valid === 1'b1)
       first_output = cycle;
@@ -223,6 +292,45 @@ module nlc_tb;
   task automatic axi_error(input int reg_cycle, input string message);
     axi_errors++;
     report($sformatf("reg cycle %0d (cycle %0d): %s", reg_cycle, 2 * reg_cycle, message));
+  endtask
+
+  function automatic int ready_cycle(input int index);
+    return int'(operations[index][191:160]);
+  endfunction
+
+  function automatic int due_cycle(input int index);
+    return int'(operations[index][159:128]);
+  endfunction
+
+  function automatic logic [1:0] timing(input int index);
+    return operations[index][7:6];
+  endfunction
+
+  function automatic string describe(input int index);
+    if (operations[index][95:92] == KindWrite)
+      return $sformatf("write %0d to 0x%03h", index, operations[index][91:80]);
+    return $sformatf("read %0d of 0x%03h", index, operations[index][91:80]);
+  endfunction
+
+  // A read presented behind a staging write is served once that write has
+  // its response, which can come in any cycle of its bound.
+  function automatic int read_ready_cycle();
+    int idle;
+
+    if (timing(read_index) != TimingBehind) return ready_cycle(read_index);
+    if (read_behind < 0) return read_start + 1;
+    if (response_seen[read_behind] < 0) return -1;
+    idle = response_seen[read_behind] + 1;
+    return (read_start > idle ? read_start : idle) + 1;
+  endfunction
+
+  task automatic check_signal(input int n, input string name, input logic got, input logic want,
+                              input bit busy, input int index, input string due);
+    if (got === want) return;
+    if (busy)
+      axi_error(n, $sformatf("%s %b, expected %b (%s, %s)", name, got, want, describe(index), due));
+    else
+      axi_error(n, $sformatf("%s %b, expected %b with no transaction on its channel", name, got, want));
   endtask
 
   // runs on the first falling core_clk edge of reg cycle n, where the outputs
@@ -238,6 +346,13 @@ module nlc_tb;
     logic [31:0]  rdata;
     logic [127:0] operation;
     int unsigned  issue;
+    int           requests;
+    int           read_ready;
+    logic         want_awready;
+    logic         want_bvalid;
+    logic         want_arready;
+    logic         want_rvalid;
+    bit           bvalid_open;
 
     awready = s_axi_awready;
     wready = s_axi_wready;
@@ -248,9 +363,21 @@ module nlc_tb;
     rresp = s_axi_rresp;
     rdata = s_axi_rdata;
 
+    // a transaction cut off by a register reset is dropped after it
+    if (write_state != Free && timing(write_index) == TimingAbandoned && n >= due_cycle(write_index)) begin
+      if (write_state == Response) reg_abandoned++;
+      write_state = Free;
+      responses++;
+    end
+    if (read_state != Free && timing(read_index) == TimingAbandoned && n >= due_cycle(read_index)) begin
+      if (read_state == Response) reg_abandoned++;
+      read_state = Free;
+      responses++;
+    end
+
     // issue in file order
     while (next_operation < operation_count) begin
-      operation = operations[next_operation];
+      operation = operations[next_operation][127:0];
       issue = operation[127:96];
       if (2 * n < issue) break;
       if (operation[95:92] == KindWrite) begin
@@ -258,22 +385,25 @@ module nlc_tb;
         write_state = Address;
         write_index = next_operation;
         write_start = n;
+        write_in_reset = 1'b0;
       end else begin
         if (read_state != Free) break;
         read_state = Address;
         read_index = next_operation;
         read_start = n;
+        read_in_reset = 1'b0;
+        read_behind = write_state != Free ? write_index : -1;
       end
       next_operation++;
     end
 
-    operation = operations[write_index];
+    operation = operations[write_index][127:0];
     s_axi_awvalid = write_state == Address;
     s_axi_wvalid = write_state == Address;
     s_axi_awaddr = write_state == Address ? operation[91:80] : 12'd0;
     s_axi_wdata = write_state == Address ? operation[79:48] : 32'd0;
     s_axi_wstrb = write_state == Address ? operation[47:44] : 4'd0;
-    operation = operations[read_index];
+    operation = operations[read_index][127:0];
     s_axi_arvalid = read_state == Address;
     s_axi_araddr = read_state == Address ? operation[91:80] : 12'd0;
 
@@ -285,56 +415,104 @@ module nlc_tb;
       axi_error(n, $sformatf("unknown handshake outputs awready %b wready %b bvalid %b arready %b rvalid %b",
                              awready, wready, bvalid, arready, rvalid));
 
-    // write channel
-    operation = operations[write_index];
-    if (bvalid === 1'b1) begin
-      if (write_state != Response) begin
-        axi_error(n, "BVALID with no write waiting for its response");
-      end else begin
-        if (bresp !== operation[43:42])
-          axi_error(n, $sformatf("write %0d to 0x%03h: BRESP expected %0d got %0d",
-                                 write_index, operation[91:80], operation[43:42], bresp));
-        write_state = Free;
-        responses++;
-      end
-    end
-    if (write_state == Address) begin
-      if (awready === 1'b1 && wready === 1'b1)
-        write_state = Response;
-      else if (awready === 1'b1 || wready === 1'b1)
-        axi_error(n, $sformatf("write %0d to 0x%03h: AWREADY %b and WREADY %b differ",
-                               write_index, operation[91:80], awready, wready));
+    // resets: the register domain is in reset in cycles a+2 to b+2 of a
+    // register reset presented in cycles a to b, and the core domain holds
+    // a transfer off while either stage of its reset is asserted
+    requests = int'(write_state == Address) + int'(read_state == Address);
+    if (reg_low(n - 2)) begin
+      if (write_state == Address && !write_in_reset) reg_reset_requests++;
+      if (read_state == Address && !read_in_reset) reg_reset_requests++;
+      write_in_reset = write_state == Address;
+      read_in_reset = read_state == Address;
+      if ({awready, wready, bvalid, arready, rvalid} !== 5'd0)
+        axi_error(n, $sformatf("register domain in reset, but awready %b wready %b bvalid %b arready %b rvalid %b",
+                               awready, wready, bvalid, arready, rvalid));
+    end else if (reg_low(n - 3)) begin
+      reg_first_requests += requests;
+    end else if (core_low(2 * n) || core_low(2 * n - 1)) begin
+      if (write_state == Address && !write_in_reset) core_reset_requests++;
+      if (read_state == Address && !read_in_reset) core_reset_requests++;
+      write_in_reset = write_state == Address;
+      read_in_reset = read_state == Address;
+    end else if (core_low(2 * n - 2) || core_low(2 * n - 3)) begin
+      core_first_requests += requests;
     end
 
-    // read channel
-    operation = operations[read_index];
-    if (rvalid === 1'b1) begin
-      if (read_state != Response) begin
-        axi_error(n, "RVALID with no read waiting for its response");
-      end else begin
-        if (rresp !== operation[41:40])
-          axi_error(n, $sformatf("read %0d of 0x%03h: RRESP expected %0d got %0d",
-                                 read_index, operation[91:80], operation[41:40], rresp));
-        if (operation[0] && rdata !== operation[39:8])
-          axi_error(n, $sformatf("read %0d of 0x%03h: RDATA expected %h got %h",
-                                 read_index, operation[91:80], operation[39:8], rdata));
-        read_state = Free;
-        responses++;
-      end
+    // exact cycles of every READY and VALID
+    want_awready = write_state == Address && n == ready_cycle(write_index);
+    want_bvalid = 1'b0;
+    bvalid_open = 1'b0;
+    if (write_state != Free)
+      case (timing(write_index))
+        TimingExact: want_bvalid = n == due_cycle(write_index);
+        TimingBound: bvalid_open = write_state == Response && n > ready_cycle(write_index) &&
+                                   n <= due_cycle(write_index);
+        default: ;
+      endcase
+    read_ready = read_state == Address ? read_ready_cycle() : -1;
+    want_arready = read_state == Address && n == read_ready;
+    want_rvalid = 1'b0;
+    if (read_state == Response && timing(read_index) == TimingBehind)
+      want_rvalid = n == read_handshake + 1;
+    else if (read_state != Free && timing(read_index) != TimingAbandoned)
+      want_rvalid = n == due_cycle(read_index);
+
+    check_signal(n, "AWREADY", awready, want_awready, write_state != Free, write_index,
+                 $sformatf("READY due in reg cycle %0d", ready_cycle(write_index)));
+    check_signal(n, "WREADY", wready, want_awready, write_state != Free, write_index,
+                 $sformatf("READY due in reg cycle %0d", ready_cycle(write_index)));
+    if (!bvalid_open)
+      check_signal(n, "BVALID", bvalid, want_bvalid, write_state != Free, write_index,
+                   timing(write_index) == TimingAbandoned ? "abandoned by the register reset" :
+                   $sformatf("response due in reg cycle %0d", due_cycle(write_index)));
+    else if (n == due_cycle(write_index) && bvalid !== 1'b1)
+      axi_error(n, $sformatf("BVALID %b, expected 1 by this cycle (%s, READY in reg cycle %0d)",
+                             bvalid, describe(write_index), ready_cycle(write_index)));
+    check_signal(n, "ARREADY", arready, want_arready, read_state != Free, read_index,
+                 $sformatf("READY due in reg cycle %0d", read_ready));
+    check_signal(n, "RVALID", rvalid, want_rvalid, read_state != Free, read_index,
+                 timing(read_index) == TimingAbandoned ? "abandoned by the register reset" :
+                 $sformatf("response due in reg cycle %0d", read_state == Response &&
+                           timing(read_index) == TimingBehind ? read_handshake + 1 : due_cycle(read_index)));
+
+    // write channel
+    operation = operations[write_index][127:0];
+    if (bvalid === 1'b1 && write_state == Response) begin
+      if (bresp !== operation[43:42])
+        axi_error(n, $sformatf("%s: BRESP expected %0d got %0d", describe(write_index), operation[43:42], bresp));
+      response_seen[write_index] = n;
+      write_state = Free;
+      responses++;
     end
-    if (read_state == Address && arready === 1'b1)
+    if (write_state == Address && awready === 1'b1 && wready === 1'b1)
+      write_state = Response;
+
+    // read channel
+    operation = operations[read_index][127:0];
+    if (rvalid === 1'b1 && read_state == Response) begin
+      if (rresp !== operation[41:40])
+        axi_error(n, $sformatf("%s: RRESP expected %0d got %0d", describe(read_index), operation[41:40], rresp));
+      if (operation[0] && rdata !== operation[39:8])
+        axi_error(n, $sformatf("%s: RDATA expected %h got %h", describe(read_index), operation[39:8], rdata));
+      response_seen[read_index] = n;
+      read_state = Free;
+      responses++;
+    end
+    if (read_state == Address && arready === 1'b1) begin
       read_state = Response;
+      read_handshake = n;
+    end
 
     // a lost response ends the run at once, since nothing after it can issue
     if (write_state != Free && n - write_start >= ResponseLimit) begin
-      $display("mismatch: reg cycle %0d: write %0d to 0x%03h has no response after %0d reg cycles",
-               n, write_index, operations[write_index][91:80], ResponseLimit);
+      $display("mismatch: reg cycle %0d: %s has no response after %0d reg cycles",
+               n, describe(write_index), ResponseLimit);
       $display("BENCH FAIL test=%s", test_name);
       $fatal(1, "AXI response timeout");
     end
     if (read_state != Free && n - read_start >= ResponseLimit) begin
-      $display("mismatch: reg cycle %0d: read %0d of 0x%03h has no response after %0d reg cycles",
-               n, read_index, operations[read_index][91:80], ResponseLimit);
+      $display("mismatch: reg cycle %0d: %s has no response after %0d reg cycles",
+               n, describe(read_index), ResponseLimit);
       $display("BENCH FAIL test=%s", test_name);
       $fatal(1, "AXI response timeout");
     end
@@ -370,6 +548,16 @@ module nlc_tb;
         $display("error: the stimulus ends before the throughput window");
       end
     end
+
+    $display("COUNT core_resets %0d", core_resets);
+    $display("COUNT core_reset_dropped_pairs %0d", core_dropped_pairs);
+    $display("COUNT core_reset_first_pairs %0d", core_first_pairs);
+    $display("COUNT core_reset_requests %0d", core_reset_requests);
+    $display("COUNT core_reset_first_requests %0d", core_first_requests);
+    $display("COUNT reg_resets %0d", reg_resets);
+    $display("COUNT reg_reset_requests %0d", reg_reset_requests);
+    $display("COUNT reg_reset_abandoned %0d", reg_abandoned);
+    $display("COUNT reg_reset_first_requests %0d", reg_first_requests);
 
     if (output_mismatches + axi_errors + vector_errors == 0) begin
       $display("BENCH PASS");

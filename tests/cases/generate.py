@@ -56,8 +56,45 @@ class Run:
     def operation(self, issue, kind, address, data=0, strobe=0xF):
         assert issue % 2 == 0, "issue cycles are even"
         if self.operations:
-            assert issue >= self.operations[-1].issue, "operations are issued in file order"
-        self.operations.append(nlc.Operation(issue, kind, address, data, strobe))
+            assert issue >= self.operations[-1].bench_issue, "operations are issued in file order"
+        operation = nlc.Operation(issue, kind, address, data, strobe)
+        operation.bench_issue = issue
+        operation.abandoned = False
+        self.operations.append(operation)
+        return operation
+
+    # The model keeps no transaction across a register reset. A request
+    # presented during one is given to it from cycle b+3, when the slave
+    # first sees it, and one with its handshake in cycle a+1 is left out.
+
+    def reg_low(self, reg_cycle):
+        return reg_cycle >= 0 and self.reg_rst_n[2 * reg_cycle] == 0
+
+    def reg_reset_around(self, reg_cycle):
+        last = next(cycle for cycle in range(reg_cycle, reg_cycle - 4, -1) if self.reg_low(cycle))
+        while self.reg_low(last + 1):
+            last += 1
+        first = last
+        while self.reg_low(first - 1):
+            first -= 1
+        return first, last
+
+    def held_by_reset(self, issue, kind, address, data=0):
+        first, last = self.reg_reset_around(issue // 2)
+        assert first < issue // 2 <= last + 2, "presented while the register domain is in reset"
+        operation = self.operation(issue, kind, address, data)
+        operation.issue = 2 * (last + 3)
+        return operation
+
+    def abandoned(self, issue, kind, address, data=0):
+        first, last = self.reg_reset_around(issue // 2)
+        assert issue // 2 == first, "presented in the first cycle of the register reset"
+        operation = self.operation(issue, kind, address, data)
+        operation.abandoned = True
+        operation.handshake = first + 1
+        operation.release = last + 3
+        operation.response = nlc.OKAY
+        return operation
 
     def epoch_start(self, cycle):
         last = max(k for k in range(cycle + 1) if self.core_rst_n[k] == 0)
@@ -482,6 +519,11 @@ def core_reset():
     run = Run("core_reset", 109, 2900)
     rng = run.rng
     source = qam_source(rng)
+
+    # pairs across the end of the power-up reset, the first taken in cycle 10
+    early = random.Random(209)
+    for cycle in range(6, 13):
+        run.pair(cycle, early.getrandbits(64))
     fw = Firmware(run, 80)
     fw.configure(2, random_words(rng), smooth_table(13, (1.3, 0.2, -1.1)), (9, 13, 6))
     start = fw.issue + 10
@@ -518,6 +560,11 @@ def core_reset():
     fw.read(nlc.CTRL)
     fw.read(nlc.STATUS)
 
+    # in the first cycle after, a capture write is no longer held off
+    first = reset + 42
+    run.operation(first, nlc.WRITE, nlc.CAP_CTRL, 0)
+    run.operation(first, nlc.READ, nlc.CTRL)
+
     # reset six cycles into a switch, before the tiles have copied
     fw.wait(150)
     fw.load_table(smooth_table(13, (0.8, 1.2, -1.6)), range(6))
@@ -550,6 +597,7 @@ def core_reset():
     last = reset + 5
     fw.at(last - 1)
     fw.read(nlc.STATUS)
+    run.operation(last + 3, nlc.WRITE, nlc.CAP_CTRL, 0)
 
     # a capture start presented there is held, so the read issued with it goes first
     fw.wait(100)
@@ -570,6 +618,11 @@ def reg_reset():
     run = Run("reg_reset", 110, 2700)
     rng = run.rng
     source = qam_source(rng)
+
+    # requests presented during the power-up reset wait for its end, and
+    # the write goes first
+    run.held_by_reset(8, nlc.READ, nlc.ID)
+    run.held_by_reset(10, nlc.WRITE, nlc.WDATA[0], 0x600DF00D)
     fw = Firmware(run, 80)
     fw.configure(6, random_words(rng), smooth_table(13, (1.2, 0.6, -1.5)), (9, 13, 6))
     start = fw.issue + 10
@@ -616,6 +669,31 @@ def reg_reset():
     fw.read(nlc.STATUS)
     fw.wait(40)
     fw.read(nlc.STATUS)
+
+    # a read whose response the reset cuts off, a write presented in its
+    # second cycle, and a read of the written word in the first cycle after
+    reset = fw.issue + 40
+    run.reg_reset(reset, 4)
+    run.abandoned(reset, nlc.READ, nlc.CTRL)
+    run.held_by_reset(reset + 2, nlc.WRITE, nlc.WDATA[1], 0x13579BDF)
+    run.operation(reset + 8, nlc.READ, nlc.WDATA[1])
+
+    # the same for a write, with a read presented while the domain is in reset
+    reset += 60
+    run.reg_reset(reset, 2)
+    run.abandoned(reset, nlc.WRITE, nlc.WADDR, 0x21)
+    run.held_by_reset(reset + 4, nlc.READ, nlc.ID)
+    run.operation(reset + 6, nlc.WRITE, nlc.WADDR, 0x42)
+    run.operation(reset + 20, nlc.READ, nlc.WADDR)
+
+    # a table write cut off while it waits for the tiles, and one taken
+    # in the first cycle after
+    reset += 60
+    run.reg_reset(reset, 4)
+    run.abandoned(reset, nlc.WRITE, nlc.PWL[5], nlc.pwl_word(300, -20))
+    run.operation(reset + 8, nlc.WRITE, nlc.PWL[5], nlc.pwl_word(310, -21))
+    run.operation(reset + 40, nlc.READ, nlc.CTRL)
+    fw.at(reset + 60)
     assert fw.issue + 100 < run.length
     return run
 
@@ -766,17 +844,45 @@ def expected_lines(outputs):
     return lines
 
 
+def timing(op):
+    if op.abandoned:
+        return 3, op.release
+    if op.behind is not None:
+        return 2, op.completed
+    if op.bounded:
+        return 1, op.completed
+    return 0, op.completed
+
+
 def operation_lines(operations):
     lines = []
     for op in operations:
-        value = op.issue << 96 | op.kind << 92 | op.address << 80
+        kind, due = timing(op)
+        value = op.handshake << 160 | due << 128 | op.bench_issue << 96 | op.kind << 92 | op.address << 80
         if op.kind == nlc.WRITE:
             value |= op.data << 48 | op.strobe << 44 | op.response << 42
         else:
             value |= op.response << 40 | op.rdata << 8 | int(op.compare)
-        lines.append("%032x" % value)
-    lines.append("%032x" % (15 << 92))
+        lines.append("%048x" % (value | kind << 6))
+    lines.append("%048x" % (15 << 92))
     return lines
+
+
+def check_reset_operations(run, block):
+    # the testbench presents these as the model assumed
+    operations = run.operations
+    for index, op in enumerate(operations):
+        later = operations[index + 1:]
+        if op.abandoned:
+            presented = op.bench_issue // 2
+            assert all(other.completed < presented for other in operations[:index] if not other.abandoned), \
+                "%s: %r meets a busy slave" % (run.name, op)
+            assert op.kind == nlc.READ or not block.write_held(op, presented), "%s: %r is held" % (run.name, op)
+            assert all(other.bench_issue >= 2 * op.release for other in later if other.kind == op.kind), \
+                "%s: %r is followed before its release" % (run.name, op)
+        elif op.issue != op.bench_issue:
+            assert all(other.bench_issue >= op.issue or other.issue == op.issue for other in later), \
+                "%s: %r is followed while the register domain is in reset" % (run.name, op)
 
 
 def figures(run, outputs):
@@ -810,7 +916,9 @@ def generate(builder, directory, check_only):
     run = builder()
     if run.random_idle:
         run.randomize_idle()
-    block, outputs = nlc.simulate(run.stimulus(), run.operations)
+    modelled = [op for op in run.operations if not op.abandoned]
+    block, outputs = nlc.simulate(run.stimulus(), modelled)
+    check_reset_operations(run, block)
     result = figures(run, outputs)
     if result["latency_cycles"] != nlc.LATENCY:
         raise nlc.ModelError("%s: latency %d" % (run.name, result["latency_cycles"]))
