@@ -1,6 +1,6 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := all
-.PHONY: all ci test model-test cases check-cases bench signoff-function signoff-early signoff
+.PHONY: all ci test model-test cases check-cases bench bench-bad signoff-function signoff-early signoff
 
 # synthesis, layout and equivalence recipes
 include tools/flow.mk
@@ -44,6 +44,40 @@ bench: build/bench/obj/Vnlc_tb
 	  build/bench/obj/Vnlc_tb +test=$$run +period_ns=0.941 > build/bench/$$run.log 2>&1; \
 	  if [ "$$(grep -v '^- ' build/bench/$$run.log | tail -1)" = "BENCH PASS" ]; then echo "pass  $$run"; else echo "FAIL  $$run"; grep -m5 -i 'mismatch\|fail\|error' build/bench/$$run.log; failed=1; fi; \
 	done; test -z "$$failed"
+
+# the bench must fail on the RTL behind a wrapper that breaks one output or
+# reset per fault, each time with the message of the check that covers it
+BENCH_BAD := build/bench-bad
+
+$(BENCH_BAD)/lancers_nlc_real.sv: rtl/lancers_nlc.sv
+	mkdir -p $(@D)
+	sed 's/^module lancers_nlc (/module lancers_nlc_real (/' $< > $@
+
+$(BENCH_BAD)/obj/Vnlc_tb: tb/nlc_tb.sv tests/cases/bench_faults.sv $(BENCH_BAD)/lancers_nlc_real.sv \
+  $(filter-out rtl/lancers_nlc.sv,$(RTL)) $(MEMORY_MODELS) $(CELL_MODELS)
+	verilator --binary --timing --top-module nlc_tb -Mdir $(@D) -j 4 $^ > $(BENCH_BAD)/build.log 2>&1 || { tail -20 $(BENCH_BAD)/build.log; exit 1; }
+
+bench-bad: $(BENCH_BAD)/obj/Vnlc_tb
+	@$< +test=axi +period_ns=0.941 +fault=none > $(BENCH_BAD)/none.log 2>&1; \
+	  if [ "$$(grep -v '^- ' $(BENCH_BAD)/none.log | tail -1)" = "BENCH PASS" ]; then echo "pass  none (axi): the wrapper alone"; \
+	  else echo "FAIL  none: the wrapper alone fails the axi run"; exit 1; fi
+	@printf '%s\n' \
+	  'late_awready axi AWREADY 0, expected 1' \
+	  'late_arready axi ARREADY 0, expected 1' \
+	  'late_bvalid axi BVALID 0, expected 1' \
+	  'late_rvalid axi RVALID 0, expected 1' \
+	  'slow_staging axi expected 1 by this cycle' \
+	  'reset_arready reg_reset register domain in reset' \
+	  'abandoned_response reg_reset abandoned by the register reset' \
+	  'core_late_start core_reset while a core reset flushes them' \
+	  'core_late_end core_reset first pair after the core reset' | \
+	{ while read -r fault run message; do \
+	    log=$(BENCH_BAD)/$$fault.log; \
+	    $< +test=$$run +period_ns=0.941 +fault=$$fault > $$log 2>&1; \
+	    if grep -q '^BENCH PASS' $$log; then echo "FAIL  $$fault: the $$run run passes"; failed=1; \
+	    elif line=$$(grep -m1 "^mismatch: .*$$message" $$log); then echo "fails $$fault ($$run): $${line#mismatch: }"; \
+	    else echo "FAIL  $$fault: the $$run run fails, but not with '$$message'"; grep -m3 '^mismatch' $$log; failed=1; fi; \
+	  done; test -z "$$failed"; }
 
 # sign-off groups that need only the sources
 # The command can start a bench script while another of its runs still holds

@@ -68,7 +68,9 @@ mutants and equivalence. The project's own scripts in ``checks/`` cover a
 scan shift through every chain, a four-state run in which no control output
 is unknown after reset, and the targets in the README that the command does
 not measure. Each is seen to fail on a bad input kept in ``tests/cases``
-(``make checks-bad``).
+(``make checks-bad``). The bench's AXI cycle and reset checks are seen to
+fail on the real design behind a wrapper that breaks one output or reset
+at a time (``make bench-bad``).
 
 Known weaknesses
 ----------------
