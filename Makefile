@@ -104,7 +104,8 @@ signoff-early: place-tile synth-top
 
 test: model-test check-cases bench
 
-ci: test signoff-function place-tile equivalence-tile signoff-early check-floorplan-tile check-floorplan-damage
+ci: test signoff-function place-tile equivalence-tile signoff-early check-floorplan-tile check-floorplan-damage \
+  check-floorplan-top bench-bad
 
 # every level from a clean checkout to GDS, each signed off whole, tile first,
 # then the project's own checks on the signed-off layouts and the hand-off
