@@ -15,3 +15,6 @@ nlc_tile-06,nlc_tile,route,25.6,0,6.6,0,0,2248,016dadb,frozen outline 53.568 x 8
 nlc_tile-07,nlc_tile,signoff,30.7,0,5.3,0,0,2222,016dadb,SIGNOFF PASS (26 checks) on the frozen outline; 5.61 mW; figures recorded in runs/signoff.csv
 lancers_nlc-08,lancers_nlc,signoff,59.3,0,10.9,0,0,1668,016dadb,SIGNOFF PASS (29 checks) on the frozen tile; die 321.408 x 216.000 um; IR 1.59% of 1.6%; latency 387 ps; skew 36 ps; 75.1 mW; figures recorded in runs/signoff.csv
 checks-01,both,own checks,30.3,0,8.3,,,,016dadb,flat over both levels at SS and FF in every mode; insertion 414 ps; skew 38.8 ps; rf_read +296 ps; idle 8.5% and bypass 5.1%; IR sum 1.68%
+nlc_tile-08,nlc_tile,route,29.0,0,8.4,0,0,2258,c5d7870,outline 53.568 x 77.760 um; utilization 58.1%; 15437 cells; placed +47.5 ps; tightest global-route spot 90% and none over capacity
+nlc_tile-09,nlc_tile,signoff,34.1,0,8.7,0,0,2233,c5d7870,SIGNOFF FAIL on record only (die and core area moved); every other check passed; IR 0.09%; 5.60 mW; latency 195 ps; skew 19.6 ps
+lancers_nlc-09,lancers_nlc,route,6.3,0,12.4,0,0,1716,c5d7870,die 321.408 x 213.840 um; at global route -9.8 ps after hold repair put in 2584 buffers (feeder broadcast to u_tile_0) with tracks over the adjusted capacity on 3775 edges; flow extraction after the ECO +6.3 ps; 12259 cells; SLVT 1.0%; no router markers
