@@ -223,7 +223,7 @@ class Tracer:
                 net = instance.pins["SI"][0]
             elif master.startswith(("BUF", "HB")):
                 net = instance.pins["A"][0]
-            elif master.startswith("INV"):
+            elif master.startswith(("INV", "CKINV")):
                 inversions += 1
                 net = instance.pins["A"][0]
             elif master.startswith(("DLL", "DHL")):
