@@ -486,9 +486,19 @@ about 15,000 placed cells per tile and 12,000 of the top's own.
 
 The outline was frozen with the RTL after the first full pass (run
 nlc_tile-06). The routed tile held 2,259 um2 of cells and taps, which at 58%
-asks for 3,895 um2 of core. The smallest die on the 1.728 um and 4.32 um
-grids within 2:3 that holds this much core is 53.568 x 82.080 um (4,397 um2,
-with 4,108 um2 of core), and the tile was laid out again on it.
+asks for 3,895 um2 of core. On the 1.728 um and 4.32 um grids that is a die
+of 53.568 x 77.760 um (4,165 um2, with 3,886 um2 of core), and the routed
+tile fills 58.1% of that core (run release-01). The register file and the
+lanes gave no congestion there: at global route no cell of the tile is over
+capacity and the tightest is at 90%, at the west edge beside lanes 0 to 3.
+
+The top takes its width from the tiles and the side strips, each of which
+holds a bank or the delay line and the capture buffer, their 2 um halos and
+16 um of rows: 321.408 um on the site grid. The height is the 2.16 um row
+multiple nearest 3:2, 213.840 um (ratio 1.503). The banks, 84 um tall, set
+the height of the array at 179.9 um, so the tile rows, 77.76 um tall, leave
+a north strip of 23.8 um and a south strip of 22.7 um to the die edges. The
+channel between the rows is 11.88 um and the gaps in a row 10.37 um.
 
 The tiles route signals on M1 to M6, the top on M1 to M7; M8 and M9 carry
 power only.
@@ -501,7 +511,7 @@ M6 straps. The top has a mesh on M7, M8 and M9 over the whole die, joined to
 the tiles' M6 straps by stacked vias, and its own M5 and M6 straps in the
 strips. VDD and VSS bumps stand on a 50 um pitch per rail, each a 16 um pad
 fed at source points on the M9 straps under it. The static drop is shared as
-0.4% in the tile and 1.6% at the top, because the two add. The macros draw
+0.3% in the tile and 1.7% at the top, because the two add. The macros draw
 2.0 mW per 256x128 bank and 0.9 mW for the delay line. Most of the power is
 in the tile rows (2.0 to 2.5 W/mm2), so the M8 and M9 straps are 2 um wide,
 the widest the layers allow, on an 8 um pitch over the whole die; the
