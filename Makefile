@@ -109,7 +109,9 @@ ci: test signoff-function place-tile equivalence-tile signoff-early check-floorp
 
 # every level from a clean checkout to GDS, each signed off whole, tile first,
 # then the project's own checks on the signed-off layouts and the hand-off
-# views. A release run passes SIGNOFF_FLAGS="--release --record".
+# views. The sign-off's figures are recorded by a run of their own
+# (SIGNOFF_FLAGS=--record), and a release run (SIGNOFF_FLAGS=--release)
+# compares with them.
 SIGNOFF_FLAGS ?=
 signoff:
 	@echo "signoff started $$(date -u '+%F %T') UTC at commit $$(git rev-parse --short HEAD)"
