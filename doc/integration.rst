@@ -63,13 +63,285 @@ port drive and load        a BUFx2 of the kit, 5 fF
 =========================  =================================================
 
 Port budgets count from the mean clock arrival at the block's registers. The
-scan ports run at 100 MHz with 3 ns each way.
+scan ports run at 100 MHz with 3 ns each way. The SDC files refer the port
+delays to the register clock pin nearest that mean, which ``at_mean_arrival``
+finds. This procedure is supplied by the sign-off command, so a chip flow that
+reads the files must provide it, or add the mean arrivals of the next section
+to the port delays instead.
+
+Clock insertion delay
+---------------------
+
+The chip's clock plan must balance ``core_clk`` and ``reg_clk`` against the
+delays below. Each figure is the mean arrival, from the clock pin, at the
+registers behind the ports of that clock, with propagated clocks and the
+routed parasitics, as measured by the top's sign-off (run lancers_nlc-10).
+The figures are the same in the modes func, bypass and shift.
+
+==========  ========  ========  ========
+clock       SS        TT        FF
+==========  ========  ========  ========
+core_clk    389.9 ps  279.6 ps  216.9 ps
+reg_clk     364.6 ps  257.6 ps  197.2 ps
+==========  ========  ========  ========
+
+The latest arrival at any register, taken flat over both levels at SS without
+derates, is 420.5 ps for ``core_clk`` and 371.7 ps for ``reg_clk``, with a
+skew of 43.3 ps and 4.4 ps (run checks-02). Within a tile, ``core_clk``
+reaches the registers behind the tile's ports 195.2 ps (SS), 138.7 ps (TT) and
+106.7 ps (FF) after the tile's own clock pin (run nlc_tile-09).
+
+Outline and pins
+----------------
+
+``lancers_nlc`` is 321.408 x 213.840 um and ``nlc_tile`` is 53.568 x 77.760
+um, as the SIZE of their abstracts states. The top's abstract blocks M1 to M9
+over the whole die, so no chip wiring may cross it, and its only pins above
+M5 are the supply straps on M9. The tile's abstract blocks M1 to M6 and
+leaves M7 and above to the level that places it, where the top runs its M7
+to M9 grid.
+
+Signal pins are 0.024 um wide and reach 0.084 um in from the edge, and the
+clock pins 0.192 um. Every pin center lies on a routing track of its layer
+(0.012 + k x 0.048 um from the origin), and no two pins are closer than two
+tracks (0.096 um). Positions in the tables are pin centers, measured from the
+west edge along the north and south edges and from the south edge along the
+west and east edges. The pin placer mixes the groups of one edge, so their
+spans overlap. The pitch given is the smallest spacing within a group, and it
+is exact where the group fills its span without gaps.
+
+Pins of ``lancers_nlc``:
+
+===================================  =====  =====  ========  ========  ==========  =====
+ports                                edge   layer  from um   to um     pitch um    count
+===================================  =====  =====  ========  ========  ==========  =====
+``in_data``, ``in_train``,           west   M4     101.292   109.740   0.096 min   67
+``in_valid``
+``out_data``, ``out_train``,         east   M4     106.476   112.812   0.096       67
+``out_valid``
+``s_axi_*``                          north  M5     100.716   110.796   0.096       106
+``core_clk``                         north  M5     159.756                         1
+``reg_clk``                          north  M5     161.676                         1
+``core_rst_n``                       north  M5     113.964                         1
+``reg_rst_n``                        north  M5     85.836                          1
+``scan_en``                          north  M5     20.652                          1
+``test_mode``                        north  M5     165.324                         1
+``scan_in``                          north  M5     34.956    278.028   by chain    20
+``scan_out``                         north  M5     26.796    280.140   by chain    20
+===================================  =====  =====  ========  ========  ==========  =====
+
+The sample ports lie within the center channel (100.98 to 112.86 um). The
+scan ports of chains 0 to 15 stand in line with the scan pins of their tiles
+(see *Scan*).
+
+Pins of ``nlc_tile``, as placed R0 (the north row of the top places it MX):
+
+===================================  =====  =====  ========  ========  ==========  =====
+ports                                edge   layer  from um   to um     pitch um    count
+===================================  =====  =====  ========  ========  ==========  =====
+``wgt_word``                         north  M5     1.548     50.988    0.096 min   128
+``smp_data``                         north  M5     3.852     33.420    0.096 min   64
+``smp_valid``                        north  M5     17.772                          1
+``tile_id``                          north  M5     17.964    18.252    0.096 min   3
+``wgt_slot``                         north  M5     18.348    18.924    0.096 min   3
+``cfg_*``                            north  M5     14.796    44.940    0.096 min   43
+``core_clk``                         north  M5     26.796                          1
+``core_rst_n``                       north  M5     23.724                          1
+``scan_en``                          north  M5     27.564                          1
+``test_mode``                        north  M5     41.388                          1
+``scan_in[0]``, ``scan_in[1]``       north  M5     26.700    48.204                2
+``cor_data``                         south  M5     29.676    45.900    0.096 min   32
+``cor_valid``                        south  M5     10.572                          1
+``scan_out[0]``, ``scan_out[1]``     south  M5     28.044    50.316                2
+===================================  =====  =====  ========  ========  ==========  =====
+
+Power grid and bumps
+--------------------
+
+The block has one supply, VDD and VSS, with no power domains. Its supply
+pins are the straps of its top grid layer:
+
+============  =====  =====  ======  ========  ==========  ==================  ========  ===============
+level         net    layer  straps  width um  direction   extent um           pitch um  first center um
+============  =====  =====  ======  ========  ==========  ==================  ========  ===============
+lancers_nlc   VDD    M9     40      2.000     vertical    y 1.071 to 212.769  8.0       x 7.08
+lancers_nlc   VSS    M9     40      2.000     vertical    y 1.071 to 212.769  8.0       x 3.08
+nlc_tile      VDD    M6     28      0.288     horizontal  x 1.080 to 52.488   2.7       y 1.977
+nlc_tile      VSS    M6     28      0.288     horizontal  x 1.080 to 52.488   2.7       y 1.593
+============  =====  =====  ======  ========  ==========  ==================  ========  ===============
+
+The grid of each level:
+
+============  ======  ==================================  =========  ========
+level         layers  use                                 width um   pitch um
+============  ======  ==================================  =========  ========
+nlc_tile      M1, M2  rails on the cell rows              0.018      0.54
+nlc_tile      M5      straps                              0.120      2.7
+nlc_tile      M6      straps, the tile's supply pins      0.288      2.7
+lancers_nlc   M1, M2  rails on the cell rows              0.018      0.54
+lancers_nlc   M5      straps where the top's cells stand  0.120      2.7
+lancers_nlc   M6      straps where the top's cells stand  0.288      5.4
+lancers_nlc   M7      mesh over the whole die             0.544      10.8
+lancers_nlc   M8      mesh over the whole die             2.000      8.0
+lancers_nlc   M9      mesh, the block's supply pins       2.000      8.0
+lancers_nlc   M5      over the memories                   0.312      1.35
+lancers_nlc   M6      over the memories                   0.288      2.7
+lancers_nlc   M7      over the memories                   0.544      1.6
+============  ======  ==================================  =========  ========
+
+The top's M7 straps cross the tiles' M6 straps and are joined to them by
+vias. The memories' own supply pins are M4 straps, which the denser M5 grid
+over them crosses.
+
+The block has no bumps of its own. Sign-off fed each rail at points on the
+M9 straps under 16 um pads, on a 50 um pitch per rail:
+
+=====  ==================  ==================  ====  =============
+rail   pad centers x um    pad centers y um    pads  source points
+=====  ==================  ==================  ====  =============
+VDD    20 to 270, by 50    25 to 175, by 50    24    144
+VSS    50 to 300, by 50    50 to 200, by 50    24    144
+=====  ==================  ==================  ====  =============
+
+Each pad covers two straps of its rail, and each of those straps is fed at
+the pad's center and 6 um to either side. Pads that would cross the die edge
+are left out. The drop figures below hold for this pattern with ideal
+sources, and a chip that feeds the block otherwise must measure them again.
+
+The static drop allowed is 2% of the 0.7 V supply per rail, and all of it is
+allotted to the block, 0.3% in the tile and 1.7% at the top, because the two
+add. The chip's grid and package must therefore bring the supply to the bump
+points without drawing on this share.
+
+================  ======  ========  ========  ==============  ===============
+level             limit   VDD       VSS       worst rail      run
+================  ======  ========  ========  ==============  ===============
+nlc_tile          0.3%    0.082%    0.087%    0.087%          nlc_tile-09
+lancers_nlc       1.7%    1.582%    0.803%    1.582%          lancers_nlc-10
+both levels       2.0%                        1.67%           checks-02
+================  ======  ========  ========  ==============  ===============
+
+The last row adds the worst rail of each level.
+
+The worst point at the top is the delay line (``u_delay/u_ram``) on the east
+edge, at 11.1 mV on VDD.
+
+Power
+-----
+
+Power is given for three testbench runs on the final netlists of both
+levels, with the sign-off's parasitics: the workload (valid traffic,
+corrected), bypass, and no valid input. The standard cells of both levels
+and the memories' Liberty figures come from the activity of each run (run
+checks-02). The memories' Liberty is that of the kit's abstract memories,
+which give a fixed energy per clock edge and a fixed leakage rather than
+characterized figures. Sign-off adds a fixed allowance for the draw that this
+Liberty leaves out, 2.0 mW for each 256x128 macro and 0.9 mW for the 64x64
+register file, 6.9 mW in all. The allowance follows neither activity nor
+corner, so it is the same in every row.
+
+=================  ======  ==============  ================  ================  ========
+run                corner  standard cells  memories,         memories,         total
+                           mW              Liberty mW        allowance mW      mW
+=================  ======  ==============  ================  ================  ========
+workload           TT      68.585          15.142            6.9               90.627
+workload           SS      56.073          15.141            6.9               78.114
+bypass             TT      3.438           14.853            6.9               25.191
+bypass             SS      3.720           14.852            6.9               25.472
+no valid input     TT      5.823           14.822            6.9               27.545
+no valid input     SS      5.613           14.822            6.9               27.335
+=================  ======  ==============  ================  ================  ========
+
+The top's sign-off gives 74.92 mW at TT for the workload (run
+lancers_nlc-10). It counts each tile at the 5.602 mW of the tile's sign-off
+(run nlc_tile-09), which runs the tile's own testbench, so its total differs
+from the flat figures above. Activity comes from simulation without cell
+delays, so glitch power is left out of every figure.
+
+Scan
+----
+
+Scan uses ``scan_en``, ``test_mode``, ``scan_in[19:0]`` and
+``scan_out[19:0]``, all on the north edge. In functional use ``scan_en`` and
+``test_mode`` are held at 0. In mode shift both are 1 and both clocks run at
+100 MHz (10 ns). Every flop then takes its scan input, and every clock gate
+passes its clock. The ports of each chain are timed with 3 ns each way
+against the clock of that chain.
+
+The top has 20 chains. Chains 2i and 2i+1 are the two chains of tile i,
+brought straight to the top's ports. Chains 16 to 18 hold the top's
+``core_clk`` flops and chain 19 its ``reg_clk`` flops, so each chain stays in
+one clock domain. The lengths, in flops per chain, are those that the
+floorplan check traced on the final layouts:
+
+======  ============  ========  =====  ================  ================
+chain   flops of      clock     flops  scan_in x um      scan_out x um
+======  ============  ========  =====  ================  ================
+0, 1    ``u_tile_0``  core_clk  1,117  64.716, 86.220    66.060, 88.332
+2, 3    ``u_tile_1``  core_clk  1,117  128.652, 150.060  129.900, 152.172
+4, 5    ``u_tile_2``  core_clk  1,117  192.492, 213.996  193.836, 216.108
+6, 7    ``u_tile_3``  core_clk  1,117  256.428, 277.932  257.772, 280.044
+8, 9    ``u_tile_4``  core_clk  1,117  64.620, 86.124    65.964, 88.236
+10, 11  ``u_tile_5``  core_clk  1,117  128.556, 150.156  129.996, 152.268
+12, 13  ``u_tile_6``  core_clk  1,117  192.588, 214.092  193.932, 216.204
+14, 15  ``u_tile_7``  core_clk  1,117  256.524, 278.028  257.868, 280.140
+16      top           core_clk  698    34.956            26.796
+17      top           core_clk  698    114.060           212.652
+18      top           core_clk  697    220.524           165.420
+19      top           reg_clk   243    86.028            129.708
+======  ============  ========  =====  ================  ================
+
+The chains hold 20,208 flops, 2,234 in each tile and 2,336 at the top. Every
+scan flop is an SDFH, whose only output is QN, and the next flop's scan input
+takes it, so each flop inverts the bit it passes on. A bit that leaves a chain
+has been inverted once for every flop it passed, and the test program must
+expect it. The scan shift check traced the chains of odd length (0 to 15, 18
+and 19) as inverting and chains 16 and 17 as not inverting. No chain has a
+lockup latch. A pattern shifted through every chain of the final netlists came
+out as expected (run checks-02).
 
 Hand-off views
 --------------
 
 ``make views`` builds the views for chip integration under
-``build/handoff``: GDS, LEF, Liberty at the slow, typical and fast corners,
-the netlist, SPEF and the SDC of each mode, for the top and for the tile.
-Every figure that depends on the SRAM macros rests on their typical-only
-Liberty, derated by 10%, and is an estimate.
+``build/handoff``, one folder for each level, and lists every file with its
+size in ``manifest.txt``:
+
+===================  =====================================  ===================================
+view                 ``lancers_nlc``                        ``nlc_tile``
+===================  =====================================  ===================================
+layout               ``lancers_nlc.gds``                    ``nlc_tile.gds``
+abstract             ``lancers_nlc.lef``                    ``nlc_tile.lef``
+timing model         ``lancers_nlc_slow.lib``,              ``nlc_tile_slow.lib``,
+                     ``lancers_nlc_typical.lib``,           ``nlc_tile_typical.lib``,
+                     ``lancers_nlc_fast.lib``               ``nlc_tile_fast.lib``
+netlist              ``lancers_nlc.v``                      ``nlc_tile.v``
+parasitics           ``lancers_nlc.SS.spef``,               ``nlc_tile.SS.spef``,
+                     ``lancers_nlc.TT.spef``,               ``nlc_tile.TT.spef``,
+                     ``lancers_nlc.FF.spef``                ``nlc_tile.FF.spef``
+constraints          ``func.sdc``, ``bypass.sdc``,          ``func.sdc``, ``shift.sdc``
+                     ``shift.sdc``
+===================  =====================================  ===================================
+
+The netlists are those that sign-off wrote from the final layouts. The
+top's netlist instantiates ``nlc_tile`` and the memories as cells, and its
+GDS holds the tile's layout. The memories are the kit's abstract macros,
+which have no layout, so their cells in the top's GDS are empty and must be
+filled with the memories' layouts at the chip level. Each Liberty view is
+written in mode func at its corner, with the tile's Liberty of that corner at
+the top. The three SPEF files of a level are the same, because the kit has
+one set of extraction rules and the corners differ in their cells only.
+
+Estimates
+---------
+
+The memories' Liberty is typical only. Sign-off uses it at every corner and
+derates the memories' cell delays by 10% each way in the SDC. The following
+rest on it and are estimates:
+
+* the timing of every path to or from a memory, at every corner, and with
+  it the top's Liberty views;
+* the memories' power, which is the Liberty's fixed figures plus the
+  allowance, and with it the block's total power;
+* the static drop at the top, which follows from that power and is worst at
+  the delay line.
