@@ -18,3 +18,5 @@ checks-01,both,own checks,30.3,0,8.3,,,,016dadb,flat over both levels at SS and 
 nlc_tile-08,nlc_tile,route,29.0,0,8.4,0,0,2258,c5d7870,outline 53.568 x 77.760 um; utilization 58.1%; 15437 cells; placed +47.5 ps; tightest global-route spot 90% and none over capacity
 nlc_tile-09,nlc_tile,signoff,34.1,0,8.7,0,0,2233,c5d7870,SIGNOFF FAIL on record only (die and core area moved); every other check passed; IR 0.09%; 5.60 mW; latency 195 ps; skew 19.6 ps
 lancers_nlc-09,lancers_nlc,route,6.3,0,12.4,0,0,1716,c5d7870,die 321.408 x 213.840 um; at global route -9.8 ps after hold repair put in 2584 buffers (feeder broadcast to u_tile_0) with tracks over the adjusted capacity on 3775 edges; flow extraction after the ECO +6.3 ps; 12259 cells; SLVT 1.0%; no router markers
+lancers_nlc-10,lancers_nlc,signoff,14.6,0,12.0,0,0,1716,c5d7870,SIGNOFF FAIL on levels only (the tile report of nlc_tile-09 said FAIL); 28 checks passed; die 68730 um2; IR 1.58% of 1.7%; latency 390 ps; skew 37 ps; 74.9 mW
+checks-02,both,own checks,13.6,0,8.7,,,,54423e0,flat over both levels at SS and FF in every mode; insertion 420.5 ps; skew 43.3 ps; rf_read +237.6 ps; idle 8.5% and bypass 5.0% at TT, 10.0% and 6.6% at SS; IR sum 1.67%
