@@ -84,18 +84,20 @@ Findings
        clock tree and repair would have put a routed tile at 70 to 81%.
      - First outline from the synthesized area times 1.25 over 0.58,
        recomputed from the routed area at the RTL freeze.
-     - floorplan check in CI; utilization of the routed tile (54.7% on the
-       frozen outline)
+     - floorplan check in CI; utilization of the routed tile held within a
+       point of 58% by the own check (58.1% on the frozen outline, run
+       release-02)
    * - R9
      - high
      - Most of the power is in the tile rows, and a 1.5% top share of static
        drop was short by scaling from a known case.
-     - Drop shared as 0.4% tile and 1.6% top; 16 um bumps on a 50 um pitch
+     - Drop shared as 0.3% tile and 1.7% top; 16 um bumps on a 50 um pitch
        per rail fed at points on the M9 straps; M8 and M9 straps at their
        widest (2 um) over the whole die, and a denser grid over the
        memories.
-     - sign-off ``ir`` at both levels with the bump sources (0.10% and
-       1.59%), and the sum of the two levels' drops (1.68%)
+     - sign-off ``ir`` at both levels with the bump sources (0.09% and
+       1.58%, run release-02), the sum of the two levels' drops (1.67%), and
+       the bump sources compared with the floorplan's
    * - S1
      - high
      - After an idle gap longer than 32 cycles the sequencer stopped

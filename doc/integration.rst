@@ -75,7 +75,7 @@ Clock insertion delay
 The chip's clock plan must balance ``core_clk`` and ``reg_clk`` against the
 delays below. Each figure is the mean arrival, from the clock pin, at the
 registers behind the ports of that clock, with propagated clocks and the
-routed parasitics, as measured by the top's sign-off (run lancers_nlc-10).
+routed parasitics, as measured by the top's sign-off (run release-02).
 The figures are the same in the modes func, bypass and shift.
 
 ==========  ========  ========  ========
@@ -87,9 +87,9 @@ reg_clk     364.6 ps  257.6 ps  197.2 ps
 
 The latest arrival at any register, taken flat over both levels at SS without
 derates, is 420.5 ps for ``core_clk`` and 371.7 ps for ``reg_clk``, with a
-skew of 43.3 ps and 4.4 ps (run checks-02). Within a tile, ``core_clk``
+skew of 43.3 ps and 4.4 ps (run release-02). Within a tile, ``core_clk``
 reaches the registers behind the tile's ports 195.2 ps (SS), 138.7 ps (TT) and
-106.7 ps (FF) after the tile's own clock pin (run nlc_tile-09).
+106.7 ps (FF) after the tile's own clock pin (run release-02).
 
 Outline and pins
 ----------------
@@ -216,9 +216,9 @@ points without drawing on this share.
 ================  ======  ========  ========  ==============  ===============
 level             limit   VDD       VSS       worst rail      run
 ================  ======  ========  ========  ==============  ===============
-nlc_tile          0.3%    0.082%    0.087%    0.087%          nlc_tile-09
-lancers_nlc       1.7%    1.582%    0.803%    1.582%          lancers_nlc-10
-both levels       2.0%                        1.67%           checks-02
+nlc_tile          0.3%    0.082%    0.087%    0.087%          release-02
+lancers_nlc       1.7%    1.582%    0.803%    1.582%          release-02
+both levels       2.0%                        1.67%           release-02
 ================  ======  ========  ========  ==============  ===============
 
 The last row adds the worst rail of each level.
@@ -233,7 +233,7 @@ Power is given for three testbench runs on the final netlists of both
 levels, with the sign-off's parasitics: the workload (valid traffic,
 corrected), bypass, and no valid input. The standard cells of both levels
 and the memories' Liberty figures come from the activity of each run (run
-checks-02). The memories' Liberty is that of the kit's abstract memories,
+release-02). The memories' Liberty is that of the kit's abstract memories,
 which give a fixed energy per clock edge and a fixed leakage rather than
 characterized figures. Sign-off adds a fixed allowance for the draw that this
 Liberty leaves out, 2.0 mW for each 256x128 macro and 0.9 mW for the 64x64
@@ -253,8 +253,8 @@ no valid input     SS      5.613           14.822            6.9               2
 =================  ======  ==============  ================  ================  ========
 
 The top's sign-off gives 74.92 mW at TT for the workload (run
-lancers_nlc-10). It counts each tile at the 5.602 mW of the tile's sign-off
-(run nlc_tile-09), which runs the tile's own testbench, so its total differs
+release-02). It counts each tile at the 5.602 mW of the tile's sign-off
+(run release-02), which runs the tile's own testbench, so its total differs
 from the flat figures above. Activity comes from simulation without cell
 delays, so glitch power is left out of every figure.
 
@@ -298,7 +298,7 @@ has been inverted once for every flop it passed, and the test program must
 expect it. The scan shift check traced the chains of odd length (0 to 15, 18
 and 19) as inverting and chains 16 and 17 as not inverting. No chain has a
 lockup latch. A pattern shifted through every chain of the final netlists came
-out as expected (run checks-02).
+out as expected (run release-02).
 
 Hand-off views
 --------------

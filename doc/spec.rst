@@ -488,7 +488,7 @@ The outline was frozen with the RTL after the first full pass (run
 nlc_tile-06). The routed tile held 2,259 um2 of cells and taps, which at 58%
 asks for 3,895 um2 of core. On the 1.728 um and 4.32 um grids that is a die
 of 53.568 x 77.760 um (4,165 um2, with 3,886 um2 of core), and the routed
-tile fills 58.1% of that core (run release-01). The register file and the
+tile fills 58.1% of that core (run release-02). The register file and the
 lanes gave no congestion there: at global route no cell of the tile is over
 capacity and the tightest is at 90%, at the west edge beside lanes 0 to 3.
 

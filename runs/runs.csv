@@ -20,3 +20,5 @@ nlc_tile-09,nlc_tile,signoff,34.1,0,8.7,0,0,2233,c5d7870,SIGNOFF FAIL on record 
 lancers_nlc-09,lancers_nlc,route,6.3,0,12.4,0,0,1716,c5d7870,die 321.408 x 213.840 um; at global route -9.8 ps after hold repair put in 2584 buffers (feeder broadcast to u_tile_0) with tracks over the adjusted capacity on 3775 edges; flow extraction after the ECO +6.3 ps; 12259 cells; SLVT 1.0%; no router markers
 lancers_nlc-10,lancers_nlc,signoff,14.6,0,12.0,0,0,1716,c5d7870,SIGNOFF FAIL on levels only (the tile report of nlc_tile-09 said FAIL); 28 checks passed; die 68730 um2; IR 1.58% of 1.7%; latency 390 ps; skew 37 ps; 74.9 mW
 checks-02,both,own checks,13.6,0,8.7,,,,54423e0,flat over both levels at SS and FF in every mode; insertion 420.5 ps; skew 43.3 ps; rf_read +237.6 ps; idle 8.5% and bypass 5.0% at TT, 10.0% and 6.6% at SS; IR sum 1.67%
+release-01,both,signoff,,,,,,,1021ae4,make signoff on a clean clone with --release --record; SIGNOFF ERROR at the tile after its layout (the command records and applies the release bars only in runs of their own); 2 minutes
+release-02,both,signoff,13.6,0,8.7,0,0,,f27d2ec,make signoff --record on a clean clone with an empty build; SIGNOFF PASS nlc_tile (27) and lancers_nlc (29); every own check and bad input; views built; 76.6 minutes; flat figures in the slack columns
