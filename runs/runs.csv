@@ -22,3 +22,4 @@ lancers_nlc-10,lancers_nlc,signoff,14.6,0,12.0,0,0,1716,c5d7870,SIGNOFF FAIL on 
 checks-02,both,own checks,13.6,0,8.7,,,,54423e0,flat over both levels at SS and FF in every mode; insertion 420.5 ps; skew 43.3 ps; rf_read +237.6 ps; idle 8.5% and bypass 5.0% at TT, 10.0% and 6.6% at SS; IR sum 1.67%
 release-01,both,signoff,,,,,,,1021ae4,make signoff on a clean clone with --release --record; SIGNOFF ERROR at the tile after its layout (the command records and applies the release bars only in runs of their own); 2 minutes
 release-02,both,signoff,13.6,0,8.7,0,0,,f27d2ec,make signoff --record on a clean clone with an empty build; SIGNOFF PASS nlc_tile (27) and lancers_nlc (29); every own check and bad input; views built; 76.6 minutes; flat figures in the slack columns
+release-03,both,signoff,14.6,0,8.7,0,0,,85eb26c,worst slack of the two levels; signoff --release at both levels on the build of release-02: SIGNOFF PASS nlc_tile (28) and lancers_nlc (30) with record compared; 52 minutes

@@ -32,8 +32,8 @@ and a record of each run that decided something.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sign-off, tile | SIGNOFF PASS | PASS, 27 checks | release-02 |
-| sign-off, top | SIGNOFF PASS | PASS, 29 checks | release-02 |
+| sign-off, tile | SIGNOFF PASS | PASS, 27 checks; 28 with the release bars | release-02, release-03 |
+| sign-off, top | SIGNOFF PASS | PASS, 29 checks; 30 with the release bars | release-02, release-03 |
 | die area | tile 4,166 um2, top 68,900 um2 | 4,165.4 and 68,729.9 um2 | release-02 |
 | throughput | 2 symbols per cycle | 2,000 per 1,000 cycles, RTL and final netlist | release-02 (bench, check-bench-figures) |
 | latency, both modes | 36 cycles, no spread | 28 in every run, RTL and final netlist | release-02 (bench, check-bench-figures) |
