@@ -1,0 +1,5 @@
+create_clock -name core_clk -period 941 [get_ports core_clk]
+set_clock_uncertainty -hold 8 [all_clocks]
+set_case_analysis 0 [get_ports scan_en]
+set_input_delay -clock core_clk 0 [get_ports smp_valid]
+set_output_delay -clock core_clk 0 [get_ports cor_valid]
