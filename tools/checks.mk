@@ -11,15 +11,15 @@ RTL_SIMULATE = $(POPPY) sim --threads $(CHECK_THREADS) --top {top} -f {files}
   check-utilization check-utilization-bad check-channels check-channels-bad \
   check-clock-tree check-clock-tree-bad check-flat-timing check-flat-timing-bad \
   check-bench-netlist check-bench-figures check-bench-figures-bad check-idle-power check-idle-power-bad \
-  check-ir-sum check-ir-sum-bad check-power-sources check-power-sources-bad
+  check-ir-sum check-ir-sum-bad check-power-sources check-power-sources-bad hold-classes hold-classes-bad
 
 checks: check-scan-shift check-four-state check-four-state-netlist check-slvt check-utilization check-channels \
   check-clock-tree check-flat-timing check-bench-figures check-idle-power check-ir-sum \
-  check-power-sources
+  check-power-sources hold-classes
 
 checks-bad: check-scan-shift-bad check-four-state-bad check-slvt-bad check-utilization-bad check-channels-bad \
   check-clock-tree-bad check-flat-timing-bad check-bench-figures-bad check-idle-power-bad check-ir-sum-bad \
-  check-power-sources-bad
+  check-power-sources-bad hold-classes-bad
 
 # inputs
 # Each level is taken at its last stage, final or placed, and its netlist is
@@ -195,3 +195,27 @@ check-power-sources:
 
 check-power-sources-bad:
 	! python3 checks/power_sources.py signoff/lancers_nlc.toml tests/cases/power_sources/placed.toml
+
+# hold buffers of each signed-off level by the class of path that asked for
+# them, at FF on the sign-off's parasitics; a count, which fails only where a
+# buffer can't be classed or none is found
+HOLD_CLASSES = $(CHECK_TOOL) checks/hold_classes.tcl
+
+hold-classes:
+	@mkdir -p $(CHECKS)
+	LEVEL=nlc_tile NETLIST=$(TILE_FINAL_NETLIST) SPEF=$(TILE_SIGNOFF)/parasitics/FF.spef \
+	  SDC=constraints/nlc_tile/func.sdc REPORT=$(CHECKS)/hold_classes.nlc_tile.txt \
+	  $(HOLD_CLASSES) > $(CHECKS)/hold_classes.nlc_tile.log 2>&1 || { tail -5 $(CHECKS)/hold_classes.nlc_tile.log; exit 1; }
+	head -9 $(CHECKS)/hold_classes.nlc_tile.txt
+	LEVEL=lancers_nlc NETLIST=$(TOP_FINAL_NETLIST) SPEF=$(TOP_SIGNOFF)/parasitics/FF.spef \
+	  SDC=constraints/lancers_nlc/func.sdc TILE_LIB=$(TILE)/views/nlc_tile_fast.lib \
+	  REPORT=$(CHECKS)/hold_classes.lancers_nlc.txt \
+	  $(HOLD_CLASSES) > $(CHECKS)/hold_classes.lancers_nlc.log 2>&1 || { tail -5 $(CHECKS)/hold_classes.lancers_nlc.log; exit 1; }
+	head -9 $(CHECKS)/hold_classes.lancers_nlc.txt
+
+hold-classes-bad:
+	@mkdir -p $(CHECKS)
+	! LEVEL=nlc_tile NETLIST=tests/cases/hold_classes/nlc_tile.v SPEF=tests/cases/hold_classes/nlc_tile.spef \
+	  SDC=tests/cases/hold_classes/func.sdc REPORT=$(CHECKS)/hold_classes.case.txt $(HOLD_CLASSES) \
+	  > $(CHECKS)/hold_classes.case.log 2>&1
+	grep '^FAIL no hold buffer' $(CHECKS)/hold_classes.case.log

@@ -30,7 +30,8 @@ TILE := $(FLOW_BUILD)/nlc_tile
 TILE_RESULTS := $(TILE)/results/asap7/nlc_tile/base
 TILE_SDC := constraints/nlc_tile/func.sdc
 TILE_RTL = $(call rtl_files,designs/nlc_tile.json)
-TILE_ORFS = $(ORFS) DESIGN_CONFIG=flow/nlc_tile/config.mk WORK_HOME=$(TILE)
+# route_eco.tcl ends detailed routing, as at the top.
+TILE_ORFS = $(ORFS) DESIGN_CONFIG=flow/nlc_tile/config.mk WORK_HOME=$(TILE) POST_DETAIL_ROUTE_TCL=tools/route_eco.tcl
 
 synth-tile: $(TILE)/synth/nlc_tile.v
 floorplan-tile: $(TILE)/floorplan.def
@@ -74,14 +75,14 @@ $(TILE)/place.def: $(TILE)/place.stamp
 # the registers at the ports must stay near the mean arrival.
 TILE_CTS_ARGS := -sink_clustering_enable -repair_clock_nets -max_skew 40
 
-$(TILE)/cts.stamp: $(TILE)/place.def $(TILE)/place.stamp flow/pre_cts.tcl flow/post_cts.tcl FORCE
+$(TILE)/cts.stamp: $(TILE)/place.def $(TILE)/place.stamp flow/pre_cts.tcl flow/post_cts.tcl flow/scan_order.tcl FORCE
 	$(call stamp,$(TILE_CTS_ARGS))
 
 $(TILE)/cts.def: $(TILE)/cts.stamp
 	$(TILE_ORFS) do-cts CTS_ARGS="$(TILE_CTS_ARGS)"
 	$(call write_def,$(TILE_RESULTS)/4_cts.odb,$@)
 
-$(TILE)/route.stamp: $(TILE)/cts.def $(TILE)/cts.stamp FORCE
+$(TILE)/route.stamp: $(TILE)/cts.def $(TILE)/cts.stamp tools/route_eco.tcl FORCE
 	$(call stamp)
 
 $(TILE)/route.def: $(TILE)/route.stamp
@@ -142,10 +143,11 @@ $(TOP)/synth/lancers_nlc.v: $(TOP)/synth.stamp
 	  $(GATESYN) tools/synth.tcl > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	grep -E 'FLOW-040|PROOF-001' $(@D)/synth.log
 
+# fastroute.tcl is read at the floorplan, whose database keeps its settings.
 $(TOP)/floorplan.stamp: $(TOP)/synth/lancers_nlc.v $(TILE)/views/nlc_tile.lef $(TILE)/views.stamp \
     flow/lancers_nlc/config.mk flow/lancers_nlc/outline.tcl flow/lancers_nlc/pins.tcl \
     flow/lancers_nlc/macros.tcl flow/lancers_nlc/pdn.tcl flow/lancers_nlc/bumps.tcl flow/scan_swap.tcl \
-    flow/tapcell.tcl tools/noise_cures.tcl $(TOP_SDC) FORCE
+    flow/tapcell.tcl flow/lancers_nlc/fastroute.tcl tools/noise_cures.tcl $(TOP_SDC) FORCE
 	$(call stamp)
 
 $(TOP)/floorplan.def: $(TOP)/floorplan.stamp
@@ -178,7 +180,7 @@ route-top: $(TOP)/route.def
 final-top: $(TOP)/final/lancers_nlc.def
 
 $(TOP)/cts.stamp: $(TOP)/place.def $(TOP)/place.stamp flow/pre_cts.tcl flow/post_cts.tcl \
-    flow/lancers_nlc/post_cts.tcl FORCE
+    flow/lancers_nlc/post_cts.tcl flow/scan_order.tcl FORCE
 	$(call stamp,$(TOP_CTS_ARGS))
 
 $(TOP)/cts.def: $(TOP)/cts.stamp
@@ -260,3 +262,16 @@ check-floorplan-top: $(TOP)/place.def
 check-floorplan-damage: $(TILE)/place.def
 	! LEVEL=nlc_tile DEF=$(TILE)/place.def DAMAGE=tests/cases/floorplan_damage.tcl \
 	  openroad -exit -no_splash -threads $(FLOW_THREADS) flow/check_floorplan.tcl
+
+# hold slack at FF of a routed level on the placement estimate against
+# extraction, for the hold margins (flow/estimate_gap.tcl)
+.PHONY: estimate-gap-tile estimate-gap-top
+estimate-gap-tile: $(TILE)/final/nlc_tile.def
+	$(TILE_ORFS) run RUN_SCRIPT=flow/estimate_gap.tcl RUN_LOG_NAME_STEM=estimate_gap > $(TILE)/estimate_gap.log 2>&1 \
+	  || { tail -5 $(TILE)/estimate_gap.log; exit 1; }
+	grep '^estimate_gap:' $(TILE)/estimate_gap.log
+
+estimate-gap-top: $(TOP)/final/lancers_nlc.def
+	$(TOP_ORFS) run RUN_SCRIPT=flow/estimate_gap.tcl RUN_LOG_NAME_STEM=estimate_gap > $(TOP)/estimate_gap.log 2>&1 \
+	  || { tail -5 $(TOP)/estimate_gap.log; exit 1; }
+	grep '^estimate_gap:' $(TOP)/estimate_gap.log
