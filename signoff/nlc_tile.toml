@@ -24,11 +24,13 @@ name = "shift"
 sdc = ["constraints/nlc_tile/shift.sdc"]
 
 # the tile's own budgets: every input is registered and every output comes
-# from a register, so the top leaves half a period to each side
+# from a register, so the top leaves half a period to each side; inputs other
+# than the scan inputs hold for 20 ps after the mean clock arrival, since the
+# top drives them from its own registers
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.4705]
+input_ns = [0.020, 0.4705]
 output_ns = [0.0, 0.4705]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
@@ -36,7 +38,7 @@ load_ff = 5
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 3.0]
+input_ns = [0.020, 3.0]
 output_ns = [0.0, 3.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
