@@ -13,7 +13,16 @@ if {[info exists ::env(UNCASE_PORTS)] && $::env(UNCASE_PORTS) ne ""} {
   set_false_path -from [get_ports $::env(UNCASE_PORTS)]
 }
 
+# scan chains by clock leaf, before hold repair sees their links
+if {[info exists ::env(SCAN_CHAINS)] && $::env(SCAN_CHAINS) ne ""} {
+  source flow/scan_order.tcl
+}
+
 # setup and hold at both corners
+# This is the only repair between placement and detailed routing: the
+# placement estimate, with clock wires on M5, puts the tree's arrivals within
+# 6 ps of the routed tree's, while the global-route estimate puts them up to
+# 80 ps late (run record hold-baseline-1.0).
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 repair_timing_helper

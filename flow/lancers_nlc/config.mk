@@ -67,15 +67,24 @@ export PATH_GROUPS =
 export PRE_CTS_TCL = flow/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/lancers_nlc/post_cts.tcl
-export UNCASE_PORTS = scan_en
+export UNCASE_PORTS = scan_en test_mode
+# Margins (ps) on top of the specification's uncertainty. Hold is repaired
+# after the tree on the placement estimate, whose hold slack at the fast
+# corner came within 3.4 ps of extraction's at 95% of the endpoints under
+# 60 ps (release-1.0 layout, run record hold-baseline-1.0); the rest is left to
+# the repair on extracted wires after routing.
 export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 5
 
 # routing
-# After detailed routing, timing is read on extracted wires and repaired
-# with these margins (ps).
+# Global route repairs nothing: its estimate puts the clock tree's arrivals
+# up to 80 ps late, and the stage's setup repair also mends the hold misses
+# that it sees there, which put 421 buffers on paths that the routed tree does
+# not need (run lancers_nlc-11). Setup and hold are repaired after the tree, and
+# after detailed routing on extracted wires with these margins (ps).
+export SKIP_INCREMENTAL_REPAIR = 1
 export ROUTE_SETUP_MARGIN = 5
-export ROUTE_HOLD_MARGIN = 10
+export ROUTE_HOLD_MARGIN = 5
 
 # final report
 export PRE_FINAL_REPORT_TCL = flow/lancers_nlc/final_rc.tcl

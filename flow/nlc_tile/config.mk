@@ -22,11 +22,12 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
   DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL*
 
 # floorplan
-# outline.tcl writes the outline, frozen with the RTL: the routed tile of the
-# first full pass holds 2,259 um2 of cells and taps, which at 58% asks for
-# 3,895 um2 of core. On the 1.728 um and 4.32 um grids that is a die of
-# 53.568 x 77.760 um (3,886 um2 of core).
-export TILE_FROZEN_OUTLINE = 53.568 77.760
+# outline.tcl writes the outline, frozen with the RTL and set again for
+# release 1.1: with hold repaired at its causes the routed tile holds
+# 2,190 um2 of cells and taps, which at 58% asks for 3,776 um2 of core. On the
+# 1.728 um and 4.32 um grids that is a die of 51.840 x 77.760 um (3,756 um2
+# of core). Release 1.0 held 2,259 um2 on 53.568 x 77.760 um.
+export TILE_FROZEN_OUTLINE = 51.840 77.760
 export OUTLINE_FILE = $(WORK_HOME)/outline.mk
 -include $(OUTLINE_FILE)
 export IO_CONSTRAINTS = flow/nlc_tile/pins.tcl
@@ -54,5 +55,24 @@ export PRE_CTS_TCL = flow/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/post_cts.tcl
 export UNCASE_PORTS = scan_en
+# Margins (ps) on top of the specification's uncertainty. Hold is repaired
+# after the tree on the placement estimate, whose hold slack at the fast
+# corner came within 5.3 ps of extraction's at 99% of the endpoints under
+# 60 ps (release-1.0 layout, run record hold-baseline-1.0); the rest is left to
+# the repair on extracted wires after routing.
 export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 5
+
+# routing
+# Global route repairs nothing, since its estimate of the clock tree stands
+# further from extraction than the placement estimate does (at the top by up
+# to 80 ps). After detailed routing, timing is read on extracted wires and
+# repaired with these margins (ps). The flow's extraction reads setup 9 ps
+# worse than sign-off's on the same tile (22.0 against 31.1 ps), so the setup
+# margin aims at about 39 ps at sign-off, above release 1.0's 34.1 ps. The
+# repair reads wires a little worse than extraction: with a hold margin of
+# 5 ps it put 151 buffers on a tile whose worst hold slack was already 4.0 ps,
+# at an input port. Hold inside the tile is timed flat at the top as well.
+export SKIP_INCREMENTAL_REPAIR = 1
+export ROUTE_SETUP_MARGIN = 30
+export ROUTE_HOLD_MARGIN = 2
