@@ -17,7 +17,7 @@ macro_mw.fakeregfile_64x64 = 0.9
 # The bumps: VDD and VSS each on a 50 um pitch, fed at three points along
 # each M9 strap under a 16 um pad. Written by flow/lancers_nlc/bumps.tcl
 # (the floorplan's POST_PDN hook, into power_sources.toml beside the
-# floorplan) for the 321.408 x 213.840 um die, with VDD columns from x = 20 um.
+# floorplan) for the 314.496 x 209.520 um die, with VDD columns from x = 20 um.
 sources.VDD = [
   ["M9", 15.080, 19.000],
   ["M9", 15.080, 25.000],
