@@ -6,7 +6,8 @@ and were given only the requirements and the plan. Each finding below is a
 fault they showed with a concrete case. The specification carries every fix,
 and each finding names the testbench run (``+test=NAME``), assertion or flow
 run that covers it. A second reading of the plan against the requirements
-gave the cases S1 to S5, and S6 was found while the RTL was tested.
+gave the cases S1 to S5, S6 was found while the RTL was tested, and S7 in
+the run records of release 1.0.
 
 Findings
 --------
@@ -86,7 +87,7 @@ Findings
        recomputed from the routed area at the RTL freeze.
      - floorplan check in CI; utilization of the routed tile held within a
        point of 58% by the own check (58.1% on the frozen outline, run
-       release-02)
+       release-02; 58.5% on the outline of release 1.1, run release-04)
    * - R9
      - high
      - Most of the power is in the tile rows, and a 1.5% top share of static
@@ -95,9 +96,10 @@ Findings
        per rail fed at points on the M9 straps; M8 and M9 straps at their
        widest (2 um) over the whole die, and a denser grid over the
        memories.
-     - sign-off ``ir`` at both levels with the bump sources (0.09% and
-       1.58%, run release-02), the sum of the two levels' drops (1.67%), and
-       the bump sources compared with the floorplan's
+     - sign-off ``ir`` at both levels with the bump sources (0.10% and
+       1.47%, run release-04; 0.09% and 1.58% in release-02), the sum of the
+       two levels' drops (1.57%), and the bump sources compared with the
+       floorplan's
    * - S1
      - high
      - After an idle gap longer than 32 cycles the sequencer stopped
@@ -147,6 +149,23 @@ Findings
      - A pair that is not live is written into the ring as zero, so the
        rings hold zeros before their clocks stop.
      - ``restart`` (last sequence); it fails on the old ring
+   * - S7
+     - medium
+     - Release 1.0 held 853 hold buffers in the tile, eight times over, and
+       3,419 at the top, 2,584 of them put in at global route, whose
+       estimate reads the clock tree up to 80 ps late: the top's crossings
+       from ``reg_clk`` into ``core_clk`` carried buffers on paths with
+       92.6 ps or more of hold slack, and its setup at SS fell to +14.6 ps.
+       440 of the tile's buffers sat on its inputs, whose budget let them
+       change at the mean clock arrival although the top drives them from
+       registers.
+     - Hold is repaired only where the clock is as built: after the tree on
+       the placement estimate, with a margin set from its measured gap to
+       extraction, and after routing on extracted wires. The tile's inputs
+       hold for 20 ps after the mean clock arrival. Scan chains are ordered
+       by clock leaf once the tree is built.
+     - run record hold-baseline-1.0; runs nlc_tile-10, lancers_nlc-11 and
+       release-04 (``make hold-classes``: hold buffers by class)
 
 Deviation
 ---------

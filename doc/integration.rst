@@ -75,27 +75,33 @@ Clock insertion delay
 The chip's clock plan must balance ``core_clk`` and ``reg_clk`` against the
 delays below. Each figure is the mean arrival, from the clock pin, at the
 registers behind the ports of that clock, with propagated clocks and the
-routed parasitics, as measured by the top's sign-off (run release-02).
+routed parasitics, as measured by the top's sign-off (run release-04).
 The figures are the same in the modes func, bypass and shift.
 
 ==========  ========  ========  ========
 clock       SS        TT        FF
 ==========  ========  ========  ========
-core_clk    389.9 ps  279.6 ps  216.9 ps
-reg_clk     364.6 ps  257.6 ps  197.2 ps
+core_clk    396.1 ps  284.8 ps  221.7 ps
+reg_clk     392.5 ps  275.8 ps  209.1 ps
 ==========  ========  ========  ========
 
 The latest arrival at any register, taken flat over both levels at SS without
-derates, is 420.5 ps for ``core_clk`` and 371.7 ps for ``reg_clk``, with a
-skew of 43.3 ps and 4.4 ps (run release-02). Within a tile, ``core_clk``
-reaches the registers behind the tile's ports 195.2 ps (SS), 138.7 ps (TT) and
-106.7 ps (FF) after the tile's own clock pin (run release-02).
+derates, is 418.6 ps for ``core_clk`` and 400.8 ps for ``reg_clk``, with a
+skew of 43.2 ps and 6.2 ps (run release-04; release 1.0: 420.5 ps and
+371.7 ps). Within a tile, ``core_clk`` reaches the registers behind the
+tile's ports 194.7 ps (SS), 139.3 ps (TT) and 108.4 ps (FF) after the tile's
+own clock pin (run release-04).
+
+The tile's inputs other than ``scan_in`` must hold for 20 ps after that
+mean arrival; the top meets this against the tile's timing view, and the
+flat check of both levels times it with the routed wires (run release-04).
 
 Outline and pins
 ----------------
 
-``lancers_nlc`` is 321.408 x 213.840 um and ``nlc_tile`` is 53.568 x 77.760
-um, as the SIZE of their abstracts states. The top's abstract blocks M1 to M9
+``lancers_nlc`` is 314.496 x 209.520 um and ``nlc_tile`` is 51.840 x 77.760
+um, as the SIZE of their abstracts states (release 1.0: 321.408 x 213.840 um
+and 53.568 x 77.760 um). The top's abstract blocks M1 to M9
 over the whole die, so no chip wiring may cross it, and its only pins above
 M5 are the supply straps on M9. The tile's abstract blocks M1 to M6 and
 leaves M7 and above to the level that places it, where the top runs its M7
@@ -115,22 +121,23 @@ Pins of ``lancers_nlc``:
 ===================================  =====  =====  ========  ========  ==========  =====
 ports                                edge   layer  from um   to um     pitch um    count
 ===================================  =====  =====  ========  ========  ==========  =====
-``in_data``, ``in_train``,           west   M4     101.292   109.740   0.096 min   67
+``in_data``, ``in_train``,           west   M4     98.892    107.532   0.096 min   67
 ``in_valid``
-``out_data``, ``out_train``,         east   M4     106.476   112.812   0.096       67
+``out_data``, ``out_train``,         east   M4     104.268   110.604   0.096       67
 ``out_valid``
-``s_axi_*``                          north  M5     100.716   110.796   0.096       106
-``core_clk``                         north  M5     159.756                         1
-``reg_clk``                          north  M5     161.676                         1
-``core_rst_n``                       north  M5     113.964                         1
-``reg_rst_n``                        north  M5     85.836                          1
-``scan_en``                          north  M5     20.652                          1
-``test_mode``                        north  M5     165.324                         1
-``scan_in``                          north  M5     34.956    278.028   by chain    20
-``scan_out``                         north  M5     26.796    280.140   by chain    20
+``s_axi_*``                          north  M5     97.260    110.508   0.096       106
+``core_clk``                         north  M5     156.300                         1
+``reg_clk``                          north  M5     158.220                         1
+``core_rst_n``                       north  M5     108.300                         1
+``reg_rst_n``                        north  M5     86.508                          1
+``scan_en``                          north  M5     297.420                         1
+``test_mode``                        north  M5     257.484                         1
+``scan_in``                          north  M5     55.308    270.060   by chain    20
+``scan_out``                         north  M5     50.700    272.748   by chain    20
 ===================================  =====  =====  ========  ========  ==========  =====
 
-The sample ports lie within the center channel (100.98 to 112.86 um). The
+The input ports lie within the center channel (98.28 to 110.16 um), and the
+output ports within it but for their last 0.44 um. The
 scan ports of chains 0 to 15 stand in line with the scan pins of their tiles
 (see *Scan*).
 
@@ -139,20 +146,20 @@ Pins of ``nlc_tile``, as placed R0 (the north row of the top places it MX):
 ===================================  =====  =====  ========  ========  ==========  =====
 ports                                edge   layer  from um   to um     pitch um    count
 ===================================  =====  =====  ========  ========  ==========  =====
-``wgt_word``                         north  M5     1.548     50.988    0.096 min   128
-``smp_data``                         north  M5     3.852     33.420    0.096 min   64
-``smp_valid``                        north  M5     17.772                          1
-``tile_id``                          north  M5     17.964    18.252    0.096 min   3
-``wgt_slot``                         north  M5     18.348    18.924    0.096 min   3
-``cfg_*``                            north  M5     14.796    44.940    0.096 min   43
-``core_clk``                         north  M5     26.796                          1
-``core_rst_n``                       north  M5     23.724                          1
-``scan_en``                          north  M5     27.564                          1
-``test_mode``                        north  M5     41.388                          1
-``scan_in[0]``, ``scan_in[1]``       north  M5     26.700    48.204                2
-``cor_data``                         south  M5     29.676    45.900    0.096 min   32
-``cor_valid``                        south  M5     10.572                          1
-``scan_out[0]``, ``scan_out[1]``     south  M5     28.044    50.316                2
+``wgt_word``                         north  M5     1.260     48.876    0.096 min   128
+``smp_data``                         north  M5     3.372     33.324    0.096 min   64
+``smp_valid``                        north  M5     17.484                          1
+``tile_id``                          north  M5     17.388    17.676    0.096 min   3
+``wgt_slot``                         north  M5     17.964    18.252    0.096 min   3
+``cfg_*``                            north  M5     16.140    44.268    0.096 min   43
+``core_clk``                         north  M5     25.932                          1
+``core_rst_n``                       north  M5     24.204                          1
+``scan_en``                          north  M5     26.604                          1
+``test_mode``                        north  M5     40.908                          1
+``scan_in[0]``, ``scan_in[1]``       north  M5     25.836    47.148                2
+``cor_data``                         south  M5     28.524    45.420    0.096 min   32
+``cor_valid``                        south  M5     32.076                          1
+``scan_out[0]``, ``scan_out[1]``     south  M5     26.124    49.836                2
 ===================================  =====  =====  ========  ========  ==========  =====
 
 Power grid and bumps
@@ -164,10 +171,10 @@ pins are the straps of its top grid layer:
 ============  =====  =====  ======  ========  ==========  ==================  ========  ===============
 level         net    layer  straps  width um  direction   extent um           pitch um  first center um
 ============  =====  =====  ======  ========  ==========  ==================  ========  ===============
-lancers_nlc   VDD    M9     40      2.000     vertical    y 1.071 to 212.769  8.0       x 7.08
-lancers_nlc   VSS    M9     40      2.000     vertical    y 1.071 to 212.769  8.0       x 3.08
-nlc_tile      VDD    M6     28      0.288     horizontal  x 1.080 to 52.488   2.7       y 1.977
-nlc_tile      VSS    M6     28      0.288     horizontal  x 1.080 to 52.488   2.7       y 1.593
+lancers_nlc   VDD    M9     39      2.000     vertical    y 1.071 to 208.449  8.0       x 7.08
+lancers_nlc   VSS    M9     39      2.000     vertical    y 1.071 to 208.449  8.0       x 3.08
+nlc_tile      VDD    M6     28      0.288     horizontal  x 1.080 to 50.760   2.7       y 1.977
+nlc_tile      VSS    M6     28      0.288     horizontal  x 1.080 to 50.760   2.7       y 1.593
 ============  =====  =====  ======  ========  ==========  ==================  ========  ===============
 
 The grid of each level:
@@ -216,15 +223,15 @@ points without drawing on this share.
 ================  ======  ========  ========  ==============  ===============
 level             limit   VDD       VSS       worst rail      run
 ================  ======  ========  ========  ==============  ===============
-nlc_tile          0.3%    0.082%    0.087%    0.087%          release-02
-lancers_nlc       1.7%    1.582%    0.803%    1.582%          release-02
-both levels       2.0%                        1.67%           release-02
+nlc_tile          0.3%    0.093%    0.097%    0.097%          release-04
+lancers_nlc       1.7%    1.473%    0.967%    1.473%          release-04
+both levels       2.0%                        1.57%           release-04
 ================  ======  ========  ========  ==============  ===============
 
 The last row adds the worst rail of each level.
 
 The worst point at the top is the delay line (``u_delay/u_ram``) on the east
-edge, at 11.1 mV on VDD.
+edge, at 10.3 mV on VDD.
 
 Power
 -----
@@ -233,7 +240,7 @@ Power is given for three testbench runs on the final netlists of both
 levels, with the sign-off's parasitics: the workload (valid traffic,
 corrected), bypass, and no valid input. The standard cells of both levels
 and the memories' Liberty figures come from the activity of each run (run
-release-02). The memories' Liberty is that of the kit's abstract memories,
+release-04). The memories' Liberty is that of the kit's abstract memories,
 which give a fixed energy per clock edge and a fixed leakage rather than
 characterized figures. Sign-off adds a fixed allowance for the draw that this
 Liberty leaves out, 2.0 mW for each 256x128 macro and 0.9 mW for the 64x64
@@ -244,19 +251,21 @@ corner, so it is the same in every row.
 run                corner  standard cells  memories,         memories,         total
                            mW              Liberty mW        allowance mW      mW
 =================  ======  ==============  ================  ================  ========
-workload           TT      68.585          15.142            6.9               90.627
-workload           SS      56.073          15.141            6.9               78.114
-bypass             TT      3.438           14.853            6.9               25.191
-bypass             SS      3.720           14.852            6.9               25.472
-no valid input     TT      5.823           14.822            6.9               27.545
-no valid input     SS      5.613           14.822            6.9               27.335
+workload           TT      67.149          15.144            6.9               89.193
+workload           SS      54.835          15.143            6.9               76.878
+bypass             TT      3.314           14.848            6.9               25.062
+bypass             SS      3.588           14.848            6.9               25.336
+no valid input     TT      5.833           14.822            6.9               27.555
+no valid input     SS      5.586           14.822            6.9               27.308
 =================  ======  ==============  ================  ================  ========
 
-The top's sign-off gives 74.92 mW at TT for the workload (run
-release-02). It counts each tile at the 5.602 mW of the tile's sign-off
-(run release-02), which runs the tile's own testbench, so its total differs
-from the flat figures above. Activity comes from simulation without cell
-delays, so glitch power is left out of every figure.
+Release 1.0 drew 68.585 mW (TT) and 56.073 mW (SS) in the standard cells for
+the workload. The top's sign-off gives 73.89 mW at TT for the workload (run
+release-04; 74.92 mW in release 1.0). It counts each tile at the 5.521 mW of
+the tile's sign-off (run release-04; 5.602 mW in release 1.0), which runs the
+tile's own testbench, so its total differs from the flat figures above.
+Activity comes from simulation without cell delays, so glitch power is left
+out of every figure.
 
 Scan
 ----
@@ -271,24 +280,26 @@ against the clock of that chain.
 The top has 20 chains. Chains 2i and 2i+1 are the two chains of tile i,
 brought straight to the top's ports. Chains 16 to 18 hold the top's
 ``core_clk`` flops and chain 19 its ``reg_clk`` flops, so each chain stays in
-one clock domain. The lengths, in flops per chain, are those that the
-floorplan check traced on the final layouts:
+one clock domain. Once the clock tree is built, each chain visits its flops
+leaf by leaf of the tree, keeping its first and last flop. The lengths, in
+flops per chain, are those that the floorplan check traced on the final
+layouts:
 
 ======  ============  ========  =====  ================  ================
 chain   flops of      clock     flops  scan_in x um      scan_out x um
 ======  ============  ========  =====  ================  ================
-0, 1    ``u_tile_0``  core_clk  1,117  64.716, 86.220    66.060, 88.332
-2, 3    ``u_tile_1``  core_clk  1,117  128.652, 150.060  129.900, 152.172
-4, 5    ``u_tile_2``  core_clk  1,117  192.492, 213.996  193.836, 216.108
-6, 7    ``u_tile_3``  core_clk  1,117  256.428, 277.932  257.772, 280.044
-8, 9    ``u_tile_4``  core_clk  1,117  64.620, 86.124    65.964, 88.236
-10, 11  ``u_tile_5``  core_clk  1,117  128.556, 150.156  129.996, 152.268
-12, 13  ``u_tile_6``  core_clk  1,117  192.588, 214.092  193.932, 216.204
-14, 15  ``u_tile_7``  core_clk  1,117  256.524, 278.028  257.868, 280.140
-16      top           core_clk  698    34.956            26.796
-17      top           core_clk  698    114.060           212.652
-18      top           core_clk  697    220.524           165.420
-19      top           reg_clk   243    86.028            129.708
+0, 1    ``u_tile_0``  core_clk  1,117  62.124, 83.436    62.412, 86.124
+2, 3    ``u_tile_1``  core_clk  1,117  124.236, 145.548  124.524, 148.236
+4, 5    ``u_tile_2``  core_clk  1,117  186.444, 207.756  186.732, 210.444
+6, 7    ``u_tile_3``  core_clk  1,117  248.652, 269.964  248.940, 272.652
+8, 9    ``u_tile_4``  core_clk  1,117  62.028, 83.340    62.316, 86.028
+10, 11  ``u_tile_5``  core_clk  1,117  124.332, 145.644  124.620, 148.332
+12, 13  ``u_tile_6``  core_clk  1,117  186.540, 207.852  186.828, 210.540
+14, 15  ``u_tile_7``  core_clk  1,117  248.748, 270.060  249.036, 272.748
+16      top           core_clk  698    55.308            50.700
+17      top           core_clk  698    79.596            107.340
+18      top           core_clk  697    199.308           200.460
+19      top           reg_clk   243    102.636           67.980
 ======  ============  ========  =====  ================  ================
 
 The chains hold 20,208 flops, 2,234 in each tile and 2,336 at the top. Every
@@ -298,7 +309,7 @@ has been inverted once for every flop it passed, and the test program must
 expect it. The scan shift check traced the chains of odd length (0 to 15, 18
 and 19) as inverting and chains 16 and 17 as not inverting. No chain has a
 lockup latch. A pattern shifted through every chain of the final netlists came
-out as expected (run release-02).
+out as expected (run release-04).
 
 Hand-off views
 --------------

@@ -454,6 +454,13 @@ tile i), stitches its ``core_clk`` flops into chains 16 to 18 and its
 ``reg_clk`` flops into chain 19, each chain in one clock domain.
 ``scan_en`` has its own buffer tree.
 
+The chains are stitched at placement, before the clock tree exists. Once
+the tree is built, each chain keeps its flops, its first and its last, and
+visits the others leaf by leaf of the tree, so that consecutive flops share
+a clock leaf except at one link per leaf, and shift needs hold buffers only
+there (release 1.1; release 1.0 held 159 shift-path hold buffers in each
+tile and 964 at the top).
+
 Floorplan
 ---------
 
@@ -486,19 +493,22 @@ about 15,000 placed cells per tile and 12,000 of the top's own.
 
 The outline was frozen with the RTL after the first full pass (run
 nlc_tile-06). The routed tile held 2,259 um2 of cells and taps, which at 58%
-asks for 3,895 um2 of core. On the 1.728 um and 4.32 um grids that is a die
-of 53.568 x 77.760 um (4,165 um2, with 3,886 um2 of core), and the routed
-tile fills 58.1% of that core (run release-02). The register file and the
-lanes gave no congestion there: at global route no cell of the tile is over
-capacity and the tightest is at 90%, at the west edge beside lanes 0 to 3.
+asked for 3,895 um2 of core: a die of 53.568 x 77.760 um on the 1.728 um and
+4.32 um grids (release 1.0, 58.1% in run release-02). Release 1.1 repairs
+hold at its causes, and its first layout on the old outline held 2,190 um2,
+which at 58% asks for 3,776 um2 of core: the outline was set again at
+51.840 x 77.760 um (4,031 um2, with 3,756 um2 of core), which the routed
+tile fills to 58.5% with 2,196 um2 (runs nlc_tile-10 and release-04). The register file and the lanes gave no congestion in
+either outline.
 
 The top takes its width from the tiles and the side strips, each of which
 holds a bank or the delay line and the capture buffer, their 2 um halos and
-16 um of rows: 321.408 um on the site grid. The height is the 2.16 um row
-multiple nearest 3:2, 213.840 um (ratio 1.503). The banks, 84 um tall, set
-the height of the array at 179.9 um, so the tile rows, 77.76 um tall, leave
-a north strip of 23.8 um and a south strip of 22.7 um to the die edges. The
-channel between the rows is 11.88 um and the gaps in a row 10.37 um.
+16 um of rows: 314.496 um on the site grid (321.408 um in release 1.0). The
+height is the 2.16 um row multiple nearest 3:2, 209.520 um (ratio 1.501).
+The banks, 84 um tall, set the height of the array at 179.9 um, so the tile
+rows, 77.76 um tall, leave a north strip of 21.6 um and a south strip of
+20.5 um to the die edges. The channel between the rows is 11.88 um and the
+gaps in a row 10.37 um.
 
 The tiles route signals on M1 to M6, the top on M1 to M7; M8 and M9 carry
 power only.
@@ -535,6 +545,8 @@ uncertainty                               28 ps setup, 8 ps hold       all
 ``s_axi_*``, ``reg_rst_n`` (reg_clk)      1.035 ns                     func, bypass
 every port in shift                       3.0 ns each way              shift
 tile inputs and outputs                   half a period each way       func
+tile inputs but ``scan_in``, hold         20 ps after the mean clock   all
+                                          arrival
 corners                                   SS 0.63 V 100 C and FF,      all
                                           5% OCV
 ========================================  ===========================  ================
@@ -544,3 +556,25 @@ SLVT cells are at most 32% of each level. Insertion delay is budgeted as
 about 250 ps in the top to the tile pins and about 200 ps in the tile,
 within 595 ps, and skew of 100 ps or less is measured flat over the
 registers of both levels.
+
+The tile's inputs other than ``scan_in`` are driven by the top's registers,
+so they hold for 20 ps after the tile's mean clock arrival at every corner.
+In release 1.0, whose tile budgeted no hold at its inputs, the earliest
+functional input of a tile arrived 30.3 ps after that arrival at FF, flat,
+and each tile held 440 hold buffers on its input paths. The top meets the
+budget against the tile's timing view, once for all eight tiles. The scan
+inputs come straight from the top's scan ports and keep no budget.
+
+Hold repair
+~~~~~~~~~~~
+
+Hold is repaired where the clock is as built: after the clock tree, on the
+placement estimate with clock wires on M5, whose arrivals stand within 6 ps
+of the routed tree's, with 5 ps in hand at both levels; and after detailed
+routing, on extracted wires, with 2 ps in hand in the tile and 5 ps at the
+top. Global routing repairs nothing, because its estimate puts the clock
+tree's arrivals up to 80 ps late. The margins come from the gap between the
+placement estimate and extraction on the release-1.0 layouts: at FF,
+extracted hold slack was within 5.3 ps of the estimate at 99% of the tile's
+endpoints under 60 ps, and within 3.4 ps at 95% of the top's (run record
+hold-baseline-1.0).

@@ -22,7 +22,10 @@ What was run
 - ``flow/estimate_gap.tcl`` on each level's routed database (the flow's
   ``6_final.odb``): hold slack at the fast corner of every endpoint under
   60 ps, once on the placement estimate that the flow uses after the tree
-  (clock wires on M5) and once on extraction.
+  (clock wires on M5) and once on the router's extraction of the routed
+  wires with the kit's rules. Sign-off extracts the same layouts again; on
+  the 1.1 tile the router read the worst hold 2.8 ps, sign-off 1.7 ps at SS
+  and 3.3 ps at FF.
 - The stage summaries that the top's flow writes (``report_stage.tcl``),
   which give the memories' clock arrival at global route and after routing.
 

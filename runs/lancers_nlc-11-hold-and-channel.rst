@@ -1,5 +1,5 @@
 lancers_nlc-11: the top with hold repaired at its causes, and the channel
-========================================================================
+=========================================================================
 
 The top of release 1.1, on the tile of nlc_tile-10 (51.840 x 77.760 um),
 which makes the die 314.496 x 209.520 um (65,893 um2, ratio 1.501). The
@@ -14,32 +14,32 @@ changes the one before it unless it says otherwise. Overflow is the count
 of gcell edges over the adjusted capacity after global routing; hold buffers
 count every stage.
 
-======  =========================================================  ========  =========  ==============================
-layout  change                                                     overflow  hold bufs  result
-======  =========================================================  ========  =========  ==============================
-1       margins 15 to 5 ps; scan by leaf; setup alone at global    3,728     879        setup +97.6 ps, hold +6.2 ps
-        route; ECO hold margin 10 to 5 ps                                               (sign-off, timing only);
-                                                                                        test_mode slew 302 ps at
-                                                                                        u_tile_2, limit 254 ps
-2       units held to the east, west and north sides; designed    failed    683 (t)    up to 1,069% at the corner of
-        broadcast trees (a repeater per tile column)                                    u_tile_7 and the channel;
-                                                                                        wire demand 1,081,122
-3       the west units near the channel; trees after placement;   failed    558        wire demand 908,583
+======  =============================================================  ========  =========  ==============================
+layout  change                                                         overflow  hold bufs  result
+======  =============================================================  ========  =========  ==============================
+1       margins 15 to 5 ps; scan by leaf; setup alone at global        3,728     879        setup +97.6 ps, hold +6.2 ps
+        route; ECO hold margin 10 to 5 ps                                                   (sign-off, timing only);
+                                                                                            test_mode slew 302 ps at
+                                                                                            u_tile_2, limit 254 ps
+2       units held to the east, west and north sides; designed         failed    683 (t)    up to 1,069% at the corner of
+        broadcast trees (a repeater per tile column)                                        u_tile_7 and the channel;
+                                                                                            wire demand 1,081,122
+3       the west units near the channel; trees after placement;        failed    558        wire demand 908,583
         placement not timing-driven
-4       trees after placement, no unit regions                     5,201     616 (t)    wire demand 522,742
-b1      layout 1 with no repair at global route; test_mode freed   3,741     620        setup +67.2 ps, hold +6.3 ps
-                                                                                        (router's extraction)
-5       b1 with a placement density of 0.35 for 0.55               5,019     539
-b2      b1 with the east and north regions only                    failed    753 (t)    up to 1,724%, same corner
-6       b1 with 5% in hand on M4 and M6                            477       644
-7       6 with the feeder and the AXI registers held               488       597        setup +22.5 ps (router's
-        to their sides                                                                  extraction)
-b3      6 with the trees before placement                          791       680        hold -17.9 ps after routing
-8       6 again                                                    477       644        the same layout as 6
-b4      6 with 10% on M2                                           134       758
-9       6 with 10% on M2 and none on M6                            323       490
-b5, 10  5% on M2, M4 and M6                                        74        418        the same layout in both trees
-======  =========================================================  ========  =========  ==============================
+4       trees after placement, no unit regions                         5,201     616 (t)    wire demand 522,742
+b1      layout 1 with no repair at global route; test_mode freed       3,741     620        setup +67.2 ps, hold +6.3 ps
+                                                                                            (router's extraction)
+5       b1 with a placement density of 0.35 for 0.55                   5,019     539
+b2      b1 with the east and north regions only                        failed    753 (t)    up to 1,724%, same corner
+6       b1 with 5% in hand on M4 and M6                                477       644
+7       6 with the feeder and the AXI registers held                   488       597        setup +22.5 ps (router's
+        to their sides                                                                      extraction)
+b3      6 with the trees before placement                              791       680        hold -17.9 ps after routing
+8       6 again                                                        477       644        the same layout as 6
+b4      6 with 10% on M2                                               134       758
+9       6 with 10% on M2 and none on M6                                323       490
+b5, 10  5% on M2, M4 and M6                                            74        418        the same layout in both trees
+======  =============================================================  ========  =========  ==============================
 
 Layout 1's wire demand at global route was 503,814 (about 9% of the
 resource); layouts b1 to 10, without unit regions, stayed between 503,571
@@ -66,12 +66,13 @@ Channel
 
 Global routing overflowed in the center channel alone, by one to three
 tracks an edge, at every layout that routed; detailed routing completed
-each one with no marker. Through the channel at x = 70, 130 and 200 um,
-466 to 494 nets cross on M2, M4 and M6, of which about 240 are the
-broadcasts and the rest the feeder's branch to the delay line, the capture
-buffer's inputs and the placer's repeaters. Its 11.88 um, the most the
+each one with no marker. In layout 4's global routes, 466 to 494 nets
+cross the channel on M2, M4 and M6 at x = 70, 130 and 200 um: about 240
+broadcasts, and the feeder's branch to the delay line, the capture buffer's
+inputs and the placer's repeaters. Its 11.88 um, the most that the
 specification's 12 um allows on the 2.16 um row grid, give those layers
-about 760 tracks, 650 with 15% in hand.
+about 740 tracks at the router's pitches (0.039, 0.048 and 0.064 um), 630
+with 15% in hand.
 
 Three kinds of fix were tried from what the congestion map showed:
 

@@ -1,5 +1,5 @@
 nlc_tile-10: the tile with hold repaired at its causes
-=====================================================
+======================================================
 
 The tile of release 1.1. Against the baseline (run record hold-baseline-1.0:
 853 hold buffers, 440 of them on input paths, 254 between the branches of

@@ -23,3 +23,10 @@ checks-02,both,own checks,13.6,0,8.7,,,,54423e0,flat over both levels at SS and 
 release-01,both,signoff,,,,,,,1021ae4,make signoff on a clean clone with --release --record; SIGNOFF ERROR at the tile after its layout (the command records and applies the release bars only in runs of their own); 2 minutes
 release-02,both,signoff,13.6,0,8.7,0,0,,f27d2ec,make signoff --record on a clean clone with an empty build; SIGNOFF PASS nlc_tile (27) and lancers_nlc (29); every own check and bad input; views built; 76.6 minutes; flat figures in the slack columns
 release-03,both,signoff,14.6,0,8.7,0,0,,85eb26c,worst slack of the two levels; signoff --release at both levels on the build of release-02: SIGNOFF PASS nlc_tile (28) and lancers_nlc (30) with record compared; 52 minutes
+nlc_tile-10,nlc_tile,route,38.1,0,1.7,0,0,2176,0cf0034,four layouts toward release 1.1 (record); hold buffers 853 to 115; input hold budget 20 ps; outline 51.840 x 77.760 um at 58.5%; slack from sign-off's timing group on the last
+lancers_nlc-11,lancers_nlc,route,84.7,0,1.8,74,0,1474,0cf0034,fifteen layouts toward release 1.1 (record); hold buffers 3419 to 413; global route overflow 3741 to 74 edges with 5% in hand on M2 M4 M6; die 314.496 x 209.520 um; unit regions and broadcast trees made it worse
+nlc_tile-11,nlc_tile,signoff,38.1,0,1.7,0,0,2176,0cf0034,working build; SIGNOFF FAIL on record only (figures moved against release 1.0's record); 27 passed; 5.521 mW; IR 0.10%
+lancers_nlc-12,lancers_nlc,signoff,84.7,0,1.8,74,0,1474,0cf0034,working build; SIGNOFF FAIL on levels and record only (the tile's run said FAIL); 28 passed; own cells and memories 29.72 mW; IR 1.44%
+checks-03,both,own checks,36.9,0,1.9,,,,0cf0034,working build; every own check and bad input passed; flat; insertion 418.6 and 400.8 ps; skew 43.2 and 6.2 ps; rf_read +290.7 ps; idle TT 4.9% and 8.7%; IR sum 1.53%; hold buffers 115 and 413
+ci-dry-3,both,ci,,,,,,,910986f,.ci/run on a clean clone of main with an empty build: make ci passed in 14.0 minutes beside release-04
+release-04,both,signoff,36.9,0,1.9,74,0,,910986f,make signoff --record on a clean clone with an empty build; SIGNOFF PASS nlc_tile (27) and lancers_nlc (29); every own check and bad input; views built; 67.4 minutes; flat figures in the slack columns; top 73.89 mW; IR sum 1.57%
