@@ -89,9 +89,20 @@ hold buffers by class       (a count)                tile 115, top 413
 
 Every check also failed on its bad input (``make checks-bad``).
 
-release-05 applies the release bars (``signoff run ... -j 8 --release``) at
-both levels on the build of release-04, comparing with the recorded figures:
-RELEASE05_SUMMARY
+release-05 (commit cfe2a43) applies the release bars (``signoff run ... -j 8
+--release``) at both levels on the build of release-04, comparing with the
+recorded figures. Both passed, from 20:30:00 to 21:15:28 UTC, with the
+project's own row in ``signoff/pending`` present:
+
+::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS nlc_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS lancers_nlc: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Between the two runs only documents, the layout picture, the tools' README
+and ``runs/signoff.csv`` changed, none of them an input of a stage.
 
 Hold buffers by class
 ---------------------

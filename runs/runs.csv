@@ -30,3 +30,4 @@ lancers_nlc-12,lancers_nlc,signoff,84.7,0,1.8,74,0,1474,0cf0034,working build; S
 checks-03,both,own checks,36.9,0,1.9,,,,0cf0034,working build; every own check and bad input passed; flat; insertion 418.6 and 400.8 ps; skew 43.2 and 6.2 ps; rf_read +290.7 ps; idle TT 4.9% and 8.7%; IR sum 1.53%; hold buffers 115 and 413
 ci-dry-3,both,ci,,,,,,,910986f,.ci/run on a clean clone of main with an empty build: make ci passed in 14.0 minutes beside release-04
 release-04,both,signoff,36.9,0,1.9,74,0,,910986f,make signoff --record on a clean clone with an empty build; SIGNOFF PASS nlc_tile (27) and lancers_nlc (29); every own check and bad input; views built; 67.4 minutes; flat figures in the slack columns; top 73.89 mW; IR sum 1.57%
+release-05,both,signoff,84.7,0,1.7,74,0,,cfe2a43,worst slack of the two levels; signoff --release at both levels on the build of release-04: SIGNOFF PASS nlc_tile (28) and lancers_nlc (30) with record compared; 45.5 minutes
