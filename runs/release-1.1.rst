@@ -165,7 +165,10 @@ Open
   lancers_nlc-11); detailed routing completes with no marker.
 - The broadcasts stay as the placer buffers them: the designed trees were
   tried and taken out, since they did not reduce the channel's wires and,
-  kept from repair, missed hold at the nearest tiles.
+  kept from repair, missed hold at the nearest tiles. The feeder's register
+  ``broadcast2_data[13]``, which in release 1.0 drove 26 fF at a 413 ps slew
+  with hold buffers on its net, drives 9.6 to 10.2 fF at 166 ps at SS in
+  release-04, with none (read on the sign-off's netlist and SS parasitics).
 - Hold margins are thin at every level (+1.7 ps to +1.9 ps), all on port or
   scan paths that meet them.
 - The SRAM figures remain estimates, deviation D1 stands, and the bench
