@@ -61,8 +61,8 @@ $(TILE)/floorplan.def: $(TILE)/floorplan.stamp
 	$(TILE_ORFS) do-yosys do-1_synth do-floorplan
 	$(call write_def,$(TILE_RESULTS)/2_floorplan.odb,$@)
 
-$(TILE)/place.stamp: $(TILE)/floorplan.def $(TILE)/floorplan.stamp flow/scan_stitch.tcl flow/repair_placed.tcl \
-    flow/report_placed.tcl FORCE
+$(TILE)/place.stamp: $(TILE)/floorplan.def $(TILE)/floorplan.stamp flow/spares.tcl flow/spares_and_chains.tcl \
+    flow/scan_stitch.tcl flow/repair_placed.tcl flow/report_placed.tcl FORCE
 	$(call stamp)
 
 $(TILE)/place.def: $(TILE)/place.stamp
@@ -157,7 +157,8 @@ $(TOP)/floorplan.def: $(TOP)/floorplan.stamp
 	cp $(TOP_RESULTS)/power_sources.toml $(TOP)/power_sources.toml
 
 $(TOP)/place.stamp: $(TOP)/floorplan.def $(TOP)/floorplan.stamp flow/lancers_nlc/units.tcl \
-    flow/scan_stitch.tcl flow/repair_placed.tcl flow/report_placed.tcl FORCE
+    flow/spares.tcl flow/spares_and_chains.tcl flow/scan_stitch.tcl flow/repair_placed.tcl \
+    flow/report_placed.tcl FORCE
 	$(call stamp)
 
 $(TOP)/place.def: $(TOP)/place.stamp
