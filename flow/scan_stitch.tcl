@@ -42,9 +42,21 @@ proc drive_scan_out {index net} {
 foreach entry $::env(SCAN_CHAINS) {
   lassign $entry clock first count
 
-  set flops {}
+  set found {}
   foreach cell [all_registers -clock $clock -edge_triggered -cells] {
-    set inst [$block findInst [get_full_name $cell]]
+    lappend found [$block findInst [get_full_name $cell]]
+  }
+
+  # The timer's clock network is not brought up to date for flops made in
+  # this session (the spares), so those on the clock port's net are added.
+  foreach iterm [[[$block findBTerm $clock] getNet] getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK" && [$iterm getInst] ni $found} {
+      lappend found [$iterm getInst]
+    }
+  }
+
+  set flops {}
+  foreach inst $found {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
     lassign [$inst getLocation] x y
     lappend flops [list $x $y $inst]
@@ -79,7 +91,11 @@ foreach entry $::env(SCAN_CHAINS) {
     set from [port_net scan_in\[$index\]]
     foreach inst $chain {
       [$inst findITerm SI] connect $from
-      set from [[$inst findITerm QN] getNet]
+      set output [$inst findITerm QN]
+      if {[$output getNet] eq "NULL"} {
+        $output connect [odb::dbNet_create $block "[$inst getName]_scan"]
+      }
+      set from [$output getNet]
     }
     drive_scan_out $index $from
     utl::info FLW 913 "chain $index on $clock: [llength $chain] flops"

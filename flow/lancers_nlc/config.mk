@@ -57,7 +57,21 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = flow/lancers_nlc/units.tcl
 export SCAN_CHAINS = {core_clk 16 3} {reg_clk 19 1}
 export SCAN_BLOCKS = {u_tile_0 0 2} {u_tile_1 2 2} {u_tile_2 4 2} {u_tile_3 6 2} \
   {u_tile_4 8 2} {u_tile_5 10 2} {u_tile_6 12 2} {u_tile_7 14 2}
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/spares_and_chains.tcl
+
+# spares
+# One group by the registers, the capture buffer, the collector, the feeder
+# and the sequencer: 20 cells, about 1.1% of the top's own cells in all. The
+# kinds follow the top's own logic as synthesized, in which AO32, OAI22, AND2
+# and NOR2 lead after flops and inverters. The register group is on reg_clk.
+# The groups stand in the center channel with the units, which larger groups
+# crowd further.
+export SPARE_FLAVOR = ASAP7_75t_R
+export SPARE_ROW_CELLS = 7
+export SPARE_CELLS = SDFHx1 2 INVx1 3 BUFx2 1 AO32x1 3 OAI22x1 2 AND2x2 2 NOR2x1 2 NAND2x1 2 \
+  OR2x2 1 AO21x1 1 OAI21x1 1
+export SPARE_UNITS = {u_regs reg_clk} {u_capture core_clk} {u_collector core_clk} \
+  {u_feeder core_clk} {u_wseq core_clk}
 export POST_DETAIL_PLACE_TCL = flow/repair_placed.tcl
 export PATH_GROUPS =
 
@@ -81,9 +95,12 @@ export HOLD_SLACK_MARGIN = 5
 # up to 80 ps late, and the stage's setup repair also mends the hold misses
 # that it sees there, which put 421 buffers on paths that the routed tree does
 # not need (run lancers_nlc-11). Setup and hold are repaired after the tree, and
-# after detailed routing on extracted wires with these margins (ps).
+# after detailed routing on extracted wires with these margins (ps). The
+# broadcasts from the sequencer to the far tiles kept only 28 ps of slack
+# after routing with a margin of 5 (run lancers_nlc-13), below the 30 that
+# flat timing must keep, so setup is repaired there to 40.
 export SKIP_INCREMENTAL_REPAIR = 1
-export ROUTE_SETUP_MARGIN = 5
+export ROUTE_SETUP_MARGIN = 40
 export ROUTE_HOLD_MARGIN = 5
 
 # final report

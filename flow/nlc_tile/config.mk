@@ -43,7 +43,19 @@ export MIN_CLK_ROUTING_LAYER = M4
 # placement
 export PLACE_DENSITY = 0.62
 export SCAN_CHAINS = {core_clk 0 2}
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/spares_and_chains.tcl
+
+# spares
+# One group by the control, the activation and each lane: 15 cells, 1.0% of
+# the tile's cells in all. The kinds follow the tile's own logic as
+# synthesized, in which AO32, full adders, OR2 and AND2 lead after inverters
+# and flops. Larger groups would take the tile past 59% utilization.
+export SPARE_FLAVOR = ASAP7_75t_R
+export SPARE_ROW_CELLS = 8
+export SPARE_CELLS = SDFHx1 1 INVx1 3 AO32x1 2 FAx1 1 OR2x2 2 AND2x2 2 AO21x1 2 NAND2x1 1 NOR2x1 1
+export SPARE_UNITS = {u_ctrl core_clk} {u_act core_clk} {lanes[0] core_clk} {lanes[1] core_clk} \
+  {lanes[2] core_clk} {lanes[3] core_clk} {lanes[4] core_clk} {lanes[5] core_clk} \
+  {lanes[6] core_clk} {lanes[7] core_clk}
 export POST_DETAIL_PLACE_TCL = flow/repair_placed.tcl
 export PATH_GROUPS = rf_read
 
