@@ -6,8 +6,9 @@ and were given only the requirements and the plan. Each finding below is a
 fault they showed with a concrete case. The specification carries every fix,
 and each finding names the testbench run (``+test=NAME``), assertion or flow
 run that covers it. A second reading of the plan against the requirements
-gave the cases S1 to S5, S6 was found while the RTL was tested, and S7 in
-the run records of release 1.0.
+gave the cases S1 to S5, S6 was found while the RTL was tested, S7 in
+the run records of release 1.0, and S8 in a reading of release 1.1 for
+changes after tape-out.
 
 Findings
 --------
@@ -166,6 +167,15 @@ Findings
        by clock leaf once the tree is built.
      - run record hold-baseline-1.0; runs nlc_tile-10, lancers_nlc-11 and
        release-04 (``make hold-classes``: hold buffers by class)
+   * - S8
+     - medium
+     - Release 1.1 held no spare cells at either level, so any functional
+       fix after tape-out needed new base layers in the tile and the top.
+     - Spare groups by every unit, about 1% of each level's cells, of the
+       kinds that lead each level's logic, with their flops in the scan
+       chains (specification, section *Spare cells*).
+     - runs nlc_tile-12, lancers_nlc-13 and release-06 (sign-off of both
+       levels with the spares)
 
 Deviation
 ---------

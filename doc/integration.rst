@@ -311,6 +311,42 @@ and 19) as inverting and chains 16 and 17 as not inverting. No chain has a
 lockup latch. A pattern shifted through every chain of the final netlists came
 out as expected (run release-04).
 
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a later fix can be made in metal
+alone. They stand in groups by the units, placed and fixed before the scan
+chains are stitched (the specification, section *Spare cells*, gives the
+kinds and why). Every instance is named ``spare_GROUP_N`` and every tie
+``spare_GROUP_tie_N``, so a script finds them by name. The groups of the
+release 1.2 layouts stand here (x and y of the lower left corners, in um):
+
+=====  ===============  =====  =============  ===============
+level  group            cells  x              y
+=====  ===============  =====  =============  ===============
+tile   ``u_ctrl``       15     31.4 to 35.0   8.91 to 9.18
+tile   ``u_act``        15     18.3 to 21.9   20.79 to 21.06
+tile   ``lanes_0_``     15     38.9 to 42.5   47.79 to 48.06
+tile   ``lanes_1_``     15     33.6 to 37.2   52.92 to 53.19
+tile   ``lanes_2_``     15     36.8 to 40.4   65.34 to 65.61
+tile   ``lanes_3_``     15     38.8 to 42.4   58.32 to 58.59
+tile   ``lanes_4_``     15     22.1 to 26.0   42.93 to 43.20
+tile   ``lanes_5_``     15     8.6 to 12.2    42.12 to 42.39
+tile   ``lanes_6_``     15     17.4 to 21.1   46.17 to 46.44
+tile   ``lanes_7_``     15     9.8 to 13.4    44.28 to 44.55
+top    ``u_regs``       20     85.4 to 89.0   104.49 to 105.03
+top    ``u_capture``    20     193.5 to 197.1 106.92 to 107.46
+top    ``u_collector``  20     223.8 to 228.5 106.38 to 106.92
+top    ``u_feeder``     20     136.2 to 139.8 102.33 to 102.87
+top    ``u_wseq``       20     27.8 to 31.4   102.33 to 102.87
+=====  ===============  =====  =============  ===============
+
+The tile's coordinates are in the tile's own frame. Every spare input that no
+clock or chain takes is tied low by the TIELOx1 at the start of its row, and
+every gate output is open. The spare flops are in the scan chains and are
+clocked, so they draw clock power like any flop. An integrator who fixes the
+block in metal keeps them in place and connects their pins only.
+
 Hand-off views
 --------------
 

@@ -461,6 +461,36 @@ a clock leaf except at one link per leaf, and shift needs hold buffers only
 there (release 1.1; release 1.0 held 159 shift-path hold buffers in each
 tile and 964 at the top).
 
+Spare cells
+-----------
+
+Both levels carry spare cells for changes in metal alone. They are placed in
+groups, one by each unit, at the median of the unit's cells after the first
+global placement, on the free sites of the rows nearest it. At the top
+they stand in the center channel with the units. The kinds follow each level's own logic as synthesized, where
+AO32 leads the gates at both levels, with full adders, OR2 and AND2 next in
+the tile and OAI22, AND2 and NOR2 at the top. All are of the regular
+threshold.
+
+=====  ======================================================  =====  ==================================================================
+level  units with a group                                      cells  group
+=====  ======================================================  =====  ==================================================================
+tile   ``u_ctrl``, ``u_act``, ``lanes[0]`` to ``lanes[7]``       150  SDFHx1, 3 INVx1, 2 AO32x1, FAx1, 2 OR2x2, 2 AND2x2, 2 AO21x1,
+                                                                      NAND2x1, NOR2x1
+top    ``u_regs``, ``u_capture``, ``u_collector``,               100  2 SDFHx1, 3 INVx1, BUFx2, 3 AO32x1, 2 OAI22x1, 2 AND2x2, 2 NOR2x1,
+       ``u_feeder``, ``u_wseq``                                       2 NAND2x1, OR2x2, AO21x1, OAI21x1
+=====  ======================================================  =====  ==================================================================
+
+Every row of a group starts with a TIELOx1 that ties all inputs of the
+row's gates low, and every gate output is left open. The spare flops are
+scan flops on the clock of their unit (``reg_clk`` for ``u_regs``, else
+``core_clk``) with their data input tied low. They sit in the scan chains
+like every other flop, so a flop that a change takes is already scanned and
+clocked, and in functional use each holds 0. The gates are marked
+don't-touch, so no repair resizes or removes them. The groups are kept to
+about 1% of each level's cells, because larger ones took the tile past its
+utilization target.
+
 Floorplan
 ---------
 
