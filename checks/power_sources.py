@@ -4,13 +4,21 @@ import sys
 import tomllib
 
 
-def sources(path):
+def read(path):
     try:
         with open(path, 'rb') as handle:
-            data = tomllib.load(handle)
+            return tomllib.load(handle)
     except (OSError, tomllib.TOMLDecodeError) as error:
         sys.exit(f'FAIL {path}: {error}')
+
+
+def sources(path):
+    data = read(path)
     found = data.get('power', {}).get('sources')
+    # a configuration may take its supplies from the files it includes
+    included = data.get('include', [])
+    for name in [included] if isinstance(included, str) else included:
+        found = found or read(name).get('power', {}).get('sources')
     if not isinstance(found, dict) or not found:
         sys.exit(f'FAIL {path} has no [power] sources')
     return {net: [tuple(point) for point in points] for net, points in found.items()}
