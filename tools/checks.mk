@@ -19,7 +19,7 @@ checks: check-scan-shift check-four-state check-four-state-netlist check-slvt ch
 
 checks-bad: check-scan-shift-bad check-four-state-bad check-slvt-bad check-utilization-bad check-channels-bad \
   check-clock-tree-bad check-flat-timing-bad check-bench-figures-bad check-idle-power-bad check-ir-sum-bad \
-  check-power-sources-bad hold-classes-bad
+  check-power-sources-bad hold-classes-bad check-frozen-gds-bad
 
 # inputs
 # Each level is taken at its last stage, final or placed, and its netlist is
@@ -219,3 +219,21 @@ hold-classes-bad:
 	  SDC=tests/cases/hold_classes/func.sdc REPORT=$(CHECKS)/hold_classes.case.txt $(HOLD_CLASSES) \
 	  > $(CHECKS)/hold_classes.case.log 2>&1
 	grep '^FAIL no hold buffer' $(CHECKS)/hold_classes.case.log
+
+# the own checks on the changed top: its netlist, layout, sign-off and RTL
+.PHONY: checks-eco check-frozen-gds check-frozen-gds-bad
+checks-eco: $(ECO)/final/lancers_nlc.def
+	$(MAKE) checks CHECKS=build/checks-eco TOP_RESULTS=$(ECO_RESULTS) TOP_DEF=$(ECO)/final/lancers_nlc.def \
+	  TOP_SIGNOFF=build/signoff/lancers_nlc-eco TOP_RTL="$(ECO_RTL)"
+
+# The tile and the start of the change must be release 1.2's layouts: their
+# streams, without dates, equal the digests that release 1.2's run recorded.
+check-frozen-gds: $(TILE)/views/nlc_tile.gds $(TOP)/final/lancers_nlc.def
+	python3 checks/gds_digest.py $(TILE)/views/nlc_tile.gds --against runs/release-1.2-nlc_tile-gds.txt
+	python3 checks/gds_digest.py $(TOP)/final/lancers_nlc.gds --against runs/release-1.2-lancers_nlc-gds.txt
+
+check-frozen-gds-bad: $(TILE)/views/nlc_tile.gds
+	mkdir -p $(CHECKS)
+	python3 -c 'import sys; data = bytearray(open(sys.argv[1], "rb").read()); at = data.index(b"\x10\x03", len(data) // 2) + 5; data[at] ^= 1; open(sys.argv[2], "wb").write(data)' \
+	  $(TILE)/views/nlc_tile.gds $(CHECKS)/nlc_tile.damaged.gds
+	! python3 checks/gds_digest.py $(CHECKS)/nlc_tile.damaged.gds --against runs/release-1.2-nlc_tile-gds.txt

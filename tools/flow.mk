@@ -276,3 +276,98 @@ estimate-gap-top: $(TOP)/final/lancers_nlc.def
 	$(TOP_ORFS) run RUN_SCRIPT=flow/estimate_gap.tcl RUN_LOG_NAME_STEM=estimate_gap > $(TOP)/estimate_gap.log 2>&1 \
 	  || { tail -5 $(TOP)/estimate_gap.log; exit 1; }
 	grep '^estimate_gap:' $(TOP)/estimate_gap.log
+
+# metal-only change of the top
+# The patch of eco/ is applied to a copy of the sources, which is synthesized
+# twice: in full, for the equivalence check, and from the spares' kinds alone,
+# whose changed cones flow/eco_map.py maps onto the top's free spares. The
+# routed top of the frozen design is the start, and only the nets that the
+# change touches are routed again.
+ECO := build/eco
+ECO_PATCH := eco/capture_train.patch
+ECO_SOURCES := Makefile tools rtl tb tests model design.json
+ECO_RTL = $(call rtl_files,$(ECO)/design.json)
+ECO_RESULTS := $(TOP)/results/asap7/lancers_nlc/eco
+SPARE_FLAVOR := ASAP7_75t_R
+ECO_CELLS = $(shell awk '/^export SPARE_CELLS/{on=1; sub(/.*=/, "")} on{line=line" "$$0} on && !/\\$$/{exit} END{gsub(/\\/, "", line); print line}' \
+  flow/lancers_nlc/config.mk | awk '{for (i = 1; i < NF; i += 2) printf "%s_$(SPARE_FLAVOR) ", $$i}') \
+  DFFHQNx1_$(SPARE_FLAVOR) TIELOx1_$(SPARE_FLAVOR) TIEHIx1_$(SPARE_FLAVOR)
+STD_LIBS = $(shell ls $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_{L,R,SL}VT_SS_nldm_2*.lib* | grep -v 250407)
+
+.PHONY: eco-sources eco-synth eco-map eco-top
+eco-sources: $(ECO)/design.json
+eco-synth: $(ECO)/synth/lancers_nlc.v $(ECO)/spare_synth/lancers_nlc.v
+eco-map: $(ECO)/edits.tcl
+eco-top: $(ECO)/final/lancers_nlc.def
+
+$(ECO)/src.stamp: $(ECO_PATCH) flow/eco_design.py $(shell git ls-files $(ECO_SOURCES) 2>/dev/null) FORCE
+	$(call stamp)
+
+$(ECO)/design.json: $(ECO)/src.stamp
+	rm -rf $(ECO)/src
+	mkdir -p $(ECO)/src
+	cp -r $(ECO_SOURCES) $(ECO)/src/
+	patch -s -d $(ECO)/src -p1 < $(ECO_PATCH)
+	python3 flow/eco_design.py $(ECO)/src/design.json $(ECO)/src > $@
+	mkdir -p $(ECO)/faults
+	for fault in $(ECO)/src/tests/cases/faults/*.patch; do \
+	  sed -e 's#^--- a/#--- a/$(ECO)/src/#' -e 's#^+++ b/#+++ b/$(ECO)/src/#' $$fault > $(ECO)/faults/$$(basename $$fault); \
+	done
+
+$(ECO)/synth.stamp: $(ECO)/design.json tools/synth.tcl $(TOP_SDC) FORCE
+	$(call stamp)
+
+$(ECO)/synth/lancers_nlc.v: $(ECO)/synth.stamp
+	mkdir -p $(@D)
+	SYNTH_TOP=lancers_nlc SYNTH_FILES="$(ECO_RTL)" SYNTH_SDC=$(TOP_SDC) SYNTH_OUT=$(@D) \
+	SYNTH_BLACKBOXES=nlc_tile SYNTH_MACRO_LIBS="$(TOP_MACRO_LIBS)" SYNTH_THREADS=$(FLOW_THREADS) \
+	  $(GATESYN) tools/synth.tcl > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	grep -E 'FLOW-040|PROOF-001' $(@D)/synth.log
+
+$(ECO)/spare_synth/lancers_nlc.v: $(ECO)/synth.stamp flow/lancers_nlc/config.mk
+	mkdir -p $(@D)
+	SYNTH_TOP=lancers_nlc SYNTH_FILES="$(ECO_RTL)" SYNTH_SDC=$(TOP_SDC) SYNTH_OUT=$(@D) \
+	SYNTH_BLACKBOXES=nlc_tile SYNTH_MACRO_LIBS="$(TOP_MACRO_LIBS)" SYNTH_THREADS=$(FLOW_THREADS) \
+	SYNTH_CELLS="$(ECO_CELLS)" $(GATESYN) tools/synth.tcl > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	grep -E 'FLOW-040|PROOF-001' $(@D)/synth.log
+
+# the start is the routed top that the flow repeats from the frozen sources
+$(ECO)/map.stamp: $(ECO)/spare_synth/lancers_nlc.v $(TOP)/final/lancers_nlc.def flow/eco_map.py FORCE
+	$(call stamp)
+
+$(ECO)/edits.tcl: $(ECO)/map.stamp
+	ODB_FILE=$(TOP_RESULTS)/6_final.odb NETLIST_DROP_PORTS= NETLIST_FILE=$(ECO)/start.v \
+	  $(LAYPNR) -exit -no_splash -threads $(FLOW_THREADS) flow/write_netlist.tcl > $(ECO)/start.log 2>&1
+	python3 flow/eco_map.py --start $(ECO)/start.v --new $(ECO)/spare_synth/lancers_nlc.v \
+	  --def $(TOP)/final/lancers_nlc.def $(foreach lib,$(STD_LIBS),--lib $(lib)) \
+	  --edits $@ --report $(ECO)/map.txt
+
+$(ECO)/route.stamp: $(ECO)/edits.tcl flow/eco_route.tcl $(TILE)/views/nlc_tile.gds FORCE
+	$(call stamp)
+
+$(ECO)/final/lancers_nlc.def: $(ECO)/route.stamp
+	rm -rf $(ECO_RESULTS)
+	$(TOP_ORFS) run RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=eco_route \
+	  ECO_EDITS=$(abspath $(ECO)/edits.tcl) ECO_RESULTS=$(abspath $(ECO_RESULTS))
+	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report
+	$(TOP_ORFS) FLOW_VARIANT=eco do-gds ADDITIONAL_GDS=$(abspath $(TILE)/views/nlc_tile.gds)
+	mkdir -p $(@D)
+	cp $(ECO_RESULTS)/6_final.gds $(@D)/lancers_nlc.gds
+	cp $(ECO_RESULTS)/6_final.def $@
+
+# the changed top's views for chip integration, one session a corner
+.PHONY: views-eco
+views-eco: $(ECO)/views/lancers_nlc.lef
+
+$(ECO)/views.stamp: $(ECO)/final/lancers_nlc.def $(ECO)/route.stamp flow/write_views.tcl \
+    flow/lancers_nlc/write_views.tcl FORCE
+	$(call stamp)
+
+$(ECO)/views/lancers_nlc.lef: $(ECO)/views.stamp
+	for corner in WC TC BC; do \
+	  name=$$(case $$corner in WC) echo slow;; TC) echo typical;; BC) echo fast;; esac); \
+	  $(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/lancers_nlc/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    VIEW_CORNER=$$corner VIEW_SOURCE=6_final VIEW_ROUTED=1 VIEWS_DIR=$(abspath $(ECO)/views) \
+	    VIEW_EXTRA_LIBS="$(TOP_MACRO_LIBS) $(abspath $(TILE)/views)/nlc_tile_$$name.lib" || exit 1; \
+	done
+	cp $(ECO)/final/lancers_nlc.gds $(ECO)/views/lancers_nlc.gds

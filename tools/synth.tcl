@@ -29,6 +29,12 @@ set_dont_use {
   DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL*
 }
 
+# For a metal-only change the logic is built of the spares' kinds alone.
+if {[info exists ::env(SYNTH_CELLS)] && $::env(SYNTH_CELLS) ne ""} {
+  set_dont_use {*_ASAP7_75t_*}
+  unset_dont_use $::env(SYNTH_CELLS)
+}
+
 # registers as written
 set_design_rules -same_polarity
 set_register_policy keep
