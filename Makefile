@@ -86,7 +86,8 @@ bench-bad: $(BENCH_BAD)/obj/Vnlc_tb
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 signoff-function:
 	@mkdir -p build/signoff
-	@for level in nlc_tile lancers_nlc; do \
+	@$(MAKE) --no-print-directory eco-sources > build/signoff/eco-sources.log 2>&1 || { tail -5 build/signoff/eco-sources.log; exit 1; }
+	@for level in nlc_tile lancers_nlc lancers_nlc_eco; do \
 	  out=build/signoff/$$level.function; \
 	  for attempt in 1 2; do \
 	    signoff run signoff/$$level.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_THREADS) --out $$out > $$out.log 2>&1; \
@@ -109,7 +110,9 @@ ci: test signoff-function place-tile equivalence-tile signoff-early check-floorp
 
 # every level from a clean checkout to GDS, each signed off whole, tile first,
 # then the project's own checks on the signed-off layouts and the hand-off
-# views. The sign-off's figures are recorded by a run of their own
+# views. The top is release 1.2's layout changed in metal (eco/): the tile
+# and the start of the change are first shown to equal release 1.2's streams.
+# The sign-off's figures are recorded by a run of their own
 # (SIGNOFF_FLAGS=--record), and a release run (SIGNOFF_FLAGS=--release)
 # compares with them.
 SIGNOFF_FLAGS ?=
@@ -117,24 +120,25 @@ signoff:
 	@echo "signoff started $$(date -u '+%F %T') UTC at commit $$(git rev-parse --short HEAD)"
 	$(MAKE) final-tile views-tile
 	signoff run signoff/nlc_tile.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
-	$(MAKE) final-top views-top
-	signoff run signoff/lancers_nlc.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
-	$(MAKE) checks checks-bad views
+	$(MAKE) final-top check-frozen-gds eco-top views-eco
+	signoff run signoff/lancers_nlc_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
+	$(MAKE) checks-eco checks-bad views
 	@echo "signoff ended $$(date -u '+%F %T') UTC"
 
 # hand-off views for chip integration
 HANDOFF := build/handoff
 .PHONY: views
-views: views-tile views-top
+views: views-tile views-eco
 	mkdir -p $(HANDOFF)/nlc_tile $(HANDOFF)/lancers_nlc
 	cp build/flow/nlc_tile/views/nlc_tile.lef build/flow/nlc_tile/views/nlc_tile.gds build/flow/nlc_tile/views/nlc_tile_*.lib $(HANDOFF)/nlc_tile/
-	cp build/flow/lancers_nlc/views/lancers_nlc.lef build/flow/lancers_nlc/views/lancers_nlc.gds build/flow/lancers_nlc/views/lancers_nlc_*.lib $(HANDOFF)/lancers_nlc/
+	cp build/eco/views/lancers_nlc.lef build/eco/views/lancers_nlc.gds build/eco/views/lancers_nlc_*.lib $(HANDOFF)/lancers_nlc/
 	cp constraints/nlc_tile/*.sdc $(HANDOFF)/nlc_tile/
 	cp constraints/lancers_nlc/*.sdc $(HANDOFF)/lancers_nlc/
-	for level in nlc_tile lancers_nlc; do \
-	  test -f build/signoff/$$level/layout/final.v || { echo "run make signoff first: no signed-off netlist of $$level"; exit 1; }; \
-	  cp build/signoff/$$level/layout/final.v $(HANDOFF)/$$level/$$level.v; \
-	  for corner in SS TT FF; do cp build/signoff/$$level/parasitics/$$corner.spef $(HANDOFF)/$$level/$$level.$$corner.spef; done; \
+	for level in nlc_tile:nlc_tile lancers_nlc:lancers_nlc-eco; do \
+	  name=$${level%%:*}; run=build/signoff/$${level#*:}; \
+	  test -f $$run/layout/final.v || { echo "run make signoff first: no signed-off netlist in $$run"; exit 1; }; \
+	  cp $$run/layout/final.v $(HANDOFF)/$$name/$$name.v; \
+	  for corner in SS TT FF; do cp $$run/parasitics/$$corner.spef $(HANDOFF)/$$name/$$name.$$corner.spef; done; \
 	done
 	cd $(HANDOFF) && find nlc_tile lancers_nlc -type f | sort | xargs stat -c '%s %n' > manifest.txt
 	cat $(HANDOFF)/manifest.txt

@@ -103,7 +103,7 @@ address   name       access  reset       fields
 ========  =========  ======  ==========  ============================================================================================================
 0x000     ID         RO      0x4E4C4301  block identifier and version
 0x004     CTRL       RW      0x1         [0] bypass
-0x008     STATUS     RO      \-          [0] switch_busy, [1] capture_active, [2] capture_done, [3] core_in_reset, [4] active bank, [13:8] active set
+0x008     STATUS     RO      \-          [0] switch_busy, [1] capture_active, [2] capture_done, [3] core_in_reset, [4] active bank, [5] capture_waiting, [13:8] active set
 0x00C     SWITCH     RW      0x0         [5:0] requested set, [8] requested bank; a write requests a switch
 0x010     SHIFT      RW      0x6_0D0C    [3:0] hidden (SH1), [12:8] act (SHA), [19:16] out (SH2); shadow copy
 0x014     WADDR      RW      0x0         [7:0] bank word address {set, phase}
@@ -111,7 +111,7 @@ address   name       access  reset       fields
 0x024     WDATA1     RW      0x0         bank word bits [63:32]
 0x028     WDATA2     RW      0x0         bank word bits [95:64]
 0x02C     WDATA3     RW      0x0         bank word bits [127:96]; a write commits the word
-0x030     CAP_CTRL   WO      \-          [0] start a capture
+0x030     CAP_CTRL   WO      \-          [0] start a capture, [1] start it on a training pair
 0x034     CAP_INDEX  RW      0x0         [7:0] entry to stage; a write stages the entry
 0x040     CAP_DATA0  RO      0x0         staged entry bits [31:0] (input pair, sample 2m)
 0x044     CAP_DATA1  RO      0x0         staged entry bits [63:32] (input pair, sample 2m+1)
@@ -140,11 +140,29 @@ Register behaviour:
 * **PWL k** write: entry k of the shadow table is written in all eight tiles.
   The response is sent once the tiles hold the entry, within 8 ``reg_clk``
   cycles of the handshake.
-* **CAP_CTRL** write with bit 0 set starts a capture: the next 256 output
-  cycles with ``out_valid`` high, from the second cycle after the handshake
-  edge on, are stored as entries 0 to 255, each as {output pair, the input
-  pair it came from, presented 28 cycles earlier}. A start while a capture
-  runs begins again at entry 0. A write with bit 0 clear does nothing.
+* **CAP_CTRL** write with bit 0 set and bit 1 clear starts a capture: the
+  next 256 output cycles with ``out_valid`` high, from the second cycle
+  after the handshake edge on, are stored as entries 0 to 255, each as
+  {output pair, the input pair it came from, presented 28 cycles earlier}.
+  The entries hold no training flags. A start while a capture runs begins
+  again at entry 0. A write with bit 0 clear does nothing, whatever bit 1.
+* **CAP_CTRL** write with bits 0 and 1 set starts a capture on a training
+  pair. The capture first waits: ``capture_active`` and ``capture_waiting``
+  are 1 and nothing is stored. From the second cycle after the handshake
+  edge on, the first output cycle with ``out_valid`` high whose pair
+  carries a training flag (``out_train`` not 0, on either sample or both)
+  is stored as entry 0, and the next 255 output cycles with ``out_valid``
+  high as entries 1 to 255, as for a plain start. ``capture_waiting`` falls
+  when entry 0 is stored. Training pairs come in a fixed period (*The Real
+  Time Implementation of a Simplified 2-Section Equalizer with Supernal SOP
+  Tracking Capability*, section 3: a group of two symbols every 16), so the
+  period places the other training symbols in the capture. Where a group
+  of two straddles two pairs, entry 0 is the pair whose second sample only
+  is flagged, and its training symbol is sample 2m+1 (``CAP_DATA1`` and
+  ``CAP_DATA3``).
+* **STATUS.capture_waiting** is 1 while a capture started on a training pair
+  waits for one. A waiting capture counts as running: ``capture_active`` is
+  1 and ``capture_done`` 0.
 * **CAP_INDEX** write while no capture runs: entry CAP_INDEX is read from the
   capture buffer into CAP_DATA0 to CAP_DATA3, and the response is sent once
   they hold it, within 4 ``reg_clk`` cycles of the handshake.
@@ -211,6 +229,26 @@ follows.
      - SLVERR, no buffer read, staging unchanged
    * - ``CAP_CTRL`` start while a capture runs
      - the capture restarts at entry 0
+   * - ``CAP_CTRL`` start on a training pair while a capture runs
+     - the running capture ends and the capture waits for a training pair,
+       which becomes entry 0
+   * - ``CAP_CTRL`` start while a capture waits
+     - the wait ends and the capture starts as a plain start, from the second
+       cycle after the handshake edge
+   * - ``CAP_CTRL`` start on a training pair while a capture waits
+     - the capture goes on waiting, for a training pair from the second
+       cycle after the new handshake edge on
+   * - ``CAP_INDEX`` while a capture waits
+     - SLVERR, no buffer read, staging unchanged, as while a capture runs
+   * - no training pair after a start on a training pair
+     - the capture waits without end; a plain start or a core reset ends the
+       wait
+   * - training flag on one sample of a pair only
+     - the pair is a training pair; entry 0 holds it whichever sample is
+       flagged
+   * - bypass while a capture waits, or a start on a training pair in bypass
+     - bypass changes nothing: ``out_train`` carries ``in_train`` in and out
+       of bypass, and the first training pair is entry 0
    * - read and write of one register in one cycle
      - the write goes first; the read returns the new value
    * - ``WDATA3``, ``PWL``, ``CAP_CTRL``, ``CAP_INDEX`` during a core reset
@@ -219,6 +257,13 @@ follows.
      - taken during a core reset; they are register-domain state
    * - core reset during a switch in progress
      - the switch completes for group 0 after the reset
+   * - core reset while a capture waits or runs
+     - the capture ends: ``capture_active``, ``capture_waiting`` and
+       ``capture_done`` are 0 from the core domain's reset on, and nothing
+       more is stored
+   * - register reset while a capture waits or runs
+     - the capture goes on: it is core-domain state. A start still in the
+       register domain when the reset comes is lost
    * - core reset during a ``PWL`` transfer
      - the transfer is repeated after the reset, then answered
    * - core reset during a ``CAP_INDEX`` staging
