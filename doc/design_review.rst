@@ -7,8 +7,8 @@ fault they showed with a concrete case. The specification carries every fix,
 and each finding names the testbench run (``+test=NAME``), assertion or flow
 run that covers it. A second reading of the plan against the requirements
 gave the cases S1 to S5, S6 was found while the RTL was tested, S7 in
-the run records of release 1.0, and S8 in a reading of release 1.1 for
-changes after tape-out.
+the run records of release 1.0, and S8 and S9 in a reading of release 1.1 for
+changes after tape-out and against the framing of the equalizer upstream.
 
 Findings
 --------
@@ -176,6 +176,21 @@ Findings
        chains (specification, section *Spare cells*).
      - runs nlc_tile-12, lancers_nlc-13 and release-06 (sign-off of both
        levels with the spares)
+   * - S9
+     - medium
+     - A capture started at whatever symbol arrived two cycles after the
+       ``CAP_CTRL`` handshake, and its entries hold no training flags, so
+       firmware could place the training symbols, which come as a group of
+       two every 16 symbols, only by correlating the captured inputs with
+       the known sequence, though they are the symbols that retraining can
+       trust most.
+     - ``CAP_CTRL`` bit 1 starts a capture on the first pair with a training
+       flag, which is entry 0, and ``STATUS`` bit 5 shows the wait
+       (release 1.3, a metal-only change of release 1.2).
+     - the second part of ``+test=axi`` in the changed sources (every
+       meeting case of the interface), ten planted faults that it fails,
+       and run release-07 (sign-off of the change, with the bench on the
+       final netlist)
 
 Deviation
 ---------

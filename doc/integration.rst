@@ -347,6 +347,53 @@ every gate output is open. The spare flops are in the scan chains and are
 clocked, so they draw clock power like any flop. An integrator who fixes the
 block in metal keeps them in place and connects their pins only.
 
+Capture on a training pair
+--------------------------
+
+Release 1.3 adds one control bit and one status bit to the capture buffer
+(the interface document, section *Register map*). A ``CAP_CTRL`` write with
+bits 0 and 1 set starts a capture that waits for the first output pair that
+carries a training flag, which becomes entry 0. ``STATUS`` bit 5,
+``capture_waiting``, is 1 while it waits, and ``capture_active`` is 1 as for
+a running capture, so ``CAP_INDEX`` answers SLVERR until the capture ends. A
+plain start or a core reset ends a wait that no training pair ends. ``ID``
+is unchanged, so firmware that must tell release 1.3 from an earlier one
+starts a capture on a training pair and reads ``STATUS`` bit 5: 1 in
+release 1.3, 0 before it.
+
+Metal-only changes
+------------------
+
+Release 1.3 was made on the routed top of release 1.2 in metal alone, and
+the tile is release 1.2's. ``make eco-top`` repeats it from the committed
+sources, which an integrator can follow for a later fix:
+
+1. ``make final-top`` rebuilds the frozen layout, which the flow repeats
+   exactly at its thread count. ``make check-frozen-gds`` shows that the
+   tile's stream and the top's equal release 1.2's, without dates.
+2. ``make eco-sources`` applies ``eco/capture_train.patch`` (RTL, model,
+   testbench and vectors) to a copy of the sources in ``build/eco/src``.
+3. ``make eco-synth`` synthesizes the changed RTL twice: in full, for the
+   equivalence check, and held to the spares' kinds.
+4. ``make eco-map`` writes the routed top's netlist and runs
+   ``flow/eco_map.py``. It simulates both netlists on the same random values
+   to find the registers whose next state changed, patches them at nets the
+   layout already has where one net or a register's old next state can
+   carry the change, copies the rest of the changed cones, and maps every
+   gate onto the nearest free spare that gives its function, with spare
+   buffers beside the drivers of long nets. It writes ``build/eco/edits.tcl``
+   and ``build/eco/map.txt``, which lists every spare used.
+5. ``make eco-top`` runs ``flow/eco_route.tcl``: it wires the spares in,
+   renames the spare flops that the change takes to the registers they
+   hold, routes only the touched nets (the long ones at double width), and
+   writes the final DEF and GDS of the flow variant ``eco``.
+6. ``signoff run signoff/lancers_nlc_eco.toml`` signs it off. Its
+   ``[frozen]`` table keeps base layers, placement, ports, pins and the
+   outline of release 1.2's DEF, and excepts the two renamed flops.
+
+The change used 29 of the top's 100 spares: 27 gates and two flops (run
+release-07 lists them with the nets they drive).
+
 Hand-off views
 --------------
 

@@ -31,3 +31,6 @@ checks-03,both,own checks,36.9,0,1.9,,,,0cf0034,working build; every own check a
 ci-dry-3,both,ci,,,,,,,910986f,.ci/run on a clean clone of main with an empty build: make ci passed in 14.0 minutes beside release-04
 release-04,both,signoff,36.9,0,1.9,74,0,,910986f,make signoff --record on a clean clone with an empty build; SIGNOFF PASS nlc_tile (27) and lancers_nlc (29); every own check and bad input; views built; 67.4 minutes; flat figures in the slack columns; top 73.89 mW; IR sum 1.57%
 release-05,both,signoff,84.7,0,1.7,74,0,,cfe2a43,worst slack of the two levels; signoff --release at both levels on the build of release-04: SIGNOFF PASS nlc_tile (28) and lancers_nlc (30) with record compared; 45.5 minutes
+nlc_tile-12,nlc_tile,signoff,36.6,0,4.1,,,2188.7,45051a4,150 spares in ten groups; utilization 58.8% (59.2% with 230 spares); working sign-off with --record: SIGNOFF PASS (27); 5.523 mW
+lancers_nlc-13,lancers_nlc,signoff,89.9,0,3.1,109,,1475.6,45051a4,100 spares in five groups; setup repaired to 40 ps after routing (+28.1 ps with 5); working sign-off with --record without the decks: 27 passed; overflow 54 to 552 edges over five spare layouts
+release-06,both,signoff,36.3,0,3.9,109,0,,67ca76e,make signoff --release on a clean clone with an empty build: SIGNOFF PASS nlc_tile (28) and lancers_nlc (30) with the record compared; own checks then stopped on the power-source check (configuration moved); passed on the same build at 6969f98 with checks-bad and views; flat figures in the slack columns
