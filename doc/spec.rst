@@ -349,7 +349,8 @@ unit                level  function
 ``nlc_collector``   top    group live flags, capture of the eight corrections, saturating
                            add, training and validity, ``out_`` register
 ``nlc_delay``       top    64x64 delay line of the raw input pair, valid and training flags
-``nlc_capture``     top    256 entries of {output pair, input pair}; read over AXI
+``nlc_capture``     top    256 entries of {output pair, input pair}; read over AXI; from
+                           release 1.3 a capture may wait for a training pair
 ``nlc_regs``        top    AXI4-Lite slave on ``reg_clk``, control, status, staging
 ``nlc_clkrst``      top    reset pipelines, tile and top clock gates with their enables
 ==================  =====  =============================================================
@@ -490,6 +491,11 @@ clocked, and in functional use each holds 0. The gates are marked
 don't-touch, so no repair resizes or removes them. The groups are kept to
 about 1% of each level's cells, because larger ones took the tile past its
 utilization target.
+
+Release 1.3 changes the capture buffer in metal alone, on the routed top of
+release 1.2 with its tile unchanged: it takes 29 of the top's spares, two of
+them flops, in the register, feeder, collector and capture groups (the
+integration notes, section *Metal-only changes*).
 
 Floorplan
 ---------
