@@ -1186,8 +1186,15 @@ class Patch:
                 edits.append("eco_input %s %s %s %s" % (tcl(spare), spare_pin, kind, tcl(name)))
             edits.append("eco_output %s %s %s" % (tcl(spare), output_pin(self.cells, self.spare_masters[spare]),
                                                  tcl(gate["output"][1])))
-            self.lines.append("gate %s for %s on spare %s (%s) at %.3f %.3f" % (
-                gate["master"], gate["target"], spare, self.spare_masters[spare], *self.places[spare]))
+            readers = [other["spare"] + "/" + spare_pin for other in self.gates
+                       for spare_pin, pin in sorted((other["pins"] or {p: p for p in other["inputs"]}).items())
+                       if pin is not None and other["inputs"].get(pin) == gate["output"]]
+            readers += [inst + "/" + pin for inst, pin, reference in self.rewires if reference == gate["output"]]
+            readers += [self.flops[register] + "/D" for register, reference in self.new_d.items()
+                        if reference == gate["output"]]
+            self.lines.append("gate %s for %s on spare %s (%s) at %.3f %.3f drives %s to %s" % (
+                gate["master"], gate["target"], spare, self.spare_masters[spare], *self.places[spare],
+                gate["output"][1], ", ".join(readers)))
         for inst, pin, reference in self.rewires:
             kind, name = self.resolve(reference)
             edits.append("eco_input %s %s %s %s" % (tcl(inst), pin, kind, tcl(name)))
