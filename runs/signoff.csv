@@ -16,6 +16,23 @@ lancers_nlc,setup_slack_ns,0.089888
 lancers_nlc,synth_cells,5732
 lancers_nlc,timed_endpoints,21742
 lancers_nlc,wire_length_um,281305
+lancers_nlc-eco,bench_latency_cycles,28
+lancers_nlc-eco,bench_symbols_per_kcycle,2000
+lancers_nlc-eco,bench_window_end_ns,1664.16
+lancers_nlc-eco,bench_window_start_ns,723.159
+lancers_nlc-eco,cell_area_um2,1475.6
+lancers_nlc-eco,core_area_um2,64766
+lancers_nlc-eco,die_area_um2,65893.2
+lancers_nlc-eco,excepted_endpoints,0
+lancers_nlc-eco,exceptions,6
+lancers_nlc-eco,hold_slack_ns,0.003139
+lancers_nlc-eco,latency_spread_cycles,0
+lancers_nlc-eco,period_ns,0.941
+lancers_nlc-eco,power_mw,73.8443
+lancers_nlc-eco,setup_slack_ns,0.07467
+lancers_nlc-eco,synth_cells,5734
+lancers_nlc-eco,timed_endpoints,21748
+lancers_nlc-eco,wire_length_um,282324
 nlc_tile,bench_latency_cycles,28
 nlc_tile,bench_symbols_per_kcycle,2000
 nlc_tile,bench_window_end_ns,1664.16

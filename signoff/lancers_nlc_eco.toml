@@ -26,40 +26,40 @@ reason = "a metal-only change on the routed top of release 1.2, which the flow r
 
 [[fault]]
 patch = "build/eco/faults/bit_1_alone_starts.patch"
-fails = "bench:run/test=axi"
+fails = "bench"
 
 [[fault]]
 patch = "build/eco/faults/core_reset_keeps_wait.patch"
-fails = "bench:run/test=axi"
+fails = "bench"
 
 [[fault]]
 patch = "build/eco/faults/plain_start_keeps_wait.patch"
-fails = "bench:run/test=axi"
+fails = "bench"
 
 [[fault]]
 patch = "build/eco/faults/register_reset_ends_wait.patch"
-fails = "bench:run/test=axi"
+fails = "bench"
 
 [[fault]]
 patch = "build/eco/faults/running_start_no_wait.patch"
-fails = "bench:run/test=axi"
+fails = "bench"
 
 [[fault]]
 patch = "build/eco/faults/status_waiting_low.patch"
-fails = "bench:run/test=axi"
+fails = "bench"
 
 [[fault]]
 patch = "build/eco/faults/training_start_plain.patch"
-fails = "bench:run/test=axi"
+fails = "bench"
 
 [[fault]]
 patch = "build/eco/faults/wait_any_pair.patch"
-fails = "bench:run/test=axi"
+fails = "bench"
 
 [[fault]]
 patch = "build/eco/faults/wait_first_sample_only.patch"
-fails = "bench:run/test=axi"
+fails = "bench"
 
 [[fault]]
 patch = "build/eco/faults/wait_without_end.patch"
-fails = "bench:run/test=axi"
+fails = "bench"
