@@ -19,7 +19,7 @@ checks: check-scan-shift check-four-state check-four-state-netlist check-slvt ch
 
 checks-bad: check-scan-shift-bad check-four-state-bad check-slvt-bad check-utilization-bad check-channels-bad \
   check-clock-tree-bad check-flat-timing-bad check-bench-figures-bad check-idle-power-bad check-ir-sum-bad \
-  check-power-sources-bad hold-classes-bad check-frozen-gds-bad
+  check-power-sources-bad hold-classes-bad check-frozen-gds-bad check-eco-bench-bad
 
 # inputs
 # Each level is taken at its last stage, final or placed, and its netlist is
@@ -237,3 +237,9 @@ check-frozen-gds-bad: $(TILE)/views/nlc_tile.gds
 	python3 -c 'import sys; data = bytearray(open(sys.argv[1], "rb").read()); at = data.index(b"\x10\x03", len(data) // 2) + 5; data[at] ^= 1; open(sys.argv[2], "wb").write(data)' \
 	  $(TILE)/views/nlc_tile.gds $(CHECKS)/nlc_tile.damaged.gds
 	! python3 checks/gds_digest.py $(CHECKS)/nlc_tile.damaged.gds --against runs/release-1.2-nlc_tile-gds.txt
+
+# the changed sources' testbench on its broken wrappers, in the copy, where
+# a staging response in the fifth reg_clk cycle must fail
+.PHONY: check-eco-bench-bad
+check-eco-bench-bad: $(ECO)/design.json
+	$(MAKE) -C $(ECO)/src bench-bad
