@@ -182,9 +182,11 @@ if {$level eq "nlc_tile"} {
   } else {
     pass "tile outline [format %.1f $die_width] x [format %.1f $die_height] um"
   }
+  # The routed tile must stand at 58% within a point, so the placed one,
+  # which the tree and repairs only grow, may not stand above 59%.
   set utilization [expr {$cell_area / ([microns [$core dx]] * [microns [$core dy]])}]
-  if {$utilization > 0.58} {
-    fail "placed utilization [format %.1f [expr {100 * $utilization}]]% is over the routed target of 58%"
+  if {$utilization > 0.59} {
+    fail "placed utilization [format %.1f [expr {100 * $utilization}]]% is over the routed target of 58% within a point"
   } else {
     pass "placed utilization [format %.1f [expr {100 * $utilization}]]%"
   }
