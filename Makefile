@@ -120,7 +120,7 @@ signoff:
 	@echo "signoff started $$(date -u '+%F %T') UTC at commit $$(git rev-parse --short HEAD)"
 	$(MAKE) final-tile views-tile
 	signoff run signoff/nlc_tile.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
-	$(MAKE) final-top check-frozen-gds eco-top views-eco
+	$(MAKE) final-top check-frozen-gds eco-synth eco-top views-eco
 	signoff run signoff/lancers_nlc_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) checks-eco checks-bad views
 	@echo "signoff ended $$(date -u '+%F %T') UTC"
