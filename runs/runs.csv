@@ -34,3 +34,7 @@ release-05,both,signoff,84.7,0,1.7,74,0,,cfe2a43,worst slack of the two levels; 
 nlc_tile-12,nlc_tile,signoff,36.6,0,4.1,,,2188.7,45051a4,150 spares in ten groups; utilization 58.8% (59.2% with 230 spares); working sign-off with --record: SIGNOFF PASS (27); 5.523 mW
 lancers_nlc-13,lancers_nlc,signoff,89.9,0,3.1,109,,1475.6,45051a4,100 spares in five groups; setup repaired to 40 ps after routing (+28.1 ps with 5); working sign-off with --record without the decks: 27 passed; overflow 54 to 552 edges over five spare layouts
 release-06,both,signoff,36.3,0,3.9,109,0,,67ca76e,make signoff --release on a clean clone with an empty build: SIGNOFF PASS nlc_tile (28) and lancers_nlc (30) with the record compared; own checks then stopped on the power-source check (configuration moved); passed on the same build at 6969f98 with checks-bad and views; flat figures in the slack columns
+lancers_nlc_eco-01,lancers_nlc,eco signoff,74.7,0,3.1,,,1475.6,173e3b2,metal-only change on release 1.2's top: 29 spares (27 gates and 2 flops renamed to their registers); working sign-off with --record without the decks: 28 passed with frozen base layers and placement; 10 planted faults caught; 73.844 mW
+ci-dry-4,both,ci,,,,,,,cf6dcc6,.ci/run on a clean clone: failed in check-floorplan-tile after 14 minutes; the placed tile stood at 58.0% against a bound of 58%
+ci-dry-5,both,ci,,,,,,,5e98ee8,.ci/run on a clean clone: make ci passed in 18 minutes, with the function checks of the changed sources
+release-07,both,signoff,36.3,0,2.7,,0,,717e6ec,make signoff --release on a clean clone of 173e3b2 with an empty build: nlc_tile SIGNOFF PASS (28); tile and start streams equal release 1.2's; the change's sign-off failed for want of the full synthesis; on the same build at 717e6ec: eco-synth, lancers_nlc-eco SIGNOFF PASS (32) with frozen base layers and placement, checks-eco, checks-bad and views passed; flat figures in the slack columns; top 73.844 mW
