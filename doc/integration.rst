@@ -288,28 +288,30 @@ layouts:
 ======  ============  ========  =====  ================  ================
 chain   flops of      clock     flops  scan_in x um      scan_out x um
 ======  ============  ========  =====  ================  ================
-0, 1    ``u_tile_0``  core_clk  1,117  62.124, 83.436    62.412, 86.124
-2, 3    ``u_tile_1``  core_clk  1,117  124.236, 145.548  124.524, 148.236
-4, 5    ``u_tile_2``  core_clk  1,117  186.444, 207.756  186.732, 210.444
-6, 7    ``u_tile_3``  core_clk  1,117  248.652, 269.964  248.940, 272.652
-8, 9    ``u_tile_4``  core_clk  1,117  62.028, 83.340    62.316, 86.028
-10, 11  ``u_tile_5``  core_clk  1,117  124.332, 145.644  124.620, 148.332
-12, 13  ``u_tile_6``  core_clk  1,117  186.540, 207.852  186.828, 210.540
-14, 15  ``u_tile_7``  core_clk  1,117  248.748, 270.060  249.036, 272.748
-16      top           core_clk  698    55.308            50.700
-17      top           core_clk  698    79.596            107.340
-18      top           core_clk  697    199.308           200.460
-19      top           reg_clk   243    102.636           67.980
+0, 1    ``u_tile_0``  core_clk  1,122  62.124, 83.436    62.412, 86.124
+2, 3    ``u_tile_1``  core_clk  1,122  124.236, 145.548  124.524, 148.236
+4, 5    ``u_tile_2``  core_clk  1,122  186.444, 207.756  186.732, 210.444
+6, 7    ``u_tile_3``  core_clk  1,122  248.652, 269.964  248.940, 272.652
+8, 9    ``u_tile_4``  core_clk  1,122  62.028, 83.340    62.316, 86.028
+10, 11  ``u_tile_5``  core_clk  1,122  124.332, 145.644  124.620, 148.332
+12, 13  ``u_tile_6``  core_clk  1,122  186.540, 207.852  186.828, 210.540
+14, 15  ``u_tile_7``  core_clk  1,122  248.748, 270.060  249.036, 272.748
+16      top           core_clk  701    55.308            50.700
+17      top           core_clk  701    79.596            107.340
+18      top           core_clk  699    199.308           200.460
+19      top           reg_clk   245    102.636           67.980
 ======  ============  ========  =====  ================  ================
 
-The chains hold 20,208 flops, 2,234 in each tile and 2,336 at the top. Every
+The chains hold 20,298 flops, 2,244 in each tile and 2,346 at the top,
+the spare flops among them (release 1.2; the floorplan check on the placed
+layouts of run release-07). Every
 scan flop is an SDFH, whose only output is QN, and the next flop's scan input
 takes it, so each flop inverts the bit it passes on. A bit that leaves a chain
 has been inverted once for every flop it passed, and the test program must
-expect it. The scan shift check traced the chains of odd length (0 to 15, 18
-and 19) as inverting and chains 16 and 17 as not inverting. No chain has a
+expect it. With 1,122 flops each the tiles' chains pass a bit on unchanged, and the
+top's chains 16 to 19, of odd length, invert it. No chain has a
 lockup latch. A pattern shifted through every chain of the final netlists came
-out as expected (run release-04).
+out as expected (run release-07).
 
 Spare cells
 -----------
