@@ -285,7 +285,7 @@ estimate-gap-top: $(TOP)/final/lancers_nlc.def
 # change touches are routed again.
 ECO := build/eco
 ECO_PATCH := eco/capture_train.patch
-ECO_SOURCES := Makefile tools rtl tb tests model design.json
+ECO_SOURCES := Makefile tools rtl tb tests model designs design.json
 ECO_RTL = $(call rtl_files,$(ECO)/design.json)
 ECO_RESULTS := $(TOP)/results/asap7/lancers_nlc/eco
 SPARE_FLAVOR := ASAP7_75t_R
