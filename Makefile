@@ -10,6 +10,9 @@ SIGNOFF_THREADS := 8
 RUNS := workload bypass idle bursts edges switch pwl_bypass bypass_toggle core_reset reg_reset axi restart
 TEST ?= $(RUNS)
 
+# the core clock's period, which every bench run applies
+CORE_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 RTL := $(call design_files,design.json)
 MEMORY_MODELS := rtl/models/fakeram_256x128.v rtl/models/fakeregfile_64x64.v
@@ -41,7 +44,7 @@ build/bench/obj/Vnlc_tb: tb/nlc_tb.sv $(BENCH_CHECKS) $(RTL) $(MEMORY_MODELS) $(
 
 bench: build/bench/obj/Vnlc_tb
 	@for run in $(TEST); do \
-	  build/bench/obj/Vnlc_tb +test=$$run +period_ns=0.941 > build/bench/$$run.log 2>&1; \
+	  build/bench/obj/Vnlc_tb +test=$$run +period_ns=$(CORE_PERIOD_NS) > build/bench/$$run.log 2>&1; \
 	  if [ "$$(grep -v '^- ' build/bench/$$run.log | tail -1)" = "BENCH PASS" ]; then echo "pass  $$run"; else echo "FAIL  $$run"; grep -m5 -i 'mismatch\|fail\|error' build/bench/$$run.log; failed=1; fi; \
 	done; test -z "$$failed"
 
@@ -58,7 +61,7 @@ $(BENCH_BAD)/obj/Vnlc_tb: tb/nlc_tb.sv tests/cases/bench_faults.sv $(BENCH_BAD)/
 	verilator --binary --timing --top-module nlc_tb -Mdir $(@D) -j 4 $^ > $(BENCH_BAD)/build.log 2>&1 || { tail -20 $(BENCH_BAD)/build.log; exit 1; }
 
 bench-bad: $(BENCH_BAD)/obj/Vnlc_tb
-	@$< +test=axi +period_ns=0.941 +fault=none > $(BENCH_BAD)/none.log 2>&1; \
+	@$< +test=axi +period_ns=$(CORE_PERIOD_NS) +fault=none > $(BENCH_BAD)/none.log 2>&1; \
 	  if [ "$$(grep -v '^- ' $(BENCH_BAD)/none.log | tail -1)" = "BENCH PASS" ]; then echo "pass  none (axi): the wrapper alone"; \
 	  else echo "FAIL  none: the wrapper alone fails the axi run"; exit 1; fi
 	@printf '%s\n' \
@@ -67,13 +70,14 @@ bench-bad: $(BENCH_BAD)/obj/Vnlc_tb
 	  'late_bvalid axi BVALID 0, expected 1' \
 	  'late_rvalid axi RVALID 0, expected 1' \
 	  'slow_staging axi expected 1 by this cycle' \
+	  'late_staging axi expected 1 by this cycle' \
 	  'reset_arready reg_reset register domain in reset' \
 	  'abandoned_response reg_reset abandoned by the register reset' \
 	  'core_late_start core_reset while a core reset flushes them' \
 	  'core_late_end core_reset first pair after the core reset' | \
 	{ while read -r fault run message; do \
 	    log=$(BENCH_BAD)/$$fault.log; \
-	    $< +test=$$run +period_ns=0.941 +fault=$$fault > $$log 2>&1; \
+	    $< +test=$$run +period_ns=$(CORE_PERIOD_NS) +fault=$$fault > $$log 2>&1; \
 	    if grep -q '^BENCH PASS' $$log; then echo "FAIL  $$fault: the $$run run passes"; failed=1; \
 	    elif line=$$(grep -m1 "^mismatch: .*$$message" $$log); then echo "fails $$fault ($$run): $${line#mismatch: }"; \
 	    else echo "FAIL  $$fault: the $$run run fails, but not with '$$message'"; grep -m3 '^mismatch' $$log; failed=1; fi; \
@@ -86,8 +90,7 @@ bench-bad: $(BENCH_BAD)/obj/Vnlc_tb
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 signoff-function:
 	@mkdir -p build/signoff
-	@$(MAKE) --no-print-directory eco-sources > build/signoff/eco-sources.log 2>&1 || { tail -5 build/signoff/eco-sources.log; exit 1; }
-	@for level in nlc_tile lancers_nlc lancers_nlc_eco; do \
+	@for level in nlc_tile lancers_nlc; do \
 	  out=build/signoff/$$level.function; \
 	  for attempt in 1 2; do \
 	    signoff run signoff/$$level.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_THREADS) --out $$out > $$out.log 2>&1; \
@@ -110,9 +113,7 @@ ci: test signoff-function place-tile equivalence-tile signoff-early check-floorp
 
 # every level from a clean checkout to GDS, each signed off whole, tile first,
 # then the project's own checks on the signed-off layouts and the hand-off
-# views. The top is release 1.2's layout changed in metal (eco/): the tile
-# and the start of the change are first shown to equal release 1.2's streams.
-# The sign-off's figures are recorded by a run of their own
+# views. The sign-off's figures are recorded by a run of their own
 # (SIGNOFF_FLAGS=--record), and a release run (SIGNOFF_FLAGS=--release)
 # compares with them.
 SIGNOFF_FLAGS ?=
@@ -120,21 +121,21 @@ signoff:
 	@echo "signoff started $$(date -u '+%F %T') UTC at commit $$(git rev-parse --short HEAD)"
 	$(MAKE) final-tile views-tile
 	signoff run signoff/nlc_tile.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
-	$(MAKE) final-top check-frozen-gds eco-synth eco-top views-eco
-	signoff run signoff/lancers_nlc_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
-	$(MAKE) checks-eco checks-bad views
+	$(MAKE) final-top views-top
+	signoff run signoff/lancers_nlc.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
+	$(MAKE) checks checks-bad views
 	@echo "signoff ended $$(date -u '+%F %T') UTC"
 
 # hand-off views for chip integration
 HANDOFF := build/handoff
 .PHONY: views
-views: views-tile views-eco
+views: views-tile views-top
 	mkdir -p $(HANDOFF)/nlc_tile $(HANDOFF)/lancers_nlc
 	cp build/flow/nlc_tile/views/nlc_tile.lef build/flow/nlc_tile/views/nlc_tile.gds build/flow/nlc_tile/views/nlc_tile_*.lib $(HANDOFF)/nlc_tile/
-	cp build/eco/views/lancers_nlc.lef build/eco/views/lancers_nlc.gds build/eco/views/lancers_nlc_*.lib $(HANDOFF)/lancers_nlc/
+	cp build/flow/lancers_nlc/views/lancers_nlc.lef build/flow/lancers_nlc/views/lancers_nlc.gds build/flow/lancers_nlc/views/lancers_nlc_*.lib $(HANDOFF)/lancers_nlc/
 	cp constraints/nlc_tile/*.sdc $(HANDOFF)/nlc_tile/
 	cp constraints/lancers_nlc/*.sdc $(HANDOFF)/lancers_nlc/
-	for level in nlc_tile:nlc_tile lancers_nlc:lancers_nlc-eco; do \
+	for level in nlc_tile:nlc_tile lancers_nlc:lancers_nlc; do \
 	  name=$${level%%:*}; run=build/signoff/$${level#*:}; \
 	  test -f $$run/layout/final.v || { echo "run make signoff first: no signed-off netlist in $$run"; exit 1; }; \
 	  cp $$run/layout/final.v $(HANDOFF)/$$name/$$name.v; \

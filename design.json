@@ -22,8 +22,8 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.941, "target_ns": 0.941},
-    {"port": "reg_clk", "period_ns": 1.882, "target_ns": 1.882}
+    {"port": "core_clk", "period_ns": 0.888, "target_ns": 0.888},
+    {"port": "reg_clk", "period_ns": 1.776, "target_ns": 1.776}
   ],
   "reset": {"port": "core_rst_n", "active": "low", "sync": true},
   "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": true}],

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import json
 import os
 import re
 import shlex
@@ -55,7 +56,9 @@ TRAFFIC = {
 }
 
 RESET_CYCLES = 8
-PERIOD_PS = 941
+# the core clock's period, from the design's description
+with open("design.json") as design:
+    PERIOD_PS = round(json.load(design)["clocks"][0]["period_ns"] * 1000)
 
 
 class CheckError(Exception):

@@ -11,7 +11,7 @@
     "rtl/nlc_tile.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "core_clk", "period_ns": 0.941, "target_ns": 0.941}],
+  "clocks": [{"port": "core_clk", "period_ns": 0.888, "target_ns": 0.888}],
   "reset": {"port": "core_rst_n", "active": "low", "sync": true},
   "bench": {
     "top": "nlc_tb",

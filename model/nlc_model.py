@@ -1,7 +1,9 @@
 import collections
 
 LATENCY = 28
-ID_VALUE = 0x4E4C4301
+ID_VALUE = 0x4E4C4302
+STAGING_BOUND = 4
+PWL_BOUND = 8
 SHIFT_DEFAULT = 0x60D0C
 SHIFT_MASK = 0xF1F0F
 
@@ -293,10 +295,12 @@ class Block:
         # capture
         self.capture_active = False
         self.capture_done = False
+        self.capture_waiting = False
         self.capture_index = 0
         self.capture_start = 0
         self.capture_buffer = [None] * 256
         self.capture_unsure = set()
+        self.waiting_unsure = set()
         self.sequence_unsure = set()
 
         # per core cycle
@@ -451,8 +455,11 @@ class Block:
             self.sequence_unsure.update(range(reset_start - 1, cycle + 2))
         if self.capture_active or self.capture_done:
             self.capture_unsure.update(range(cycle - 1, cycle + 2))
+        if self.capture_waiting:
+            self.waiting_unsure.update(range(cycle - 1, cycle + 2))
         self.capture_active = False
         self.capture_done = False
+        self.capture_waiting = False
 
     # sequencer
 
@@ -560,6 +567,12 @@ class Block:
     def capture(self, cycle, output):
         if not self.capture_active or cycle < self.capture_start or not output[0]:
             return
+        if self.capture_waiting:
+            if not output[1]:
+                return
+            # the interface ties the fall to the store of entry 0, not to a cycle
+            self.capture_waiting = False
+            self.waiting_unsure.update(range(cycle - 1, cycle + 3))
         # the input half is the pair that produced this output, not the pair on in_data now
         self.capture_buffer[self.capture_index] = output[2] << 64 | self.stimulus[cycle - LATENCY].data
         self.capture_index += 1
@@ -573,19 +586,21 @@ class Block:
             active = done = None
         else:
             active, done = int(self.capture_active), int(self.capture_done)
+        waiting = None if cycle in self.waiting_unsure else int(self.capture_waiting)
         if cycle in self.sequence_unsure or self.sequence is None:
             sequence = None
         else:
             sequence = self.sequence
         in_reset = int(self.stage1(cycle) or self.stage2(cycle))
-        self.status.append((self.busy_value(cycle), active, done, in_reset, sequence))
+        self.status.append((self.busy_value(cycle), active, done, in_reset, sequence, waiting))
 
     def status_word(self, cycle):
-        busy, active, done, in_reset, sequence = self.status[cycle]
-        if None in (busy, active, done, sequence):
+        busy, active, done, in_reset, sequence, waiting = self.status[cycle]
+        if None in (busy, active, done, sequence, waiting):
             return None
         bank, set_index = sequence
-        return busy | active << 1 | done << 2 | in_reset << 3 | bank << 4 | set_index << 8
+        return (busy | active << 1 | done << 2 | in_reset << 3 | bank << 4 | waiting << 5
+                | set_index << 8)
 
     # register writes
 
@@ -619,10 +634,16 @@ class Block:
         elif address == CAP_CTRL:
             self.check_core_reset_clear(cycle, 2)
             if data & 1:
+                waiting = bool(data & 2)
                 if not self.capture_active:
                     self.capture_unsure.update((cycle, cycle + 1))
+                # whether a training pair leaving in the handshake cycle ends
+                # a wait before the new start takes over is left open
+                if waiting or self.capture_waiting:
+                    self.waiting_unsure.update((cycle, cycle + 1))
                 self.capture_active = True
                 self.capture_done = False
+                self.capture_waiting = waiting
                 self.capture_index = 0
                 self.capture_start = cycle + 2
         elif address == CAP_INDEX:
@@ -747,9 +768,12 @@ class Block:
             if write.address in PWL or write.address == CAP_INDEX:
                 # the response may come at any point of its bound
                 write.bounded = True
-                write.completed = write.handshake + 8
-                if write.address == CAP_INDEX and write.response == OKAY:
-                    write.completed = max(write.completed, self.staging_bound(2 * reg_cycle + 4))
+                if write.address == CAP_INDEX:
+                    write.completed = write.handshake + STAGING_BOUND
+                    if write.response == OKAY:
+                        write.completed = max(write.completed, self.staging_bound(2 * reg_cycle + 4))
+                else:
+                    write.completed = write.handshake + PWL_BOUND
                 self.quiet_until = write.completed + 3
                 self.completion = write
             else:
@@ -771,13 +795,13 @@ class Block:
         # A core reset in the core domain from the handshake edge to the end
         # of the bound repeats the staging, which is then answered within 4
         # reg_clk cycles of the core domain leaving reset.
-        bound = cycle // 2 + 7
+        bound = cycle // 2 - 1 + STAGING_BOUND
         for start in range(cycle - 2, min(2 * bound, self.length)):
             if self.core_low(start) and not self.core_low(start - 1):
                 last = start
                 while last + 1 < self.length and self.core_low(last + 1):
                     last += 1
-                return max(bound, (last + 3) // 2 + 4)
+                return max(bound, (last + 3) // 2 + STAGING_BOUND)
         return bound
 
     def staged_read(self, operation):

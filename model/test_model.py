@@ -5,9 +5,10 @@ import unittest
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from nlc_model import (CAP_DATA, CAP_INDEX, OKAY, READ, STATUS, SWITCH, WRITE, Block, Cycle,  # noqa: E402
-                       ModelError, Operation, gain, join_sample, lane_weight, pack_weights, rnd,
-                       round_shift, sat, split_sample, symbol_output, unpack_weights)
+from nlc_model import (CAP_CTRL, CAP_DATA, CAP_INDEX, ID, OKAY, READ, SLVERR, STATUS,  # noqa: E402
+                       SWITCH, WRITE, Block, Cycle, ModelError, Operation, gain, join_sample,
+                       lane_weight, pack_weights, rnd, round_shift, sat, split_sample,
+                       symbol_output, unpack_weights)
 
 
 class Rounding(unittest.TestCase):
@@ -156,7 +157,7 @@ class Staging(unittest.TestCase):
     def test_reset_at_handshake_edge(self):
         # the handshake edge opens cycle 204, so the core domain is in reset from there
         write, read = self.block(202, 2)
-        self.assertEqual((write.handshake, write.response, write.completed), (101, OKAY, 109))
+        self.assertEqual((write.handshake, write.response, write.completed), (101, OKAY, 107))
         self.assertGreater(read.handshake, write.completed)
 
     def test_long_reset_extends_the_bound(self):
@@ -166,6 +167,76 @@ class Staging(unittest.TestCase):
     def test_reset_near_hold_decision(self):
         with self.assertRaises(ModelError):
             self.block(201, 2)
+
+    def test_bound_without_reset(self):
+        write, _ = self.block(380, 2)
+        self.assertEqual((write.handshake, write.completed), (101, 105))
+
+
+class TrainingCapture(unittest.TestCase):
+    # pairs from cycle 100 on in bypass, so every entry is {pair, pair}
+    def block(self, operations, train=None, core_reset=None, length=1200):
+        train = train or {}
+        stimulus = []
+        for cycle in range(length):
+            core = int(cycle >= 8 and not (core_reset is not None and core_reset <= cycle < core_reset + 6))
+            valid = int(cycle >= 100)
+            stimulus.append(Cycle(core, int(cycle >= 8), valid, train.get(cycle, 0), 0x1000 + cycle))
+        block = Block(stimulus, operations)
+        block.run()
+        return block
+
+    def entry(self, block, index):
+        return block.capture_buffer[index] & 0xFFFFFFFFFFFFFFFF
+
+    def test_first_training_pair_is_entry_0(self):
+        operations = [Operation(200, WRITE, CAP_CTRL, 3), Operation(250, READ, STATUS),
+                      Operation(400, READ, STATUS)]
+        block = self.block(operations, train={300: 2, 310: 1})
+        self.assertEqual([op.rdata for op in operations[1:]], [0x22, 0x2])
+        self.assertEqual(self.entry(block, 0), 0x1000 + 300)
+        self.assertEqual(self.entry(block, 1), 0x1000 + 301)
+        self.assertEqual(block.capture_buffer[0] >> 64, 0x1000 + 300)
+
+    def test_training_pair_before_the_second_cycle(self):
+        # the handshake edge opens cycle 204, so outputs from cycle 206 count
+        operations = [Operation(200, WRITE, CAP_CTRL, 3)]
+        block = self.block(operations, train={205 - 28: 1, 206 - 28: 3})
+        self.assertEqual(self.entry(block, 0), 0x1000 + 206 - 28)
+
+    def test_plain_start_ends_the_wait(self):
+        operations = [Operation(200, WRITE, CAP_CTRL, 3), Operation(260, WRITE, CAP_CTRL, 1),
+                      Operation(300, READ, STATUS)]
+        block = self.block(operations, train={600: 1})
+        self.assertEqual(operations[2].rdata, 0x2)
+        self.assertEqual(self.entry(block, 0), 0x1000 + 266 - 28)
+
+    def test_start_on_training_while_running(self):
+        operations = [Operation(200, WRITE, CAP_CTRL, 1), Operation(260, WRITE, CAP_CTRL, 3),
+                      Operation(300, READ, STATUS)]
+        block = self.block(operations, train={500: 2})
+        self.assertEqual(operations[2].rdata, 0x22)
+        self.assertEqual(self.entry(block, 0), 0x1000 + 500)
+
+    def test_core_reset_ends_the_wait(self):
+        operations = [Operation(200, WRITE, CAP_CTRL, 3), Operation(360, READ, STATUS)]
+        block = self.block(operations, train={500: 3}, core_reset=300)
+        self.assertEqual(operations[1].rdata, 0)
+        self.assertIsNone(block.capture_buffer[0])
+
+    def test_bit_1_alone_does_nothing(self):
+        operations = [Operation(200, WRITE, CAP_CTRL, 2), Operation(240, READ, STATUS)]
+        block = self.block(operations, train={300: 3})
+        self.assertEqual(operations[1].rdata, 0)
+        self.assertIsNone(block.capture_buffer[0])
+
+    def test_staging_refused_while_waiting(self):
+        operations = [Operation(200, WRITE, CAP_CTRL, 3), Operation(240, WRITE, CAP_INDEX, 0),
+                      Operation(300, READ, ID)]
+        self.block(operations)
+        write = operations[1]
+        self.assertEqual((write.response, write.completed - write.handshake), (SLVERR, 4))
+        self.assertEqual(operations[2].rdata, 0x4E4C4302)
 
 if __name__ == "__main__":
     unittest.main()

@@ -65,6 +65,7 @@ module lancers_nlc (
   logic [23:0]  pwl_data;
   logic         pwl_done;
   logic         capture_start;
+  logic         capture_train;
   logic [7:0]   capture_index;
   logic         stage_pending;
 
@@ -73,6 +74,7 @@ module lancers_nlc (
   logic [5:0]   active_set;
   logic         capture_active;
   logic         capture_done;
+  logic         capture_waiting;
   logic         capture_running;
   logic         stage_read;
   logic         stage_done;
@@ -156,6 +158,7 @@ module lancers_nlc (
     .active_set         (active_set),
     .capture_active     (capture_active),
     .capture_done       (capture_done),
+    .capture_waiting    (capture_waiting),
     .pwl_done           (pwl_done),
     .stage_done         (stage_done),
     .stage_data         (stage_data),
@@ -173,6 +176,7 @@ module lancers_nlc (
     .pwl_address        (pwl_address),
     .pwl_data           (pwl_data),
     .capture_start      (capture_start),
+    .capture_train      (capture_train),
     .capture_index      (capture_index),
     .stage_pending      (stage_pending)
   );
@@ -457,13 +461,16 @@ module lancers_nlc (
     .reg_reset_n     (reg_reset_n),
     .reg_edge        (reg_edge),
     .capture_start   (capture_start),
+    .capture_train   (capture_train),
     .stage_pending   (stage_pending),
     .capture_index   (capture_index),
     .out_valid_next  (out_valid_next),
+    .raw_train       (raw_train),
     .out_data        (out_data),
     .raw_data        (raw_data),
     .capture_active  (capture_active),
     .capture_done    (capture_done),
+    .capture_waiting (capture_waiting),
     .capture_running (capture_running),
     .stage_read      (stage_read),
     .stage_done      (stage_done),

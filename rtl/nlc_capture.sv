@@ -6,13 +6,16 @@ module nlc_capture (
   input  logic         reg_reset_n,
   input  logic         reg_edge,
   input  logic         capture_start,
+  input  logic         capture_train,
   input  logic         stage_pending,
   input  logic [7:0]   capture_index,
   input  logic         out_valid_next,
+  input  logic [1:0]   raw_train,
   input  logic [63:0]  out_data,
   input  logic [63:0]  raw_data,
   output logic         capture_active,
   output logic         capture_done,
+  output logic         capture_waiting,
   output logic         capture_running,
   output logic         stage_read,
   output logic         stage_done,
@@ -29,8 +32,12 @@ module nlc_capture (
   logic [127:0] read_data;
 
   // start pulse
+  // A capture started on a training pair waits, storing nothing, until a
+  // valid pair with a training flag on either sample comes; that pair is
+  // entry 0.
   assign start = capture_start && reg_edge;
-  assign store = capture_active && !start && !entry[8] && out_valid_next;
+  assign store = capture_active && !start && !entry[8] && out_valid_next &&
+                 (!capture_waiting || raw_train != 2'b00);
   assign capture_running = start || capture_active;
 
   // capture state
@@ -38,14 +45,18 @@ module nlc_capture (
     if (!core_reset_n) begin
       capture_active <= 1'b0;
       capture_done <= 1'b0;
+      capture_waiting <= 1'b0;
       entry <= '0;
     end else if (start) begin
       capture_active <= 1'b1;
       capture_done <= 1'b0;
+      capture_waiting <= capture_train;
       entry <= '0;
     end else begin
-      if (store)
+      if (store) begin
         entry <= entry + 9'd1;
+        capture_waiting <= 1'b0;
+      end
       if (write && address == 8'd255) begin
         capture_active <= 1'b0;
         capture_done <= 1'b1;

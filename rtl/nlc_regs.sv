@@ -27,6 +27,7 @@ module nlc_regs (
   input  logic [5:0]   active_set,
   input  logic         capture_active,
   input  logic         capture_done,
+  input  logic         capture_waiting,
   input  logic         pwl_done,
   input  logic         stage_done,
   input  logic [127:0] stage_data,
@@ -45,13 +46,14 @@ module nlc_regs (
   output logic [3:0]   pwl_address,
   output logic [23:0]  pwl_data,
   output logic         capture_start,
+  output logic         capture_train,
   output logic [7:0]   capture_index,
   output logic         stage_pending
 );
 
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
-  localparam logic [31:0] IDENTIFIER = 32'h4E4C_4301;
+  localparam logic [31:0] IDENTIFIER = 32'h4E4C_4302;
 
   typedef enum logic [4:0] {
     REG_ID,
@@ -184,7 +186,7 @@ module nlc_regs (
     end
 
   // read data, taken in the ARREADY cycle
-  assign status = {18'd0, active_set, 3'd0, active_bank, core_in_reset, capture_done, capture_active, switch_busy};
+  assign status = {18'd0, active_set, 2'd0, capture_waiting, active_bank, core_in_reset, capture_done, capture_active, switch_busy};
 
   always_comb begin
     read_error = 1'b0;
@@ -285,8 +287,10 @@ module nlc_regs (
       pwl_pending <= 1'b0;
       stage_pending <= 1'b0;
       capture_start <= 1'b0;
+      capture_train <= 1'b0;
     end else begin
       capture_start <= write_ok && write_register == REG_CAP_CTRL && s_axi_wdata[0];
+      capture_train <= write_ok && write_register == REG_CAP_CTRL && s_axi_wdata[0] && s_axi_wdata[1];
       if (write_ok && write_register == REG_PWL)
         pwl_pending <= 1'b1;
       else if (pwl_done)

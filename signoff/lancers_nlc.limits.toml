@@ -15,17 +15,19 @@ top_layer = "M7"
 top_supply_layer = "M9"
 
 # clocks
+# speed grade of release 2.0: core_clk at 1.125 GHz (888.9 ps, rounded
+# down), reg_clk at half that rate
 
 [[timing.clock]]
 name = "reg_clk"
 modes = ["func", "bypass"]
-period_ns = 1.882
+period_ns = 1.776
 uncertainty_ns = [0.008, 0.028]
 
 [[timing.clock]]
 name = "*"
 modes = ["func", "bypass"]
-period_ns = 0.941
+period_ns = 0.888
 uncertainty_ns = [0.008, 0.028]
 
 [[timing.clock]]
@@ -35,6 +37,8 @@ period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
 
 # ports
+# the budgets keep their absolute values, since they are set by the
+# neighbours' clock-to-output and the wires across the die
 
 [[timing.port]]
 name = "s_axi_*"

@@ -10,3 +10,46 @@ synth = "build/flow/lancers_nlc/synth/lancers_nlc.v"
 def = "build/flow/lancers_nlc/final/lancers_nlc.def"
 gds = "build/flow/lancers_nlc/final/lancers_nlc.gds"
 
+
+# Bugs planted in the capture that waits for a training pair, each of which
+# a bench run must catch.
+
+[[fault]]
+patch = "tests/cases/faults/bit_1_alone_starts.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/core_reset_keeps_wait.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/plain_start_keeps_wait.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/register_reset_ends_wait.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/running_start_no_wait.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/status_waiting_low.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/training_start_plain.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/wait_any_pair.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/wait_first_sample_only.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/wait_without_end.patch"
+fails = "bench"

@@ -14,10 +14,11 @@ ir_drop_pct = 0.3
 top_layer = "M6"
 top_supply_layer = "M6"
 
+# speed grade of release 2.0: 1.125 GHz (888.9 ps, rounded down)
 [[timing.clock]]
 name = "*"
 modes = ["func"]
-period_ns = 0.941
+period_ns = 0.888
 uncertainty_ns = [0.008, 0.028]
 
 [[timing.clock]]

@@ -11,6 +11,11 @@ module nlc_tb;
   localparam int ReportLimit = 10;
   localparam int WindowOffset = 64;
   localparam int WindowLength = 1000;
+  localparam int StagingBound = 4;
+  localparam int TableBound = 8;
+  localparam logic [11:0] CapIndex = 12'h034;
+  localparam logic [11:0] TableFirst = 12'h100;
+  localparam logic [11:0] TableLast = 12'h13C;
 
   localparam logic [3:0] KindWrite = 4'd1;
   localparam logic [3:0] KindRead = 4'd2;
@@ -103,6 +108,7 @@ module nlc_tb;
   int           response_seen [MaxOperations];
 
   string test_name = "";
+  string cases = "tests/cases";
   real   period_ns = 0.941;
   int    period_ps = 941;
   int    high_ps = 470;
@@ -167,7 +173,7 @@ module nlc_tb;
       response_seen[i] = -1;
     end
 
-    path = {"tests/cases/", test_name};
+    path = {cases, "/", test_name};
     $readmemh({path, ".stim"}, stimulus);
     $readmemh({path, ".exp"}, expected);
     $readmemh({path, ".axi"}, operations);
@@ -199,6 +205,13 @@ module nlc_tb;
         vector_errors++;
       end
 
+    for (int i = 0; i < operation_count; i++)
+      if (timing(i) == TimingBound && due_cycle(i) > response_bound(i)) begin
+        $display("error: %s.axi line %0d allows its response until reg cycle %0d, past the bound in reg cycle %0d",
+                 path, i, due_cycle(i), response_bound(i));
+        vector_errors++;
+      end
+
     // latency reference
     last_reset = -1;
     for (int k = 0; k < cycle_count; k++)
@@ -223,6 +236,30 @@ module nlc_tb;
     if (reg_cycle < 0) return 1'b1;
     if (2 * reg_cycle >= cycle_count) return 1'b0;
     return stimulus[2 * reg_cycle][69] !== 1'b1;
+  endfunction
+
+  // A CAP_INDEX write is answered within 4 reg cycles of its READY cycle, or
+  // of the core domain leaving a reset that starts from that cycle on, since
+  // the reset repeats the buffer read. A PWL write has 8.
+  function automatic int response_bound(input int index);
+    logic [11:0] address;
+    int          ready;
+    int          bound;
+    int          last;
+
+    address = operations[index][91:80];
+    ready = ready_cycle(index);
+    if (address >= TableFirst && address <= TableLast) return ready + TableBound;
+    if (address != CapIndex) return ready;
+    bound = ready + StagingBound;
+    for (int k = 2 * ready; k < 2 * bound; k++)
+      if (core_low(k) && !core_low(k - 1)) begin
+        last = k;
+        while (core_low(last + 1)) last++;
+        if ((last + 3) / 2 + StagingBound > bound) bound = (last + 3) / 2 + StagingBound;
+        break;
+      end
+    return bound;
   endfunction
 
   // out_* stays 0 from cycle a+3 to b+30 of a core reset presented in cycles a to b
@@ -573,6 +610,7 @@ module nlc_tb;
     int limit;
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "";
+    if (!$value$plusargs("cases=%s", cases)) cases = "tests/cases";
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.941;
     period_ps = int'(period_ns * 1000.0);
     high_ps = period_ps / 2;

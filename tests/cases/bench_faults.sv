@@ -44,6 +44,7 @@ module lancers_nlc (
     LateBvalid,
     LateRvalid,
     SlowStaging,
+    LateStaging,
     ResetArready,
     AbandonedResponse,
     CoreLateStart,
@@ -64,6 +65,7 @@ module lancers_nlc (
       "late_bvalid":        fault = LateBvalid;
       "late_rvalid":        fault = LateRvalid;
       "slow_staging":       fault = SlowStaging;
+      "late_staging":       fault = LateStaging;
       "reset_arready":      fault = ResetArready;
       "abandoned_response": fault = AbandonedResponse;
       "core_late_start":    fault = CoreLateStart;
@@ -113,8 +115,9 @@ module lancers_nlc (
     .scan_out      (scan_out)
   );
 
-  // one pulse moved later: the first one for the late faults, and the first
-  // response to a CAP_INDEX write, by 8 cycles, for slow_staging
+  // one pulse moved later: the first one for the late faults, the first
+  // response to a CAP_INDEX write, by 8 cycles, for slow_staging, and that
+  // response into the fifth cycle after its READY cycle for late_staging
   logic       pulse;
   logic       hit;
   logic       moved;
@@ -129,6 +132,7 @@ module lancers_nlc (
       LateBvalid:  pulse = bvalid;
       LateRvalid:  pulse = rvalid;
       SlowStaging: pulse = bvalid && write_address == CapIndex;
+      LateStaging: pulse = s_axi_awvalid && awready && s_axi_awaddr == CapIndex;
       default:     pulse = 1'b0;
     endcase
 
@@ -139,7 +143,11 @@ module lancers_nlc (
     if (s_axi_awvalid && awready) write_address <= s_axi_awaddr;
     if (hit) begin
       fired <= 1'b1;
-      countdown <= fault == SlowStaging ? 8 : 1;
+      case (fault)
+        SlowStaging: countdown <= 8;
+        LateStaging: countdown <= 5;
+        default:     countdown <= 1;
+      endcase
     end else if (countdown != 0) begin
       countdown <= countdown - 1;
     end
@@ -171,6 +179,7 @@ module lancers_nlc (
       LateBvalid,
       SlowStaging:       s_axi_bvalid = (bvalid && !hit) || moved;
       LateRvalid:        s_axi_rvalid = (rvalid && !hit) || moved;
+      LateStaging:       s_axi_bvalid = (bvalid && countdown == 0) || moved;
       ResetArready:      s_axi_arready = arready || (s_axi_arvalid && !reg_rst_n_second);
       AbandonedResponse: s_axi_bvalid = bvalid || (awready_before && !reg_rst_n_second);
       default: ;

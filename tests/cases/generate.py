@@ -699,13 +699,13 @@ def reg_reset():
 
 
 def axi():
-    run = Run("axi", 111, 2500)
+    run = Run("axi", 111, 7400)
     rng = run.rng
     source = qam_source(rng)
     fw = Firmware(run, 80)
     fw.configure(1, random_words(rng), smooth_table(13, (1.3, 0.3, -1.3)), (9, 13, 6))
     start = fw.issue + 10
-    run.traffic(start, run.length - 40, source, train_rate=0.02)
+    run.traffic(start, 2460, source, train_rate=0.02)
 
     # write and read of one register in one cycle
     for address, data in ((nlc.WADDR, 0x33), (nlc.SHIFT, 0xF1F0F)):
@@ -782,8 +782,147 @@ def axi():
         fw.read(address)
     fw.read(nlc.CAP_INDEX)
     fw.read(nlc.STATUS)
-    assert fw.issue + 60 < run.length
+    assert fw.issue + 60 < 2500
+    fw.at(2500)
+    training_capture(run, fw)
     return run
+
+
+# A generator of its own keeps the first 2,460 cycles of the axi run as
+# they were.
+def training_capture(run, fw):
+    source = qam_source(random.Random(211))
+    for cycle in range(fw.issue - 40, run.length - 40):
+        run.pair(cycle, source())
+
+    def flag(output, train):
+        assert run.valid[output - nlc.LATENCY]
+        run.train[output - nlc.LATENCY] = train
+
+    def gap(output, cycles):
+        for cycle in range(output - nlc.LATENCY, output - nlc.LATENCY + cycles):
+            run.valid[cycle] = 0
+
+    def start(on_training=True):
+        fw.write(nlc.CAP_CTRL, 3 if on_training else 1)
+        return fw.edge
+
+    def stage(entries):
+        for entry in entries:
+            issue = fw.issue
+            fw.write(nlc.CAP_INDEX, entry, gap=STAGED_GAP)
+            run.operation(issue, nlc.READ, nlc.CAP_DATA[entry % 4])
+            for address in nlc.CAP_DATA:
+                fw.read(address)
+
+    # bit 1 alone
+    fw.write(nlc.CAP_CTRL, 2)
+    fw.read(nlc.STATUS)
+
+    # wait, staging refused, first sample flagged
+    # Flags in cycles H and H+1 and on invalid pairs must be passed over.
+    edge = start()
+    flag(edge, 3)
+    flag(edge + 1, 1)
+    gap(edge + 30, 12)
+    fw.read(nlc.STATUS)
+    fw.write(nlc.CAP_INDEX, 9, gap=COMPLETION_GAP)
+    fw.read(nlc.CAP_DATA[1])
+    fw.read(nlc.STATUS)
+    first = fw.issue + 40
+    flag(first, 1)
+    fw.at(first + 300)
+    fw.read(nlc.STATUS)
+    stage((0, 1, 255))
+
+    # start on training while running, second sample flagged
+    start(on_training=False)
+    fw.wait(60)
+    edge = start()
+    fw.read(nlc.STATUS)
+    first = edge + 70
+    flag(first, 2)
+    fw.at(first + 300)
+    stage((0, 1))
+
+    # start on training while waiting
+    start()
+    fw.wait(60)
+    edge = start()
+    flag(edge, 3)
+    flag(edge + 1, 3)
+    fw.read(nlc.STATUS)
+    first = edge + 50
+    flag(first, 3)
+    fw.at(first + 300)
+    stage((0,))
+
+    # plain start while waiting
+    # The wait sees more than 256 valid pairs first, none of them flagged.
+    edge = start()
+    for offset in (60, 200, 350):
+        gap(edge + offset, 5)
+    for _ in range(3):
+        fw.wait(200)
+        fw.read(nlc.STATUS)
+    fw.wait(100)
+    edge = start(on_training=False)
+    fw.read(nlc.STATUS)
+    fw.at(edge + 300)
+    fw.read(nlc.STATUS)
+    stage((0, 255))
+
+    # bypass toggled while waiting, entry 0 in bypass
+    fw.write(nlc.CTRL, 1)
+    fw.wait(40)
+    edge = start()
+    fw.read(nlc.STATUS)
+    for bypass, wait in ((0, 80), (1, 30), (0, 70), (1, 20)):
+        fw.write(nlc.CTRL, bypass)
+        fw.wait(wait)
+    fw.read(nlc.STATUS)
+    first = fw.issue + 60
+    flag(first, 2)
+    fw.at(first + 20)
+    fw.write(nlc.CTRL, 0)
+    fw.at(first + 300)
+    stage((0, 1))
+
+    # core reset while waiting
+    start()
+    fw.read(nlc.STATUS)
+    reset = fw.issue + 20
+    run.core_reset(reset, 6)
+    fw.at(reset + 30)
+    fw.read(nlc.STATUS)
+    for output in range(reset + 40, reset + 200, 37):
+        flag(output, 3)
+    fw.wait(100)
+    fw.read(nlc.STATUS)
+    stage((0, 1))
+
+    # register reset while waiting
+    start()
+    fw.read(nlc.STATUS)
+    reset = fw.issue + 20
+    reset += -reset % 4
+    run.reg_reset(reset, 4)
+    fw.at(reset + 12)
+    fw.read(nlc.STATUS)
+    fw.read(nlc.CTRL)
+    first = fw.issue + 40
+    flag(first, 1)
+    fw.at(first + 300)
+    fw.read(nlc.STATUS)
+    stage((0, 2))
+
+    # wait without end
+    edge = start()
+    gap(edge + 100, 20)
+    for _ in range(3):
+        fw.wait(150)
+        fw.read(nlc.STATUS)
+    assert fw.issue + 60 < run.length
 
 
 def restart():
