@@ -19,7 +19,7 @@ checks: check-scan-shift check-four-state check-four-state-netlist check-slvt ch
 
 checks-bad: check-scan-shift-bad check-four-state-bad check-slvt-bad check-utilization-bad check-channels-bad \
   check-clock-tree-bad check-flat-timing-bad check-bench-figures-bad check-idle-power-bad check-ir-sum-bad \
-  check-power-sources-bad hold-classes-bad check-frozen-gds-bad check-eco-bench-bad
+  check-power-sources-bad hold-classes-bad
 
 # inputs
 # Each level is taken at its last stage, final or placed, and its netlist is
@@ -156,7 +156,7 @@ $(BENCH_NETLIST)/files.f: $(TOP_FINAL_NETLIST) $(TILE_FINAL_NETLIST) $(TOP_MODEL
 check-bench-netlist: $(BENCH_NETLIST)/files.f
 	@for run in $(RUNS); do \
 	  dump=$$(case " $(POWER_RUNS) " in *" $$run "*) echo "-vcd $(BENCH_NETLIST)/$$run.vcd";; esac); \
-	  $(POPPY) sim -nospecify --threads $(CHECK_THREADS) --top nlc_tb -f $< +test=$$run +period_ns=0.941 $$dump \
+	  $(POPPY) sim -nospecify --threads $(CHECK_THREADS) --top nlc_tb -f $< +test=$$run +period_ns=$(CORE_PERIOD_NS) $$dump \
 	    > $(BENCH_NETLIST)/$$run.log 2>&1; \
 	  echo "$$run: $$(tail -1 $(BENCH_NETLIST)/$$run.log)"; \
 	done
@@ -220,26 +220,29 @@ hold-classes-bad:
 	  > $(CHECKS)/hold_classes.case.log 2>&1
 	grep '^FAIL no hold buffer' $(CHECKS)/hold_classes.case.log
 
-# the own checks on the changed top: its netlist, layout, sign-off and RTL
-.PHONY: checks-eco check-frozen-gds check-frozen-gds-bad
+# metal-only change
+# The own checks on the changed top: its netlist, layout, sign-off and RTL.
+.PHONY: checks-eco check-frozen-gds check-frozen-gds-bad check-eco-bench-bad
 checks-eco: $(ECO)/final/lancers_nlc.def
 	$(MAKE) checks CHECKS=build/checks-eco TOP_RESULTS=$(ECO_RESULTS) TOP_DEF=$(ECO)/final/lancers_nlc.def \
 	  TOP_SIGNOFF=build/signoff/lancers_nlc-eco TOP_RTL="$(ECO_RTL)"
 
-# The tile and the start of the change must be release 1.2's layouts: their
-# streams, without dates, equal the digests that release 1.2's run recorded.
+# The tile and the start of the change must be the frozen release's layouts:
+# their streams, without dates, equal the digests that its release run
+# recorded (FROZEN_RELEASE, such as 2.0, names runs/release-2.0-*-gds.txt).
+FROZEN_RELEASE ?=
 check-frozen-gds: $(TILE)/views/nlc_tile.gds $(TOP)/final/lancers_nlc.def
-	python3 checks/gds_digest.py $(TILE)/views/nlc_tile.gds --against runs/release-1.2-nlc_tile-gds.txt
-	python3 checks/gds_digest.py $(TOP)/final/lancers_nlc.gds --against runs/release-1.2-lancers_nlc-gds.txt
+	@test -n "$(FROZEN_RELEASE)" || { echo "FROZEN_RELEASE names no release"; exit 1; }
+	python3 checks/gds_digest.py $(TILE)/views/nlc_tile.gds --against runs/release-$(FROZEN_RELEASE)-nlc_tile-gds.txt
+	python3 checks/gds_digest.py $(TOP)/final/lancers_nlc.gds --against runs/release-$(FROZEN_RELEASE)-lancers_nlc-gds.txt
 
 check-frozen-gds-bad: $(TILE)/views/nlc_tile.gds
+	@test -n "$(FROZEN_RELEASE)" || { echo "FROZEN_RELEASE names no release"; exit 1; }
 	mkdir -p $(CHECKS)
 	python3 -c 'import sys; data = bytearray(open(sys.argv[1], "rb").read()); at = data.index(b"\x10\x03", len(data) // 2) + 5; data[at] ^= 1; open(sys.argv[2], "wb").write(data)' \
 	  $(TILE)/views/nlc_tile.gds $(CHECKS)/nlc_tile.damaged.gds
-	! python3 checks/gds_digest.py $(CHECKS)/nlc_tile.damaged.gds --against runs/release-1.2-nlc_tile-gds.txt
+	! python3 checks/gds_digest.py $(CHECKS)/nlc_tile.damaged.gds --against runs/release-$(FROZEN_RELEASE)-nlc_tile-gds.txt
 
-# the changed sources' testbench on its broken wrappers, in the copy, where
-# a staging response in the fifth reg_clk cycle must fail
-.PHONY: check-eco-bench-bad
+# the changed sources' testbench on its broken wrappers, in the copy
 check-eco-bench-bad: $(ECO)/design.json
 	$(MAKE) -C $(ECO)/src bench-bad

@@ -278,13 +278,14 @@ estimate-gap-top: $(TOP)/final/lancers_nlc.def
 	grep '^estimate_gap:' $(TOP)/estimate_gap.log
 
 # metal-only change of the top
-# The patch of eco/ is applied to a copy of the sources, which is synthesized
-# twice: in full, for the equivalence check, and from the spares' kinds alone,
-# whose changed cones flow/eco_map.py maps onto the top's free spares. The
-# routed top of the frozen design is the start, and only the nets that the
-# change touches are routed again.
+# The procedure for a change in metal alone on a frozen release: the patch
+# (ECO_PATCH, in eco/) is applied to a copy of the sources, which is
+# synthesized twice: in full, for the equivalence check, and from the spares'
+# kinds alone, whose changed cones flow/eco_map.py maps onto the top's free
+# spares. The routed top that the flow repeats from the frozen sources is the
+# start, and only the nets that the change touches are routed again.
 ECO := build/eco
-ECO_PATCH := eco/capture_train.patch
+ECO_PATCH ?=
 ECO_SOURCES := Makefile tools rtl tb tests model designs design.json
 ECO_RTL = $(call rtl_files,$(ECO)/design.json)
 ECO_RESULTS := $(TOP)/results/asap7/lancers_nlc/eco
@@ -304,6 +305,7 @@ $(ECO)/src.stamp: $(ECO_PATCH) flow/eco_design.py $(shell git ls-files $(ECO_SOU
 	$(call stamp)
 
 $(ECO)/design.json: $(ECO)/src.stamp
+	@test -n "$(ECO_PATCH)" || { echo "ECO_PATCH names no patch"; exit 1; }
 	rm -rf $(ECO)/src
 	mkdir -p $(ECO)/src
 	cp -r $(ECO_SOURCES) $(ECO)/src/
