@@ -38,3 +38,4 @@ lancers_nlc_eco-01,lancers_nlc,eco signoff,74.7,0,3.1,,,1475.6,173e3b2,metal-onl
 ci-dry-4,both,ci,,,,,,,cf6dcc6,.ci/run on a clean clone: failed in check-floorplan-tile after 14 minutes; the placed tile stood at 58.0% against a bound of 58%
 ci-dry-5,both,ci,,,,,,,5e98ee8,.ci/run on a clean clone: make ci passed in 18 minutes, with the function checks of the changed sources
 release-07,both,signoff,36.3,0,2.7,,0,,717e6ec,make signoff --release on a clean clone of 173e3b2 with an empty build: nlc_tile SIGNOFF PASS (28); tile and start streams equal release 1.2's; the change's sign-off failed for want of the full synthesis; on the same build at 717e6ec: eco-synth, lancers_nlc-eco SIGNOFF PASS (32) with frozen base layers and placement, checks-eco, checks-bad and views passed; flat figures in the slack columns; top 73.844 mW
+retime-01,both,signoff timing,-16.7,-2352.4,3.1,,,,717e6ec,release 1.3 layouts (release-07) timed at 888 and 1776 ps with 1.3 constraints: flat only the tile lanes multiply fails (344 endpoints); broadcasts +54.6 ps; AXI +70.3 ps; latest tile input 668.6 ps and outputs needed 500.2 ps before the edge; top alone fails min_period of the tile view (910.6 ps)

@@ -23,15 +23,16 @@ sdc = ["constraints/nlc_tile/func.sdc"]
 name = "shift"
 sdc = ["constraints/nlc_tile/shift.sdc"]
 
-# the tile's own budgets: every input is registered and every output comes
-# from a register, so the top leaves half a period to each side; inputs other
-# than the scan inputs hold for 20 ps after the mean clock arrival, since the
-# top drives them from its own registers
+# the tile's own budgets, from the top's measured arrivals: an input arrives
+# up to 700 ps after the mean clock arrival and an output is needed 530 ps
+# before the next edge, so the tile keeps the rest of the period (188 and
+# 358 ps at 888 ps); inputs other than the scan inputs hold for 20 ps after
+# the mean clock arrival, since the top drives them from its own registers
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.020, 0.4705]
-output_ns = [0.0, 0.4705]
+input_ns = [0.020, 0.700]
+output_ns = [0.0, 0.530]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 

@@ -1,7 +1,9 @@
-create_clock -name core_clk -period 941 [get_ports core_clk]
+# speed grade 2.0: 1.125 GHz, 888.9 ps held to 888 ps
+set core_period 888
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 # reg_clk is core_clk divided by two outside the block, rising with every other
 # core_clk edge, so the two are timed together
-create_clock -name reg_clk -period 1882 [get_ports reg_clk]
+create_clock -name reg_clk -period [expr {2 * $core_period}] [get_ports reg_clk]
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 

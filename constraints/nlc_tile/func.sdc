@@ -1,4 +1,6 @@
-create_clock -name core_clk -period 941 [get_ports core_clk]
+# speed grade 2.0: 1.125 GHz, 888.9 ps held to 888 ps
+set core_period 888
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 28 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
@@ -20,21 +22,26 @@ if {![info exists ::timing_views]} {
 set_load 5 [all_outputs]
 
 # port budgets
-# Every input is registered in the tile and every output comes from a register,
-# so the top leaves half a period to each side of a tile port.
+# The top's broadcasts reach the far tiles late in the cycle, so an input
+# keeps only what the top leaves of the period. At SS the latest input of the
+# re-timed release 1.3 layouts arrived 669 ps after the tile's mean clock
+# arrival (the configuration bus at u_tile_7, the broadcasts 625 ps), and the
+# collector needed the corrections 500 ps before the next mean edge. The
+# budgets take those figures with 30 ps in hand for a new top layout.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
-set half_period [expr {941 / 2.0}]
+set input_arrival 700
+set output_required 530
 set inputs [delete_from_list [all_inputs] [get_ports core_clk]]
-set_input_delay {*}$outside -max $half_period $inputs
+set_input_delay {*}$outside -max $input_arrival $inputs
 # Hold budget: the top drives every input but the scan inputs from its own
 # registers, whose data changes no earlier than 20 ps after the tile's mean
 # clock arrival at the fast corner (the earliest functional input of the
-# release-1.0 layout arrived 30 ps after it, flat). The scan inputs come
-# straight from the top's scan ports and keep no budget.
+# re-timed release 1.3 layouts arrived 22.9 ps after it, flat). The scan
+# inputs come straight from the top's scan ports and keep no budget.
 set_input_delay {*}$outside -min 20 [delete_from_list $inputs [get_ports scan_in*]]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max $half_period [all_outputs]
+set_output_delay {*}$outside -max $output_required [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 
 # register file reads

@@ -31,7 +31,7 @@ foreach inst [$block getInsts] {
   }
 }
 if {![llength $gates]} {
-  utl::error FLW 941 "no clock gate in u_clkrst"
+  utl::error FLW 944 "no clock gate in u_clkrst"
 }
 hold_to root_gates [list [expr {$middle - $reach}] [expr {$center - $half_channel}] [expr {$middle + $reach}] [expr {$center + $half_channel}]] $gates
 
