@@ -246,3 +246,15 @@ check-frozen-gds-bad: $(TILE)/views/nlc_tile.gds
 # the changed sources' testbench on its broken wrappers, in the copy
 check-eco-bench-bad: $(ECO)/design.json
 	$(MAKE) -C $(ECO)/src bench-bad
+
+# setup or hold by class of path, flat over both levels, and the arrivals at
+# the tile pins from which the tile's port budgets are set
+.PHONY: timing-classes
+timing-classes:
+	@mkdir -p $(CHECKS)
+	@for corner in SS FF; do \
+	  $(FLAT) TOP_SPEF=$(TOP_SIGNOFF)/parasitics/$$corner.spef TILE_SPEF=$(TILE_SIGNOFF)/parasitics/$$corner.spef \
+	    SDC=constraints/lancers_nlc/func.sdc CORNER=$$corner $(CHECK_TOOL) flow/timing_classes.tcl \
+	    > $(CHECKS)/timing_classes.$$corner.log 2>&1 || { tail -5 $(CHECKS)/timing_classes.$$corner.log; exit 1; }; \
+	  sed -n '/^timing classes/,$$p' $(CHECKS)/timing_classes.$$corner.log; \
+	done
