@@ -15,7 +15,8 @@ aligned to every other ``core_clk`` rising edge. The block times the two as
 one synchronous pair and has no synchronizer between them, so the divider
 and the two clock trees outside the block must keep the edges aligned within
 the skew budget of the chip's clock plan. Both clocks enter at the north
-edge, near the middle.
+edge, near the middle. The rates of release 2.0, the 1.125 GHz speed grade,
+are given in the interface document (section *Top-level ports*).
 
 Resets
 ------
@@ -55,6 +56,8 @@ Timing at the boundary
 =========================  =================================================
 item                       value
 =========================  =================================================
+clock periods              888 ps ``core_clk`` (the grade's 888.9 ps,
+                           rounded down), 1,776 ps ``reg_clk``
 ``in_*`` input delay       376 ps after ``core_clk``
 ``out_*`` output delay     470 ps before ``core_clk`` (carrier recovery across
                            the die)
@@ -75,7 +78,8 @@ Clock insertion delay
 The chip's clock plan must balance ``core_clk`` and ``reg_clk`` against the
 delays below. Each figure is the mean arrival, from the clock pin, at the
 registers behind the ports of that clock, with propagated clocks and the
-routed parasitics, as measured by the top's sign-off (run release-04).
+routed parasitics, as measured by the top's sign-off in release 1.1 (run
+release-04).
 The figures are the same in the modes func, bypass and shift.
 
 ==========  ========  ========  ========
@@ -100,19 +104,19 @@ Outline and pins
 ----------------
 
 ``lancers_nlc`` is 314.496 x 209.520 um and ``nlc_tile`` is 51.840 x 77.760
-um, as the SIZE of their abstracts states (release 1.0: 321.408 x 213.840 um
-and 53.568 x 77.760 um). The top's abstract blocks M1 to M9
-over the whole die, so no chip wiring may cross it, and its only pins above
-M5 are the supply straps on M9. The tile's abstract blocks M1 to M6 and
+um in releases 1.1 to 1.3, as the SIZE of their abstracts states (release
+1.0: 321.408 x 213.840 um and 53.568 x 77.760 um). The top's abstract blocks
+M1 to M9 over the whole die, so no chip wiring may cross it, and its only
+pins above M5 are the supply straps on M9. The tile's abstract blocks M1 to M6 and
 leaves M7 and above to the level that places it, where the top runs its M7
 to M9 grid.
 
 Signal pins are 0.024 um wide and reach 0.084 um in from the edge, and the
 clock pins 0.192 um. Every pin center lies on a routing track of its layer
 (0.012 + k x 0.048 um from the origin), and no two pins are closer than two
-tracks (0.096 um). Positions in the tables are pin centers, measured from the
-west edge along the north and south edges and from the south edge along the
-west and east edges. The pin placer mixes the groups of one edge, so their
+tracks (0.096 um). Positions in the tables are the pin centers of the
+release 1.3 layouts, measured from the west edge along the north and south
+edges and from the south edge along the west and east edges. The pin placer mixes the groups of one edge, so their
 spans overlap. The pitch given is the smallest spacing within a group, and it
 is exact where the group fills its span without gaps.
 
@@ -228,21 +232,20 @@ lancers_nlc       1.7%    1.473%    0.967%    1.473%          release-04
 both levels       2.0%                        1.57%           release-04
 ================  ======  ========  ========  ==============  ===============
 
-The last row adds the worst rail of each level.
-
-The worst point at the top is the delay line (``u_delay/u_ram``) on the east
-edge, at 10.3 mV on VDD.
+The figures are those of release 1.1, and the last row adds the worst rail of
+each level. The worst point at the top was the delay line (``u_delay/u_ram``)
+on the east edge, at 10.3 mV on VDD.
 
 Power
 -----
 
 Power is given for three testbench runs on the final netlists of both
 levels, with the sign-off's parasitics: the workload (valid traffic,
-corrected), bypass, and no valid input. The standard cells of both levels
-and the memories' Liberty figures come from the activity of each run (run
-release-04). The memories' Liberty is that of the kit's abstract memories,
-which give a fixed energy per clock edge and a fixed leakage rather than
-characterized figures. Sign-off adds a fixed allowance for the draw that this
+corrected), bypass, and no valid input, in release 1.1. The standard cells
+of both levels and the memories' Liberty figures come from the activity of
+each run (run release-04). The memories' Liberty is that of the kit's
+abstract memories, which give a fixed energy per clock edge and a fixed
+leakage rather than characterized figures. Sign-off adds a fixed allowance for the draw that this
 Liberty leaves out, 2.0 mW for each 256x128 macro and 0.9 mW for the 64x64
 register file, 6.9 mW in all. The allowance follows neither activity nor
 corner, so it is the same in every row.
@@ -283,7 +286,7 @@ brought straight to the top's ports. Chains 16 to 18 hold the top's
 one clock domain. Once the clock tree is built, each chain visits its flops
 leaf by leaf of the tree, keeping its first and last flop. The lengths, in
 flops per chain, are those that the floorplan check traced on the final
-layouts:
+layouts of release 1.3:
 
 ======  ============  ========  =====  ================  ================
 chain   flops of      clock     flops  scan_in x um      scan_out x um
@@ -308,10 +311,10 @@ layouts of run release-07). Every
 scan flop is an SDFH, whose only output is QN, and the next flop's scan input
 takes it, so each flop inverts the bit it passes on. A bit that leaves a chain
 has been inverted once for every flop it passed, and the test program must
-expect it. With 1,122 flops each the tiles' chains pass a bit on unchanged, and the
-top's chains 16 to 19, of odd length, invert it. No chain has a
-lockup latch. A pattern shifted through every chain of the final netlists came
-out as expected (run release-07).
+expect it. In release 1.3, with 1,122 flops each, the tiles' chains pass a bit
+on unchanged, and the top's chains 16 to 19, of odd length, invert it. No
+chain has a lockup latch. A pattern shifted through every chain of the final netlists came
+out as expected (release 1.3, run release-07).
 
 Spare cells
 -----------
@@ -320,28 +323,30 @@ Both levels carry spare cells, so that a later fix can be made in metal
 alone. They stand in groups by the units, placed and fixed before the scan
 chains are stitched (the specification, section *Spare cells*, gives the
 kinds and why). Every instance is named ``spare_GROUP_N`` and every tie
-``spare_GROUP_tie_N``, so a script finds them by name. The groups of the
-release 1.2 layouts stand here (x and y of the lower left corners, in um):
+``spare_GROUP_tie_N``, so a script finds them by name. The layouts of release
+2.0 are built anew, and their spares are placed again at about 1% of each
+level's cells. The groups of the release 1.2 layouts, which release 1.3 kept,
+stand here (x and y of the lower left corners, in um):
 
-=====  ===============  =====  =============  ===============
-level  group            cells  x              y
-=====  ===============  =====  =============  ===============
-tile   ``u_ctrl``       15     31.4 to 35.0   8.91 to 9.18
-tile   ``u_act``        15     18.3 to 21.9   20.79 to 21.06
-tile   ``lanes_0_``     15     38.9 to 42.5   47.79 to 48.06
-tile   ``lanes_1_``     15     33.6 to 37.2   52.92 to 53.19
-tile   ``lanes_2_``     15     36.8 to 40.4   65.34 to 65.61
-tile   ``lanes_3_``     15     38.8 to 42.4   58.32 to 58.59
-tile   ``lanes_4_``     15     22.1 to 26.0   42.93 to 43.20
-tile   ``lanes_5_``     15     8.6 to 12.2    42.12 to 42.39
-tile   ``lanes_6_``     15     17.4 to 21.1   46.17 to 46.44
-tile   ``lanes_7_``     15     9.8 to 13.4    44.28 to 44.55
-top    ``u_regs``       20     85.4 to 89.0   104.49 to 105.03
-top    ``u_capture``    20     193.5 to 197.1 106.92 to 107.46
-top    ``u_collector``  20     223.8 to 228.5 106.38 to 106.92
-top    ``u_feeder``     20     136.2 to 139.8 102.33 to 102.87
-top    ``u_wseq``       20     27.8 to 31.4   102.33 to 102.87
-=====  ===============  =====  =============  ===============
+=====  ===============  =====  ==============  ================
+level  group            cells  x               y
+=====  ===============  =====  ==============  ================
+tile   ``u_ctrl``       15     31.4 to 35.0    8.91 to 9.18
+tile   ``u_act``        15     18.3 to 21.9    20.79 to 21.06
+tile   ``lanes_0_``     15     38.9 to 42.5    47.79 to 48.06
+tile   ``lanes_1_``     15     33.6 to 37.2    52.92 to 53.19
+tile   ``lanes_2_``     15     36.8 to 40.4    65.34 to 65.61
+tile   ``lanes_3_``     15     38.8 to 42.4    58.32 to 58.59
+tile   ``lanes_4_``     15     22.1 to 26.0    42.93 to 43.20
+tile   ``lanes_5_``     15     8.6 to 12.2     42.12 to 42.39
+tile   ``lanes_6_``     15     17.4 to 21.1    46.17 to 46.44
+tile   ``lanes_7_``     15     9.8 to 13.4     44.28 to 44.55
+top    ``u_regs``       20     85.4 to 89.0    104.49 to 105.03
+top    ``u_capture``    20     193.5 to 197.1  106.92 to 107.46
+top    ``u_collector``  20     223.8 to 228.5  106.38 to 106.92
+top    ``u_feeder``     20     136.2 to 139.8  102.33 to 102.87
+top    ``u_wseq``       20     27.8 to 31.4    102.33 to 102.87
+=====  ===============  =====  ==============  ================
 
 The tile's coordinates are in the tile's own frame. Every spare input that no
 clock or chain takes is tied low by the TIELOx1 at the start of its row, and
@@ -352,29 +357,46 @@ block in metal keeps them in place and connects their pins only.
 Capture on a training pair
 --------------------------
 
-Release 1.3 adds one control bit and one status bit to the capture buffer
-(the interface document, section *Register map*). A ``CAP_CTRL`` write with
-bits 0 and 1 set starts a capture that waits for the first output pair that
-carries a training flag, which becomes entry 0. ``STATUS`` bit 5,
-``capture_waiting``, is 1 while it waits, and ``capture_active`` is 1 as for
-a running capture, so ``CAP_INDEX`` answers SLVERR until the capture ends. A
-plain start or a core reset ends a wait that no training pair ends. ``ID``
-is unchanged, so firmware that must tell release 1.3 from an earlier one
-starts a capture on a training pair and reads ``STATUS`` bit 5: 1 in
-release 1.3, 0 before it.
+Release 1.3 added one control bit and one status bit to the capture buffer,
+and release 2.0 keeps them (the interface document, section *Register map*).
+A ``CAP_CTRL`` write with bits 0 and 1 set starts a capture that waits for
+the first output pair that carries a training flag, which becomes entry 0.
+``STATUS`` bit 5, ``capture_waiting``, is 1 while it waits, and
+``capture_active`` is 1 as for a running capture, so ``CAP_INDEX`` answers
+SLVERR until the capture ends. A plain start or a core reset ends a wait
+that no training pair ends.
+
+Firmware tells release 2.x from 1.x by ``ID`` bits [7:0], which hold the
+release's major number. Release 1.3 kept the ``ID`` of release 1.2, so
+firmware that needs the capture on a training pair in a block whose major
+number is 1 starts one and reads ``STATUS`` bit 5: 1 in release 1.3, 0
+before it.
 
 Metal-only changes
 ------------------
 
-Release 1.3 was made on the routed top of release 1.2 in metal alone, and
-the tile is release 1.2's. ``make eco-top`` repeats it from the committed
-sources, which an integrator can follow for a later fix:
+A fix of release 2.0 can be made in metal alone on its routed top, with the
+tile and the top's placement left as they are. The fix is written as a patch
+against the sources of release 2.0 and kept in ``eco/``. It covers the RTL,
+the model, the testbench and the vectors, and adds a patch under
+``tests/cases/faults`` for each bug in the new logic that the testbench must
+catch. The sources themselves stay at release 2.0, because the start of the
+change is the routed top that the flow rebuilds from them, exactly at its
+thread count. The release run of 2.0 records the digests of both streams
+(``runs/release-2.0-nlc_tile-gds.txt`` and
+``runs/release-2.0-lancers_nlc-gds.txt``), which the rebuilt layouts must
+equal.
 
-1. ``make final-top`` rebuilds the frozen layout, which the flow repeats
-   exactly at its thread count. ``make check-frozen-gds`` shows that the
-   tile's stream and the top's equal release 1.2's, without dates.
-2. ``make eco-sources`` applies ``eco/capture_train.patch`` (RTL, model,
-   testbench and vectors) to a copy of the sources in ``build/eco/src``.
+The steps are run in this order. Every make call names the patch and the
+frozen release on its command line
+(``ECO_PATCH=eco/NAME.patch FROZEN_RELEASE=2.0``):
+
+1. ``make final-top`` rebuilds the tile and the routed top, and
+   ``make check-frozen-gds`` shows that both streams, without their dates,
+   equal the digests of release 2.0 in every structure.
+2. ``make eco-sources`` applies the patch to a copy of the sources in
+   ``build/eco/src``, writes the copy's design description and puts the
+   fault patches, with their paths moved to the copy, in ``build/eco/faults``.
 3. ``make eco-synth`` synthesizes the changed RTL twice: in full, for the
    equivalence check, and held to the spares' kinds.
 4. ``make eco-map`` writes the routed top's netlist and runs
@@ -385,16 +407,59 @@ sources, which an integrator can follow for a later fix:
    gate onto the nearest free spare that gives its function, with spare
    buffers beside the drivers of long nets. It writes ``build/eco/edits.tcl``
    and ``build/eco/map.txt``, which lists every spare used.
-5. ``make eco-top`` runs ``flow/eco_route.tcl``: it wires the spares in,
-   renames the spare flops that the change takes to the registers they
-   hold, routes only the touched nets (the long ones at double width), and
-   writes the final DEF and GDS of the flow variant ``eco``.
-6. ``signoff run signoff/lancers_nlc_eco.toml`` signs it off. Its
-   ``[frozen]`` table keeps base layers, placement, ports, pins and the
-   outline of release 1.2's DEF, and excepts the two renamed flops.
+5. ``make eco-top`` runs ``flow/eco_route.tcl``. It wires the spares in,
+   renames each spare flop that the change takes to the register it holds,
+   and routes only the touched nets, the long ones at double width and
+   spacing. No cell is added, moved or resized, and a change that reaches an
+   output port stops the step. The final DEF and GDS of the flow variant
+   ``eco`` are written with the tile's layout merged in.
+6. ``make views-eco`` writes the changed top's abstract, Liberty views and
+   GDS to ``build/eco/views``.
+7. ``signoff run signoff/lancers_nlc_eco.toml`` signs off the changed top.
+8. ``make checks-eco`` runs the block's own checks on the changed top's
+   netlist, layout, sign-off and RTL. ``make check-frozen-gds-bad`` and
+   ``make check-eco-bench-bad`` show that the digest check fails on a
+   damaged stream and the changed testbench on its broken wrappers.
 
-The change used 29 of the top's 100 spares: 27 gates and two flops (run
-release-07 lists them with the nets they drive).
+``make views`` hands off the layouts built from the sources, so the changed
+top's views are taken from ``build/eco/views`` and its netlist from its
+sign-off (``build/signoff/lancers_nlc-eco/layout/final.v``).
+
+The sign-off configuration is written for each change. It is named
+``lancers_nlc-eco``, whose results ``make checks-eco`` reads, and takes the
+copy's design description (``build/eco/design.json``), the full synthesis
+(``build/eco/synth/lancers_nlc.v``) as ``files.synth``, the layout in
+``build/eco/final`` and one ``[[fault]]`` entry for each patch in
+``build/eco/faults``, which the bench must fail. Its ``[frozen]`` table
+starts from the rebuilt top's DEF
+(``build/flow/lancers_nlc/final/lancers_nlc.def``), keeps ``base_layers``,
+``placement``, ``ports``, ``pins`` and ``outline``, and lists under
+``except`` every spare flop that the change renamed, with a reason.
+
+A metal-only change normally keeps its instance names, and the ``[frozen]``
+check counts a renamed spare as one cell removed and one added. The
+procedure still renames every spare flop that it takes to its register and
+lists the flop under ``except`` with a reason, as release 1.3 did, because
+the sign-off command's equivalence check cannot take a map of register
+names. Its settings have no such key, and the only register list among them
+(``[[retimed]]``) is for registers that synthesis moved, whose loads then
+rest on random runs. Its help states that renamed registers are handled with
+no setting, and that proofs are quicker and failures clearer if flip-flops
+keep their names. The equivalence checker has no name map either. It
+compares registers one to one (paired) or leaves them free, so that they may
+be merged, copied or moved, and the hint files it reads guide its search but
+are not believed. The procedure relies on the sign-off command's equivalence
+check, which proves the changed top's final netlist equal to the full
+synthesis of the changed RTL.
+
+Release 1.3 was made in this way on the routed top of release 1.2, with
+release 1.2's tile, from ``eco/capture_train.patch``. Release 2.0 has folded
+that patch into the sources. The change took 29 of the top's 100 spares (27
+gates and two flops), and the two flops were renamed, ``spare_u_feeder_1``
+to ``u_capture.capture_waiting`` and ``spare_u_regs_1`` to
+``u_regs.capture_train``, and excepted in its ``[frozen]`` table. Release 1.3
+can still be built from its commit, 717e6ec, and its release record
+(*Release 1.3*) lists the spares used with the nets they drive.
 
 Hand-off views
 --------------

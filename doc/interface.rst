@@ -12,8 +12,8 @@ Top-level ports
 =================  ===  ========  ========  =====  ===========================================
 port               dir  width     clock     side   function
 =================  ===  ========  ========  =====  ===========================================
-``core_clk``       in   1                   north  datapath clock, 941 ps
-``reg_clk``        in   1                   north  register clock, 1,882 ps, ``core_clk`` / 2
+``core_clk``       in   1                   north  datapath clock, 1.125 GHz (888.9 ps)
+``reg_clk``        in   1                   north  register clock, 562.5 MHz, ``core_clk`` / 2
 ``core_rst_n``     in   1         core_clk  north  core reset, active low, synchronous
 ``reg_rst_n``      in   1         reg_clk   north  register reset, active low, synchronous
 ``in_valid``       in   1         core_clk  west   the pair on ``in_data`` is valid
@@ -37,6 +37,10 @@ port               dir  width     clock     side   function
 ``scan_in``        in   20                  north  chain inputs
 ``scan_out``       out  20                  north  chain outputs
 =================  ===  ========  ========  =====  ===========================================
+
+The clock rates are those of release 2.0, the 1.125 GHz speed grade.
+Releases 1.x ran ``core_clk`` at 1.0625 GHz (941 ps) and ``reg_clk`` at half
+that rate, and every cycle of the ports and registers is the same in both.
 
 Within a sample, bits [7:0] are X I, [15:8] X Q, [23:16] Y I and [31:24] Y Q,
 each 8-bit two's complement. Scan chains 2i and 2i+1 are those of tile i,
@@ -101,7 +105,7 @@ Unlisted bits read as 0 and are ignored on write.
 ========  =========  ======  ==========  ============================================================================================================
 address   name       access  reset       fields
 ========  =========  ======  ==========  ============================================================================================================
-0x000     ID         RO      0x4E4C4301  block identifier and version
+0x000     ID         RO      0x4E4C4302  [31:8] "NLC" in ASCII, [7:0] release major number (2)
 0x004     CTRL       RW      0x1         [0] bypass
 0x008     STATUS     RO      \-          [0] switch_busy, [1] capture_active, [2] capture_done, [3] core_in_reset, [4] active bank, [5] capture_waiting, [13:8] active set
 0x00C     SWITCH     RW      0x0         [5:0] requested set, [8] requested bank; a write requests a switch
@@ -122,6 +126,9 @@ address   name       access  reset       fields
 
 Register behaviour:
 
+* **ID** reads 0x4E4C4301 in releases 1.x, whose major number is 1. Release
+  1.3 kept the ``ID`` of release 1.2 and is told from it by ``STATUS`` bit 5
+  (*Integration notes*, section *Capture on a training pair*).
 * **STATUS** shows the core domain as it stands in the ``core_clk`` cycle
   that ends at the read's handshake edge. ``switch_busy`` is 1 while a switch is in progress: from the
   handshake edge of a ``SWITCH`` write, or from a register reset that
