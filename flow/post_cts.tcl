@@ -4,6 +4,9 @@
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
+if {[info exists ::env(REPAIR_CONSTRAINTS)] && $::env(REPAIR_CONSTRAINTS) ne ""} {
+  source $::env(REPAIR_CONSTRAINTS)
+}
 
 # Ports held by case analysis in the functional constraints (scan_en) are freed,
 # so that the scan paths of shift mode get hold repair as well. Their own paths

@@ -82,6 +82,8 @@ export PRE_CTS_TCL = flow/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/lancers_nlc/post_cts.tcl
 export UNCASE_PORTS = scan_en test_mode
+# Repairs hold the core_clk inputs against the flat mean arrival.
+export REPAIR_CONSTRAINTS = flow/lancers_nlc/port_hold.tcl
 # Margins (ps) on top of the specification's uncertainty. Hold is repaired
 # after the tree on the placement estimate, whose hold slack at the fast
 # corner came within 3.4 ps of extraction's at 95% of the endpoints under

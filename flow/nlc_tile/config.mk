@@ -10,6 +10,11 @@ export SDC_FILE = constraints/nlc_tile/func.sdc
 export LEVEL_SDC = $(SDC_FILE)
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
+# Synthesis builds for 913 ps, the time that release 1.3's synthesis had
+# (941 ps less the uncertainty), and layout brings the tile to 888 ps by
+# threshold voltage. Built for 888 ps the logic took 45 um2 more, which put
+# the routed tile at 59.8% (run nlc_tile-13).
+export SYNTH_PERIOD = 913
 
 # corners
 # Repairs after the tree see setup at the slow corner and hold at the fast one.
@@ -79,12 +84,13 @@ export HOLD_SLACK_MARGIN = 5
 # Global route repairs nothing, since its estimate of the clock tree stands
 # further from extraction than the placement estimate does (at the top by up
 # to 80 ps). After detailed routing, timing is read on extracted wires and
-# repaired with these margins (ps). The flow's extraction reads setup 9 ps
-# worse than sign-off's on the same tile (22.0 against 31.1 ps), so the setup
-# margin aims at about 39 ps at sign-off, above release 1.0's 34.1 ps. The
-# repair reads wires a little worse than extraction: with a hold margin of
-# 5 ps it put 151 buffers on a tile whose worst hold slack was already 4.0 ps,
-# at an input port. Hold inside the tile is timed flat at the top as well.
+# repaired with these margins (ps). At 888 ps the flow's extraction read
+# setup 4.3 ps better than sign-off's on the same tile (27.1 against
+# 22.8 ps) and hold 1.0 ps worse (1.3 against 2.4 ps). The repair reads
+# wires a little worse than extraction: with a hold margin of 2 ps it put
+# 173 buffers on a tile whose worst hold slack was 1.6 ps, and none of them
+# raised it (run nlc_tile-13), so hold is repaired there only where it
+# fails. Hold inside the tile is timed flat at the top as well.
 export SKIP_INCREMENTAL_REPAIR = 1
 export ROUTE_SETUP_MARGIN = 30
-export ROUTE_HOLD_MARGIN = 2
+export ROUTE_HOLD_MARGIN = 0
