@@ -41,14 +41,16 @@ route-tile: $(TILE)/route.def
 final-tile gds-tile: $(TILE)/final/nlc_tile.def
 views-tile: $(TILE)/views/nlc_tile.lef
 
+TILE_SYNTH_PERIOD = $(shell awk '$$1 == "export" && $$2 == "SYNTH_PERIOD" {print $$4}' flow/nlc_tile/config.mk)
+
 $(TILE)/synth.stamp: tools/synth.tcl $(TILE_SDC) $(TILE_RTL) FORCE
-	$(call stamp)
+	$(call stamp,$(TILE_SYNTH_PERIOD))
 
 $(TILE)/synth/nlc_tile.v: $(TILE)/synth.stamp
 	@test -n "$(TILE_RTL)" || { echo "designs/nlc_tile.json lists no RTL"; exit 1; }
 	mkdir -p $(@D)
 	SYNTH_TOP=nlc_tile SYNTH_FILES="$(TILE_RTL)" SYNTH_SDC=$(TILE_SDC) SYNTH_OUT=$(@D) \
-	SYNTH_BLACKBOXES= SYNTH_MACRO_LIBS= SYNTH_THREADS=$(FLOW_THREADS) \
+	SYNTH_BLACKBOXES= SYNTH_MACRO_LIBS= SYNTH_THREADS=$(FLOW_THREADS) SYNTH_PERIOD=$(TILE_SYNTH_PERIOD) \
 	  $(GATESYN) tools/synth.tcl > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	grep -E 'FLOW-040|PROOF-001' $(@D)/synth.log
 
@@ -181,7 +183,7 @@ route-top: $(TOP)/route.def
 final-top: $(TOP)/final/lancers_nlc.def
 
 $(TOP)/cts.stamp: $(TOP)/place.def $(TOP)/place.stamp flow/pre_cts.tcl flow/post_cts.tcl \
-    flow/lancers_nlc/post_cts.tcl flow/scan_order.tcl FORCE
+    flow/lancers_nlc/post_cts.tcl flow/lancers_nlc/port_hold.tcl flow/scan_order.tcl FORCE
 	$(call stamp,$(TOP_CTS_ARGS))
 
 $(TOP)/cts.def: $(TOP)/cts.stamp
@@ -201,7 +203,7 @@ $(TOP)/grt.def: $(TOP)/grt.stamp
 	LEVEL=lancers_nlc DEF=$@ TILE_LEF=$(TILE)/views/nlc_tile.lef IMAGE=$(TOP_REPORTS)/5_1_grt.png \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(FLOW_THREADS) flow/lancers_nlc/picture.tcl > $(@D)/picture.log 2>&1
 
-$(TOP)/route.stamp: $(TOP)/grt.def $(TOP)/grt.stamp tools/route_eco.tcl FORCE
+$(TOP)/route.stamp: $(TOP)/grt.def $(TOP)/grt.stamp tools/route_eco.tcl flow/lancers_nlc/port_hold.tcl FORCE
 	$(call stamp)
 
 $(TOP)/route.def: $(TOP)/route.stamp

@@ -5,6 +5,9 @@
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
+if {[info exists ::env(REPAIR_CONSTRAINTS)] && $::env(REPAIR_CONSTRAINTS) ne ""} {
+  source $::env(REPAIR_CONSTRAINTS)
+}
 if {[info exists ::env(UNCASE_PORTS)] && $::env(UNCASE_PORTS) ne ""} {
   unset_case_analysis [get_ports $::env(UNCASE_PORTS)]
   set_false_path -from [get_ports $::env(UNCASE_PORTS)]

@@ -47,7 +47,13 @@ foreach module $::env(SYNTH_BLACKBOXES) {
 read_rtl -top $top {*}$boxes {*}$::env(SYNTH_FILES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-synthesize -stages $out/stages
+# A level may be built for a longer period than its constraints give, and
+# brought to them in layout by threshold voltage (SYNTH_PERIOD, in ps).
+if {[info exists ::env(SYNTH_PERIOD)] && $::env(SYNTH_PERIOD) ne ""} {
+  synthesize -stages $out/stages -period $::env(SYNTH_PERIOD)
+} else {
+  synthesize -stages $out/stages
+}
 
 write_netlist $out/$top.v
 report_results > $out/results.txt
