@@ -14,6 +14,9 @@ if {[info exists ::env(UNCASE_PORTS)] && $::env(UNCASE_PORTS) ne ""} {
 }
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Hold is padded only at the ends that miss the margin: by default the repair
+# also keeps slack in hand at ends that meet it, which put 196 buffers on the
+# top for one end that failed.
 repair_routed_timing -setup_margin $::env(ROUTE_SETUP_MARGIN) -hold_margin $::env(ROUTE_HOLD_MARGIN) \
-  -extract_args [list -ext_model_file $::env(RCX_RULES)]
+  -hold_args [list -hold_missed_only] -extract_args [list -ext_model_file $::env(RCX_RULES)]
 utl::info FLW 971 "[finish_route] router markers left"
