@@ -192,6 +192,70 @@ Findings
        and run release-07 (sign-off of the change, with the bench on the
        final netlist)
 
+Speed grade 2.0
+---------------
+
+The plan of the 1.125 GHz grade was reviewed against the budgets by a
+reviewer who had no part in it, given the requirements, the plan and the
+documents and run records of release 1.3. The four faults shown are G1 to
+G4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - G1
+     - high
+     - With half a period at each port (444 ps at 888 ps) the tile's own
+       sign-off passes an input path of 416 ps, but the top's broadcast
+       reaches a far tile's pin late in the cycle, so a tile re-hardened
+       with its input registers moved or skewed passes alone and fails at
+       the top.
+     - The tile's budgets come from the top's measured arrivals: 700 ps in
+       and 530 ps out, from 668.6 ps and 500.2 ps on release 1.3's layouts
+       at 888 ps (specification, section *Tile port budgets*).
+     - run retime-01 (arrivals at the tile pins); the tile's sign-off
+       timing with the new budgets and ``make check-flat-timing`` in run
+       release-08
+   * - G2
+     - medium
+     - Designed broadcast trees and channel repeaters, the plan's lever for
+       the broadcasts to the far tiles, raised the channel's overflow from
+       3,741 to 5,201 edges in release 1.1, and the channel stands at its
+       12 um cap.
+     - Trees and repeaters are struck from the levers. Re-timed at 888 ps
+       the broadcasts kept +54.6 ps flat, so their launch clock was left as
+       it is and the near tiles' 20 ps input hold budget stands.
+     - run retime-01 (class "top to tile"); flat timing and the hold
+       classes in run release-08
+   * - G3
+     - medium
+     - The paths to fix had been taken from releases 1.0 and 1.2. With the
+       AXI budget held at 1,035 ps the port paths keep 713 ps inside the
+       block instead of 819 ps, a loss of 106 ps that the list did not
+       name.
+     - The list of paths to fix was taken from release 1.3's layouts timed
+       at 888 and 1,776 ps, by class. The AXI inputs kept +70.3 ps and
+       only the tile's lane multiply failed (-16.7 ps).
+     - run retime-01; the top's sign-off timing in run release-08
+   * - G4
+     - medium
+     - Only 7.5 um2 of growth is left on the tile's outline at 58% within a
+       point, and one width step widens the top to 321.408 um, where its IR
+       drop at the 82.1 mW power cap scales to about 1.73% against the
+       1.7% share.
+     - The tile keeps release 1.3's outline. It is synthesized for 913 ps
+       and brought to 888 ps by threshold voltage rather than upsizing, and
+       the idle ratio is measured at SS after the swaps.
+     - runs nlc_tile-13 and nlc_tile-14 (59.8% and 58.8%); sign-off ir at
+       both levels, ``make check-ir-sum`` and ``make check-idle-power``
+       in run release-08
+
 Deviation
 ---------
 

@@ -2,8 +2,11 @@ lancers-nlc specification
 =========================
 
 lancers-nlc removes the nonlinear distortion that is left after the linear
-equalizer of a DP-16QAM receiver for access and utility links at 2.125 GBd.
-It runs on ``core_clk`` at 1.0625 GHz (941 ps) and takes two
+equalizer of a DP-16QAM receiver for access and utility links. Release 2.0
+is the speed grade for links at 2.25 GBd: it runs on ``core_clk`` at
+1.125 GHz (888.9 ps, constrained at 888 ps), where releases 1.x ran at
+1.0625 GHz (941 ps) for 2.125 GBd, and every cycle of the ports and
+registers is the same in both. It takes two
 dual-polarization samples in every cycle, with no backpressure. A small
 complex network with two hidden neurons forms an X and a Y correction for
 every symbol, and the corrections are added with saturation to the delayed
@@ -408,8 +411,8 @@ capture runs and read over AXI only when it does not.
 Clocks, resets and modes
 ------------------------
 
-``core_clk`` (941 ps) clocks the datapath and the macros. ``reg_clk``
-(1,882 ps) clocks the registers; it is ``core_clk`` divided by two outside
+``core_clk`` (888 ps) clocks the datapath and the macros. ``reg_clk``
+(1,776 ps) clocks the registers; it is ``core_clk`` divided by two outside
 the block, its rising edges coincide with every other ``core_clk`` rising
 edge, and the two are timed together, so no crossing between them needs a
 synchronizer.
@@ -572,20 +575,29 @@ Timing budgets
 ========================================  ===========================  ================
 item                                      value                        modes
 ========================================  ===========================  ================
-core_clk period                           0.941 ns                     func, bypass
-reg_clk period                            1.882 ns                     func, bypass
+core_clk period                           0.888 ns                     func, bypass
+reg_clk period                            twice core_clk's, 1.776 ns   func, bypass
 both clocks in shift                      10 ns                        shift
 uncertainty                               28 ps setup, 8 ps hold       all
 ``in_*``, ``core_rst_n``, other inputs    0.376 ns                     func, bypass
 ``out_*``                                 0.470 ns                     func, bypass
 ``s_axi_*``, ``reg_rst_n`` (reg_clk)      1.035 ns                     func, bypass
 every port in shift                       3.0 ns each way              shift
-tile inputs and outputs                   half a period each way       func
+tile inputs                               0.700 ns after the mean      func
+                                          clock arrival
+tile outputs                              0.530 ns before the next     func
+                                          mean clock arrival
 tile inputs but ``scan_in``, hold         20 ps after the mean clock   all
                                           arrival
+tile ports in shift                       half a period each way       shift
 corners                                   SS 0.63 V 100 C and FF,      all
                                           5% OCV
 ========================================  ===========================  ================
+
+The constraints hold the period as one figure, from which ``reg_clk``'s is
+derived. The top's port budgets keep their absolute values at every grade,
+because they come from the neighbours' clock-to-output delays and the wires
+across the die.
 
 The register-file read paths are reported as their own group, ``rf_read``.
 SLVT cells are at most 32% of each level. Insertion delay is budgeted as
@@ -593,24 +605,55 @@ about 250 ps in the top to the tile pins and about 200 ps in the tile,
 within 595 ps, and skew of 100 ps or less is measured flat over the
 registers of both levels.
 
-The tile's inputs other than ``scan_in`` are driven by the top's registers,
-so they hold for 20 ps after the tile's mean clock arrival at every corner.
-In release 1.0, whose tile budgeted no hold at its inputs, the earliest
-functional input of a tile arrived 30.3 ps after that arrival at FF, flat,
-and each tile held 440 hold buffers on its input paths. The top meets the
-budget against the tile's timing view, once for all eight tiles. The scan
-inputs come straight from the top's scan ports and keep no budget.
+Tile port budgets
+~~~~~~~~~~~~~~~~~
+
+The tile's budgets are what the top leaves of the period at the tile's
+pins. The top's broadcasts reach the far tiles late in the cycle, and the
+collector on the east edge needs the corrections of the west tiles early,
+so half a period each way would let the tile's own sign-off pass paths that
+the top cannot feed. Release 1.3's routed layouts, timed flat at 888 ps (run retime-01),
+gave these figures at SS, measured from each tile copy's mean clock arrival
+at its registers:
+
+=============================================  ===========  ===========
+figure                                         worst copy   value
+=============================================  ===========  ===========
+latest input, configuration bus                ``u_tile_7``  668.6 ps
+latest input, broadcasts of every cycle        ``u_tile_2``  624.7 ps
+corrections needed before the next mean edge   ``u_tile_4``  500.2 ps
+earliest input at FF                           ``u_tile_4``  22.9 ps
+=============================================  ===========  ===========
+
+The budgets take the first and third figures with 30 ps in hand for a new
+top layout: an input arrives 700 ps after the mean clock arrival and an
+output is needed 530 ps before the next one. The tile keeps the rest of the
+period, 188 ps behind each input register and 358 ps for each output, and a
+change of period moves only the tile's share. The tile's inputs other than
+``scan_in`` are driven by the top's registers, so they hold for 20 ps after
+the tile's mean clock arrival at every corner, which the earliest input
+keeps. The scan inputs come straight from the top's scan ports and keep no
+budget. Flat timing over both levels checks the budgets against the top as
+built.
 
 Hold repair
 ~~~~~~~~~~~
 
 Hold is repaired where the clock is as built: after the clock tree, on the
 placement estimate with clock wires on M5, whose arrivals stand within 6 ps
-of the routed tree's, with 5 ps in hand at both levels; and after detailed
-routing, on extracted wires, with 2 ps in hand in the tile and 5 ps at the
-top. Global routing repairs nothing, because its estimate puts the clock
-tree's arrivals up to 80 ps late. The margins come from the gap between the
-placement estimate and extraction on the release-1.0 layouts: at FF,
-extracted hold slack was within 5.3 ps of the estimate at 99% of the tile's
-endpoints under 60 ps, and within 3.4 ps at 95% of the top's (run record
-hold-baseline-1.0).
+of the routed tree's, with 1 ps in hand at both levels; and after detailed
+routing, on extracted wires, at the ends that fail, with 1 ps in hand at
+the top. Global routing repairs nothing, because its estimate puts the
+clock tree's arrivals up to 80 ps late. At FF the placement estimate's hold
+slack had a median gap of 0.2 ps to extraction's and came within 4.2 ps at
+95% of the endpoints under 60 ps (3.3 ps in the tile), so the repair after
+the tree aims at the median and the one after routing mends the rest. The
+flow's extraction read hold 1.0 ps worse than sign-off's in the tile and
+within 0.1 ps of flat timing at the top (runs nlc_tile-13 and
+lancers_nlc-15).
+
+At the top the ``core_clk`` inputs are repaired as if their data came 12 ps
+earlier than the constraints say. The tiles' registers bring the mean clock
+arrival of the whole block, from which flat timing counts the port budgets,
+11.3 ps before that of the top's own registers at FF, so an input that the
+top alone held by 5 ps missed by 1.0 ps flat.

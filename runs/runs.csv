@@ -39,3 +39,10 @@ ci-dry-4,both,ci,,,,,,,cf6dcc6,.ci/run on a clean clone: failed in check-floorpl
 ci-dry-5,both,ci,,,,,,,5e98ee8,.ci/run on a clean clone: make ci passed in 18 minutes, with the function checks of the changed sources
 release-07,both,signoff,36.3,0,2.7,,0,,717e6ec,make signoff --release on a clean clone of 173e3b2 with an empty build: nlc_tile SIGNOFF PASS (28); tile and start streams equal release 1.2's; the change's sign-off failed for want of the full synthesis; on the same build at 717e6ec: eco-synth, lancers_nlc-eco SIGNOFF PASS (32) with frozen base layers and placement, checks-eco, checks-bad and views passed; flat figures in the slack columns; top 73.844 mW
 retime-01,both,signoff timing,-16.7,-2352.4,3.1,,,,717e6ec,release 1.3 layouts (release-07) timed at 888 and 1776 ps with 1.3 constraints: flat only the tile lanes multiply fails (344 endpoints); broadcasts +54.6 ps; AXI +70.3 ps; latest tile input 668.6 ps and outputs needed 500.2 ps before the edge; top alone fails min_period of the tile view (910.6 ps)
+nlc_tile-13,nlc_tile,signoff,22.8,0,2.4,,,2226.9,999f153,synthesized for 888 ps; routed utilization 59.8% (over 59%); 345 hold buffers (173 from the ECO after routing); working sign-off: 27 passed, record failed (6.042 mW against 5.523)
+lancers_nlc-14,lancers_nlc,route,27.9,0,0.3,90,0,,999f153,on nlc_tile-13; top alone passes; flat hold -1.0 ps at in_data[16] (the flat mean clock arrival 11.3 ps before the top's own at FF); 713 hold buffers
+nlc_tile-14,nlc_tile,route,15.7,0,7.6,,,,5b2063c,synthesized for 913 ps; utilization 58.8%; 142 + 6 hold buffers
+lancers_nlc-15,lancers_nlc,route,29.6,0,9.2,32,0,,5b2063c,on nlc_tile-14; core_clk inputs repaired 15 ps early; every class passes flat (setup +30.3 ps, hold +9.2 ps); 695 + 292 hold buffers
+nlc_tile-15,nlc_tile,route,16.1,0,3.6,,,,,hold margin after the tree 3.5 ps; the ECO after routing pads only failing ends; 136 hold buffers; utilization 58.8%
+nlc_tile-16,nlc_tile,route,15.9,0,4.9,,,,,hold margin after the tree 1 ps; 139 hold buffers; utilization 58.8%
+lancers_nlc-16,lancers_nlc,route,64.0,0,1.1,26,0,,,on nlc_tile-16; hold margins 1 ps after the tree and after routing, inputs 12 ps early; 548 + 2 hold buffers (800 with 5 ps after the tree on nlc_tile-15); flat setup +34.6 ps and hold +1.1 ps in func

@@ -86,11 +86,13 @@ export UNCASE_PORTS = scan_en test_mode
 export REPAIR_CONSTRAINTS = flow/lancers_nlc/port_hold.tcl
 # Margins (ps) on top of the specification's uncertainty. Hold is repaired
 # after the tree on the placement estimate, whose hold slack at the fast
-# corner came within 3.4 ps of extraction's at 95% of the endpoints under
-# 60 ps (release-1.0 layout, run record hold-baseline-1.0); the rest is left to
-# the repair on extracted wires after routing.
+# corner had a median gap of 0.2 ps to extraction's and came within 4.2 ps
+# at 95% of the endpoints under 60 ps (layout of run lancers_nlc-15). The
+# tree's repair keeps 1 ps in hand and leaves the rest to the repair on
+# extracted wires after routing, which pads only the ends that fail: with
+# 5 ps here the top took 800 hold buffers, with 1 ps 550 (run lancers_nlc-16).
 export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 1
 
 # routing
 # Global route repairs nothing: its estimate puts the clock tree's arrivals
@@ -102,10 +104,12 @@ export HOLD_SLACK_MARGIN = 5
 # on the routed top of release 1.2 the flow read +92.9 ps at SS and sign-off
 # +89.9 ps (run lancers_nlc-13), so 10 ps keeps three times that gap. The
 # 40 ps used in release 1.2 doubled the hold buffers on the memory and
-# crossing paths.
+# crossing paths. For hold the flow's extraction read within 0.1 ps of flat
+# sign-off timing at FF (+9.3 against +9.2 ps, run lancers_nlc-15), and with
+# a margin of 5 ps the repair put 292 buffers where two endpoints failed.
 export SKIP_INCREMENTAL_REPAIR = 1
 export ROUTE_SETUP_MARGIN = 10
-export ROUTE_HOLD_MARGIN = 5
+export ROUTE_HOLD_MARGIN = 1
 
 # final report
 export PRE_FINAL_REPORT_TCL = flow/lancers_nlc/final_rc.tcl

@@ -3,7 +3,7 @@
 # registers, timed flat, 11.3 ps before that of the top's own registers at
 # FF, so an input that the top alone holds by 5 ps missed by 1.0 ps flat
 # (in_data[16], run lancers_nlc-14). Repair therefore takes the inputs'
-# data 15 ps earlier than the constraints do.
+# data 12 ps earlier than the constraints do.
 set port_hold_inputs [get_ports {in_* core_rst_n scan_en test_mode scan_in[*]}]
 set port_hold_inputs [delete_from_list $port_hold_inputs [get_ports scan_in[19]]]
-set_input_delay {*}[at_mean_arrival core_clk] -min -15 $port_hold_inputs
+set_input_delay {*}[at_mean_arrival core_clk] -min -12 $port_hold_inputs

@@ -74,11 +74,15 @@ export POST_CTS_TCL = flow/post_cts.tcl
 export UNCASE_PORTS = scan_en
 # Margins (ps) on top of the specification's uncertainty. Hold is repaired
 # after the tree on the placement estimate, whose hold slack at the fast
-# corner came within 5.3 ps of extraction's at 99% of the endpoints under
-# 60 ps (release-1.0 layout, run record hold-baseline-1.0); the rest is left to
-# the repair on extracted wires after routing.
+# corner had a median gap of -0.2 ps to extraction's and came within 3.3 ps
+# at 95% of the endpoints under 60 ps (layout of run nlc_tile-14). The
+# tree's repair keeps 1 ps in hand, as at the top, and leaves the rest to the
+# repair on extracted wires after routing, which pads only the ends that
+# fail. The tile's hold buffers stand on its inputs whatever the margin: the
+# tree's repair put in 142 with 5 ps, 136 with 3.5 ps and 139 with 1 ps
+# (runs nlc_tile-14 to -16).
 export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 1
 
 # routing
 # Global route repairs nothing, since its estimate of the clock tree stands
