@@ -187,10 +187,10 @@ Findings
      - ``CAP_CTRL`` bit 1 starts a capture on the first pair with a training
        flag, which is entry 0, and ``STATUS`` bit 5 shows the wait
        (release 1.3, a metal-only change of release 1.2).
-     - the second part of ``+test=axi`` in the changed sources (every
-       meeting case of the interface), ten planted faults that it fails,
-       and run release-07 (sign-off of the change, with the bench on the
-       final netlist)
+     - the second part of ``+test=axi`` (every meeting case of the
+       interface), ten planted faults that it fails, and runs release-07
+       (sign-off of the change in metal) and release-08 (the change folded
+       into the sources of release 2.0, with the bench on the final netlist)
 
 Speed grade 2.0
 ---------------

@@ -78,33 +78,33 @@ Clock insertion delay
 The chip's clock plan must balance ``core_clk`` and ``reg_clk`` against the
 delays below. Each figure is the mean arrival, from the clock pin, at the
 registers behind the ports of that clock, with propagated clocks and the
-routed parasitics, as measured by the top's sign-off in release 1.1 (run
-release-04).
+routed parasitics, as measured by the top's sign-off in release 2.0 (run
+release-08, from commit 9c5acd0).
 The figures are the same in the modes func, bypass and shift.
 
 ==========  ========  ========  ========
 clock       SS        TT        FF
 ==========  ========  ========  ========
-core_clk    396.1 ps  284.8 ps  221.7 ps
-reg_clk     392.5 ps  275.8 ps  209.1 ps
+core_clk    387.9 ps  277.7 ps  215.0 ps
+reg_clk     368.0 ps  260.5 ps  199.5 ps
 ==========  ========  ========  ========
 
 The latest arrival at any register, taken flat over both levels at SS without
-derates, is 418.6 ps for ``core_clk`` and 400.8 ps for ``reg_clk``, with a
-skew of 43.2 ps and 6.2 ps (run release-04; release 1.0: 420.5 ps and
-371.7 ps). Within a tile, ``core_clk`` reaches the registers behind the
-tile's ports 194.7 ps (SS), 139.3 ps (TT) and 108.4 ps (FF) after the tile's
-own clock pin (run release-04).
+derates, is 410.2 ps for ``core_clk`` and 375.2 ps for ``reg_clk``, with a
+skew of 42.2 ps and 9.0 ps (run release-08, against 418.6 ps and 400.8 ps in
+release 1.1). Within a tile, ``core_clk`` reaches the registers behind the
+tile's ports 187.9 ps (SS), 133.0 ps (TT) and 102.1 ps (FF) after the tile's
+own clock pin (run release-08).
 
 The tile's inputs other than ``scan_in`` must hold for 20 ps after that
 mean arrival; the top meets this against the tile's timing view, and the
-flat check of both levels times it with the routed wires (run release-04).
+flat check of both levels times it with the routed wires (run release-08).
 
 Outline and pins
 ----------------
 
 ``lancers_nlc`` is 314.496 x 209.520 um and ``nlc_tile`` is 51.840 x 77.760
-um in releases 1.1 to 1.3, as the SIZE of their abstracts states (release
+um in releases 1.1 to 2.0, as the SIZE of their abstracts states (release
 1.0: 321.408 x 213.840 um and 53.568 x 77.760 um). The top's abstract blocks
 M1 to M9 over the whole die, so no chip wiring may cross it, and its only
 pins above M5 are the supply straps on M9. The tile's abstract blocks M1 to M6 and
@@ -114,30 +114,31 @@ to M9 grid.
 Signal pins are 0.024 um wide and reach 0.084 um in from the edge, and the
 clock pins 0.192 um. Every pin center lies on a routing track of its layer
 (0.012 + k x 0.048 um from the origin), and no two pins are closer than two
-tracks (0.096 um). Positions in the tables are the pin centers of the
-release 1.3 layouts, measured from the west edge along the north and south
-edges and from the south edge along the west and east edges. The pin placer mixes the groups of one edge, so their
-spans overlap. The pitch given is the smallest spacing within a group, and it
-is exact where the group fills its span without gaps.
+tracks (0.096 um). Positions in the tables are the pin centers of the release
+2.0 layouts (run release-08), measured from the west edge along the north and
+south edges and from the south edge along the west and east edges. The pin
+placer mixes the groups of one edge, so their spans overlap. The pitch given
+is the smallest spacing within a group, and it is exact where the group fills
+its span without gaps.
 
 Pins of ``lancers_nlc``:
 
 ===================================  =====  =====  ========  ========  ==========  =====
 ports                                edge   layer  from um   to um     pitch um    count
 ===================================  =====  =====  ========  ========  ==========  =====
-``in_data``, ``in_train``,           west   M4     98.892    107.532   0.096 min   67
+``in_data``, ``in_train``,           west   M4     98.892    106.764   0.096 min   67
 ``in_valid``
 ``out_data``, ``out_train``,         east   M4     104.268   110.604   0.096       67
 ``out_valid``
-``s_axi_*``                          north  M5     97.260    110.508   0.096       106
+``s_axi_*``                          north  M5     97.260    151.020   0.096 min   106
 ``core_clk``                         north  M5     156.300                         1
 ``reg_clk``                          north  M5     158.220                         1
-``core_rst_n``                       north  M5     108.300                         1
-``reg_rst_n``                        north  M5     86.508                          1
-``scan_en``                          north  M5     297.420                         1
-``test_mode``                        north  M5     257.484                         1
-``scan_in``                          north  M5     55.308    270.060   by chain    20
-``scan_out``                         north  M5     50.700    272.748   by chain    20
+``core_rst_n``                       north  M5     148.428                         1
+``reg_rst_n``                        north  M5     97.164                          1
+``scan_en``                          north  M5     20.652                          1
+``test_mode``                        north  M5     235.980                         1
+``scan_in``                          north  M5     31.020    272.364   by chain    20
+``scan_out``                         north  M5     26.508    263.532   by chain    20
 ===================================  =====  =====  ========  ========  ==========  =====
 
 The input ports lie within the center channel (98.28 to 110.16 um), and the
@@ -150,20 +151,20 @@ Pins of ``nlc_tile``, as placed R0 (the north row of the top places it MX):
 ===================================  =====  =====  ========  ========  ==========  =====
 ports                                edge   layer  from um   to um     pitch um    count
 ===================================  =====  =====  ========  ========  ==========  =====
-``wgt_word``                         north  M5     1.260     48.876    0.096 min   128
-``smp_data``                         north  M5     3.372     33.324    0.096 min   64
-``smp_valid``                        north  M5     17.484                          1
-``tile_id``                          north  M5     17.388    17.676    0.096 min   3
-``wgt_slot``                         north  M5     17.964    18.252    0.096 min   3
-``cfg_*``                            north  M5     16.140    44.268    0.096 min   43
+``wgt_word``                         north  M5     0.972     33.420    0.096 min   128
+``smp_data``                         north  M5     28.428    49.356    0.096 min   64
+``smp_valid``                        north  M5     46.956                          1
+``tile_id``                          north  M5     34.476    36.876    0.672 min   3
+``wgt_slot``                         north  M5     33.708    34.284    0.192 min   3
+``cfg_*``                            north  M5     2.124     39.948    0.096 min   43
 ``core_clk``                         north  M5     25.932                          1
-``core_rst_n``                       north  M5     24.204                          1
-``scan_en``                          north  M5     26.604                          1
-``test_mode``                        north  M5     40.908                          1
-``scan_in[0]``, ``scan_in[1]``       north  M5     25.836    47.148                2
-``cor_data``                         south  M5     28.524    45.420    0.096 min   32
-``cor_valid``                        south  M5     32.076                          1
-``scan_out[0]``, ``scan_out[1]``     south  M5     26.124    49.836                2
+``core_rst_n``                       north  M5     24.876                          1
+``scan_en``                          north  M5     25.260                          1
+``test_mode``                        north  M5     19.980                          1
+``scan_in[0]``, ``scan_in[1]``       north  M5     26.316    49.452                2
+``cor_data``                         south  M5     4.812     14.892    0.096 min   32
+``cor_valid``                        south  M5     44.268                          1
+``scan_out[0]``, ``scan_out[1]``     south  M5     27.180    40.620                2
 ===================================  =====  =====  ========  ========  ==========  =====
 
 Power grid and bumps
@@ -227,48 +228,48 @@ points without drawing on this share.
 ================  ======  ========  ========  ==============  ===============
 level             limit   VDD       VSS       worst rail      run
 ================  ======  ========  ========  ==============  ===============
-nlc_tile          0.3%    0.093%    0.097%    0.097%          release-04
-lancers_nlc       1.7%    1.473%    0.967%    1.473%          release-04
-both levels       2.0%                        1.57%           release-04
+nlc_tile          0.3%    0.096%    0.100%    0.100%          release-08
+lancers_nlc       1.7%    1.541%    1.017%    1.541%          release-08
+both levels       2.0%                        1.64%           release-08
 ================  ======  ========  ========  ==============  ===============
 
-The figures are those of release 1.1, and the last row adds the worst rail of
-each level. The worst point at the top was the delay line (``u_delay/u_ram``)
-on the east edge, at 10.3 mV on VDD.
+The figures are those of release 2.0 (run release-08, from commit 9c5acd0),
+and the last row adds the worst rail of each level. The worst
+point at the top is the delay line (``u_delay/u_ram``) on the east edge, at
+10.8 mV on VDD.
 
 Power
 -----
 
-Power is given for three testbench runs on the final netlists of both
-levels, with the sign-off's parasitics: the workload (valid traffic,
-corrected), bypass, and no valid input, in release 1.1. The standard cells
-of both levels and the memories' Liberty figures come from the activity of
-each run (run release-04). The memories' Liberty is that of the kit's
+Power is given for three testbench runs on the final netlists of both levels,
+with the sign-off's parasitics: the workload (valid traffic, corrected),
+bypass, and no valid input, in release 2.0. The standard cells of both levels
+and the memories' Liberty figures come from the activity of each run (run
+release-08, from commit 9c5acd0). The memories' Liberty is that of the kit's
 abstract memories, which give a fixed energy per clock edge and a fixed
-leakage rather than characterized figures. Sign-off adds a fixed allowance for the draw that this
-Liberty leaves out, 2.0 mW for each 256x128 macro and 0.9 mW for the 64x64
-register file, 6.9 mW in all. The allowance follows neither activity nor
-corner, so it is the same in every row.
+leakage rather than characterized figures. Sign-off adds a fixed allowance for
+the draw that this Liberty leaves out, 2.0 mW for each 256x128 macro and
+0.9 mW for the 64x64 register file, 6.9 mW in all. The allowance follows neither
+activity nor corner, so it is the same in every row.
 
 =================  ======  ==============  ================  ================  ========
 run                corner  standard cells  memories,         memories,         total
                            mW              Liberty mW        allowance mW      mW
 =================  ======  ==============  ================  ================  ========
-workload           TT      67.149          15.144            6.9               89.193
-workload           SS      54.835          15.143            6.9               76.878
-bypass             TT      3.314           14.848            6.9               25.062
-bypass             SS      3.588           14.848            6.9               25.336
-no valid input     TT      5.833           14.822            6.9               27.555
-no valid input     SS      5.586           14.822            6.9               27.308
+workload           TT      72.552          16.005            6.9               95.457
+workload           SS      60.737          16.004            6.9               83.641
+bypass             TT      3.632           15.691            6.9               26.223
+bypass             SS      4.462           15.691            6.9               27.053
+no valid input     TT      6.365           15.675            6.9               28.940
+no valid input     SS      6.662           15.675            6.9               29.237
 =================  ======  ==============  ================  ================  ========
 
-Release 1.0 drew 68.585 mW (TT) and 56.073 mW (SS) in the standard cells for
-the workload. The top's sign-off gives 73.89 mW at TT for the workload (run
-release-04; 74.92 mW in release 1.0). It counts each tile at the 5.521 mW of
-the tile's sign-off (run release-04; 5.602 mW in release 1.0), which runs the
-tile's own testbench, so its total differs from the flat figures above.
-Activity comes from simulation without cell delays, so glitch power is left
-out of every figure.
+The top's sign-off gives 78.899 mW at TT for the workload at 1.125 GHz (run
+release-08), against 73.844 mW at 1.0625 GHz in release 1.3, which is 0.9%
+more energy per symbol. It counts each tile at the 6.004 mW of the
+tile's sign-off (run release-08), which runs the tile's own testbench, so its
+total differs from the flat figures above. Activity comes from simulation
+without cell delays, so glitch power is left out of every figure.
 
 Scan
 ----
@@ -286,35 +287,34 @@ brought straight to the top's ports. Chains 16 to 18 hold the top's
 one clock domain. Once the clock tree is built, each chain visits its flops
 leaf by leaf of the tree, keeping its first and last flop. The lengths, in
 flops per chain, are those that the floorplan check traced on the final
-layouts of release 1.3:
+layouts of release 2.0 (run release-08, from commit 9c5acd0):
 
 ======  ============  ========  =====  ================  ================
 chain   flops of      clock     flops  scan_in x um      scan_out x um
 ======  ============  ========  =====  ================  ================
-0, 1    ``u_tile_0``  core_clk  1,122  62.124, 83.436    62.412, 86.124
-2, 3    ``u_tile_1``  core_clk  1,122  124.236, 145.548  124.524, 148.236
-4, 5    ``u_tile_2``  core_clk  1,122  186.444, 207.756  186.732, 210.444
-6, 7    ``u_tile_3``  core_clk  1,122  248.652, 269.964  248.940, 272.652
-8, 9    ``u_tile_4``  core_clk  1,122  62.028, 83.340    62.316, 86.028
-10, 11  ``u_tile_5``  core_clk  1,122  124.332, 145.644  124.620, 148.332
-12, 13  ``u_tile_6``  core_clk  1,122  186.540, 207.852  186.828, 210.540
-14, 15  ``u_tile_7``  core_clk  1,122  248.748, 270.060  249.036, 272.748
-16      top           core_clk  701    55.308            50.700
-17      top           core_clk  701    79.596            107.340
-18      top           core_clk  699    199.308           200.460
-19      top           reg_clk   245    102.636           67.980
+0, 1    ``u_tile_0``  core_clk  1,122  62.604, 85.740    63.468, 76.812
+2, 3    ``u_tile_1``  core_clk  1,122  124.716, 147.852  125.580, 139.116
+4, 5    ``u_tile_2``  core_clk  1,122  186.924, 210.060  187.788, 201.228
+6, 7    ``u_tile_3``  core_clk  1,122  249.132, 272.268  249.996, 263.436
+8, 9    ``u_tile_4``  core_clk  1,122  62.508, 85.644    63.372, 76.908
+10, 11  ``u_tile_5``  core_clk  1,122  124.812, 147.948  125.676, 139.020
+12, 13  ``u_tile_6``  core_clk  1,122  187.020, 210.156  187.884, 201.324
+14, 15  ``u_tile_7``  core_clk  1,122  249.228, 272.364  250.092, 263.532
+16      top           core_clk  701    31.020            26.508
+17      top           core_clk  701    148.524           161.772
+18      top           core_clk  700    202.284           219.372
+19      top           reg_clk   246    104.460           75.756
 ======  ============  ========  =====  ================  ================
 
-The chains hold 20,298 flops, 2,244 in each tile and 2,346 at the top,
-the spare flops among them (release 1.2; the floorplan check on the placed
-layouts of run release-07). Every
-scan flop is an SDFH, whose only output is QN, and the next flop's scan input
-takes it, so each flop inverts the bit it passes on. A bit that leaves a chain
-has been inverted once for every flop it passed, and the test program must
-expect it. In release 1.3, with 1,122 flops each, the tiles' chains pass a bit
-on unchanged, and the top's chains 16 to 19, of odd length, invert it. No
-chain has a lockup latch. A pattern shifted through every chain of the final netlists came
-out as expected (release 1.3, run release-07).
+The chains hold 20,300 flops, 2,244 in each tile and 2,348 at the top, the
+spare flops among them. Every scan flop is an SDFH, whose only output is QN,
+and the next flop's scan input takes it, so each flop inverts the bit it
+passes on. A bit that leaves a chain has been inverted once for every flop it
+passed, and the test program must expect it. In release 2.0 the tiles' chains
+and the top's chains 18 and 19, all of even length, pass a bit on unchanged,
+and the top's chains 16 and 17, of odd length, invert it. No chain has a
+lockup latch. A pattern shifted through every chain of the final netlists came
+out as expected (release 2.0, run release-08).
 
 Spare cells
 -----------

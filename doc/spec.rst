@@ -495,10 +495,11 @@ don't-touch, so no repair resizes or removes them. The groups are kept to
 about 1% of each level's cells, because larger ones took the tile past its
 utilization target.
 
-Release 1.3 changes the capture buffer in metal alone, on the routed top of
-release 1.2 with its tile unchanged: it takes 29 of the top's spares, two of
+Release 1.3 changed the capture buffer in metal alone, on the routed top of
+release 1.2 with its tile unchanged: it took 29 of the top's spares, two of
 them flops, in the register, feeder, collector and capture groups (the
-integration notes, section *Metal-only changes*).
+integration notes, section *Metal-only changes*). Release 2.0 has that change
+in its RTL, and its layouts place the groups anew, all of them free.
 
 Floorplan
 ---------
@@ -538,7 +539,9 @@ hold at its causes, and its first layout on the old outline held 2,190 um2,
 which at 58% asks for 3,776 um2 of core: the outline was set again at
 51.840 x 77.760 um (4,031 um2, with 3,756 um2 of core), which the routed
 tile fills to 58.5% with 2,196 um2 (runs nlc_tile-10 and release-04). The register file and the lanes gave no congestion in
-either outline.
+either outline. Release 2.0 keeps that outline at 888 ps: its tile, built
+for 913 ps and closed by threshold voltage, fills it to 58.8% with 2,208 um2
+of cells and taps (run release-08).
 
 The top takes its width from the tiles and the side strips, each of which
 holds a bank or the delay line and the capture buffer, their 2 um halos and

@@ -23,18 +23,19 @@ about 3 s together in Verilator. Every run that passes samples gives a
 latency of 28 cycles, and the workload run gives 2,000 symbols per 1,000
 cycles.
 
-Release 1.3 changes the sources by the patch in ``eco/``, which make
-applies to a copy. Its model, vectors and testbench add a second part to the
-``axi`` run (cycles 2,500 to 7,400): a start on a training pair with the
+The capture on a training pair, added in release 1.3 as a patch to a copy
+of the sources and folded into them in release 2.0, is tested by a second
+part of the ``axi`` run (cycles 2,500 to 7,400): a start on a training pair with the
 flag on the first sample only and on the second only, flagged pairs before
 the window and flagged invalid pairs passed over, ``CAP_INDEX`` while the
 capture waits, a plain start and a start on a training pair while a capture
 waits and while one runs, no training pair for about 700 valid pairs, bypass
 toggled while waiting, a core reset and a register reset while waiting, and
 entry 0 staged and read back for every capture. The run count stays at
-twelve, the most that sign-off takes. Ten faults planted in the changed
-capture logic (``tests/cases/faults`` in the changed sources) each fail the
-``axi`` run, and the change's sign-off configuration runs them.
+twelve, the most that sign-off takes. Ten faults planted in the capture
+logic (``tests/cases/faults``) each fail the ``axi`` run, and the top's
+sign-off configuration runs them. The testbench is that of release 1.3,
+unchanged in release 2.0.
 
 The tile is tested where it stands: its sign-off configuration names the
 same bench with the instance ``dut.u_tile_0``, and all eight copies are
@@ -97,10 +98,7 @@ Known weaknesses
 * The bench does not compare ``scan_out``, which the RTL ties to 0 while a
   netlist carries the chains on it; the scan shift check covers the chains.
 * The response to a ``PWL`` or ``CAP_INDEX`` write is checked against a
-  bound, because the interface leaves its exact cycle open. In the frozen
-  sources of release 1.2 the model allows 8 ``reg_clk`` cycles after the
-  handshake for both, so a ``CAP_INDEX`` response later than the 4 cycles of
-  the interface would pass there. The changed sources of release 1.3
-  (``eco/capture_train.patch``) hold ``CAP_INDEX`` to 4 cycles in the model
-  and in the testbench, which fails the fault ``late_staging`` (a response in
-  the fifth cycle) in ``make bench-bad``; ``PWL`` keeps its 8.
+  bound, because the interface leaves its exact cycle open. The model and
+  the testbench hold ``CAP_INDEX`` to the 4 cycles of the interface, which
+  fails the fault ``late_staging`` (a response in the fifth cycle) in
+  ``make bench-bad``, and ``PWL`` to 8.

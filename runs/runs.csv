@@ -46,3 +46,4 @@ lancers_nlc-15,lancers_nlc,route,29.6,0,9.2,32,0,,5b2063c,on nlc_tile-14; core_c
 nlc_tile-15,nlc_tile,route,16.1,0,3.6,,,,,hold margin after the tree 3.5 ps; the ECO after routing pads only failing ends; 136 hold buffers; utilization 58.8%
 nlc_tile-16,nlc_tile,route,15.9,0,4.9,,,,,hold margin after the tree 1 ps; 139 hold buffers; utilization 58.8%
 lancers_nlc-16,lancers_nlc,route,64.0,0,1.1,26,0,,,on nlc_tile-16; hold margins 1 ps after the tree and after routing, inputs 12 ps early; 548 + 2 hold buffers (800 with 5 ps after the tree on nlc_tile-15); flat setup +34.6 ps and hold +1.1 ps in func
+release-08,both,signoff,34.6,0,1.1,26,0,,9c5acd0,make signoff --record on a clean clone of 9c5acd0 with an empty build: SIGNOFF PASS nlc_tile (27) and lancers_nlc (30); own checks and bad inputs passed; views built; 61 minutes; then make signoff --release on the same build at 87fdd4b: no stage rebuilt; SIGNOFF PASS nlc_tile (28) and lancers_nlc (31) with the record compared; flat figures in the slack columns; top 78.899 mW; tile 139 and top 551 hold buffers
