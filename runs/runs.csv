@@ -19,7 +19,7 @@ nlc_tile-08,nlc_tile,route,29.0,0,8.4,0,0,2258,c5d7870,outline 53.568 x 77.760 u
 nlc_tile-09,nlc_tile,signoff,34.1,0,8.7,0,0,2233,c5d7870,SIGNOFF FAIL on record only (die and core area moved); every other check passed; IR 0.09%; 5.60 mW; latency 195 ps; skew 19.6 ps
 lancers_nlc-09,lancers_nlc,route,6.3,0,12.4,0,0,1716,c5d7870,die 321.408 x 213.840 um; at global route -9.8 ps after hold repair put in 2584 buffers (feeder broadcast to u_tile_0) with tracks over the adjusted capacity on 3775 edges; flow extraction after the ECO +6.3 ps; 12259 cells; SLVT 1.0%; no router markers
 lancers_nlc-10,lancers_nlc,signoff,14.6,0,12.0,0,0,1716,c5d7870,SIGNOFF FAIL on levels only (the tile report of nlc_tile-09 said FAIL); 28 checks passed; die 68730 um2; IR 1.58% of 1.7%; latency 390 ps; skew 37 ps; 74.9 mW
-checks-02,both,own checks,13.6,0,8.7,,,,54423e0,flat over both levels at SS and FF in every mode; insertion 420.5 ps; skew 43.3 ps; rf_read +237.6 ps; idle 8.5% and bypass 5.0% at TT, 10.0% and 6.6% at SS; IR sum 1.67%
+checks-02,both,own checks,13.6,0,8.7,,,,54423e0,flat over both levels at SS and FF in every mode; insertion 420.5 ps; skew 43.3 ps; rf_read +237.6 ps; idle 8.5% and bypass 5.0% at TT; 10.0% and 6.6% at SS; IR sum 1.67%
 release-01,both,signoff,,,,,,,1021ae4,make signoff on a clean clone with --release --record; SIGNOFF ERROR at the tile after its layout (the command records and applies the release bars only in runs of their own); 2 minutes
 release-02,both,signoff,13.6,0,8.7,0,0,,f27d2ec,make signoff --record on a clean clone with an empty build; SIGNOFF PASS nlc_tile (27) and lancers_nlc (29); every own check and bad input; views built; 76.6 minutes; flat figures in the slack columns
 release-03,both,signoff,14.6,0,8.7,0,0,,85eb26c,worst slack of the two levels; signoff --release at both levels on the build of release-02: SIGNOFF PASS nlc_tile (28) and lancers_nlc (30) with record compared; 52 minutes
@@ -36,14 +36,14 @@ lancers_nlc-13,lancers_nlc,signoff,89.9,0,3.1,109,,1475.6,45051a4,100 spares in 
 release-06,both,signoff,36.3,0,3.9,109,0,,67ca76e,make signoff --release on a clean clone with an empty build: SIGNOFF PASS nlc_tile (28) and lancers_nlc (30) with the record compared; own checks then stopped on the power-source check (configuration moved); passed on the same build at 6969f98 with checks-bad and views; flat figures in the slack columns
 lancers_nlc_eco-01,lancers_nlc,eco signoff,74.7,0,3.1,,,1475.6,173e3b2,metal-only change on release 1.2's top: 29 spares (27 gates and 2 flops renamed to their registers); working sign-off with --record without the decks: 28 passed with frozen base layers and placement; 10 planted faults caught; 73.844 mW
 ci-dry-4,both,ci,,,,,,,cf6dcc6,.ci/run on a clean clone: failed in check-floorplan-tile after 14 minutes; the placed tile stood at 58.0% against a bound of 58%
-ci-dry-5,both,ci,,,,,,,5e98ee8,.ci/run on a clean clone: make ci passed in 18 minutes, with the function checks of the changed sources
-release-07,both,signoff,36.3,0,2.7,,0,,717e6ec,make signoff --release on a clean clone of 173e3b2 with an empty build: nlc_tile SIGNOFF PASS (28); tile and start streams equal release 1.2's; the change's sign-off failed for want of the full synthesis; on the same build at 717e6ec: eco-synth, lancers_nlc-eco SIGNOFF PASS (32) with frozen base layers and placement, checks-eco, checks-bad and views passed; flat figures in the slack columns; top 73.844 mW
+ci-dry-5,both,ci,,,,,,,5e98ee8,.ci/run on a clean clone: make ci passed in 18 minutes; with the function checks of the changed sources
+release-07,both,signoff,36.3,0,2.7,,0,,717e6ec,make signoff --release on a clean clone of 173e3b2 with an empty build: nlc_tile SIGNOFF PASS (28); tile and start streams equal release 1.2's; the change's sign-off failed for want of the full synthesis; on the same build at 717e6ec: eco-synth; lancers_nlc-eco SIGNOFF PASS (32) with frozen base layers and placement; checks-eco; checks-bad and views passed; flat figures in the slack columns; top 73.844 mW
 retime-01,both,signoff timing,-16.7,-2352.4,3.1,,,,717e6ec,release 1.3 layouts (release-07) timed at 888 and 1776 ps with 1.3 constraints: flat only the tile lanes multiply fails (344 endpoints); broadcasts +54.6 ps; AXI +70.3 ps; latest tile input 668.6 ps and outputs needed 500.2 ps before the edge; top alone fails min_period of the tile view (910.6 ps)
-nlc_tile-13,nlc_tile,signoff,22.8,0,2.4,,,2226.9,999f153,synthesized for 888 ps; routed utilization 59.8% (over 59%); 345 hold buffers (173 from the ECO after routing); working sign-off: 27 passed, record failed (6.042 mW against 5.523)
+nlc_tile-13,nlc_tile,signoff,22.8,0,2.4,,,2226.9,999f153,synthesized for 888 ps; routed utilization 59.8% (over 59%); 345 hold buffers (173 from the ECO after routing); working sign-off: 27 passed; record failed (6.042 mW against 5.523)
 lancers_nlc-14,lancers_nlc,route,27.9,0,0.3,90,0,,999f153,on nlc_tile-13; top alone passes; flat hold -1.0 ps at in_data[16] (the flat mean clock arrival 11.3 ps before the top's own at FF); 713 hold buffers
 nlc_tile-14,nlc_tile,route,15.7,0,7.6,,,,5b2063c,synthesized for 913 ps; utilization 58.8%; 142 + 6 hold buffers
-lancers_nlc-15,lancers_nlc,route,29.6,0,9.2,32,0,,5b2063c,on nlc_tile-14; core_clk inputs repaired 15 ps early; every class passes flat (setup +30.3 ps, hold +9.2 ps); 695 + 292 hold buffers
-nlc_tile-15,nlc_tile,route,16.1,0,3.6,,,,,hold margin after the tree 3.5 ps; the ECO after routing pads only failing ends; 136 hold buffers; utilization 58.8%
-nlc_tile-16,nlc_tile,route,15.9,0,4.9,,,,,hold margin after the tree 1 ps; 139 hold buffers; utilization 58.8%
-lancers_nlc-16,lancers_nlc,route,64.0,0,1.1,26,0,,,on nlc_tile-16; hold margins 1 ps after the tree and after routing, inputs 12 ps early; 548 + 2 hold buffers (800 with 5 ps after the tree on nlc_tile-15); flat setup +34.6 ps and hold +1.1 ps in func
+lancers_nlc-15,lancers_nlc,route,29.6,0,9.2,32,0,,5b2063c,on nlc_tile-14; core_clk inputs repaired 15 ps early; every class passes flat (setup +30.3 ps; hold +9.2 ps); 695 + 292 hold buffers
+nlc_tile-15,nlc_tile,route,16.1,0,3.6,,,,,working build between 5b2063c and 23720d6; hold margin after the tree 3.5 ps; the ECO after routing pads only failing ends; 136 hold buffers; utilization 58.8%
+nlc_tile-16,nlc_tile,route,15.9,0,4.9,,,,23720d6,hold margin after the tree 1 ps; 139 hold buffers; utilization 58.8%
+lancers_nlc-16,lancers_nlc,route,64.0,0,1.1,26,0,,23720d6,on nlc_tile-16; hold margins 1 ps after the tree and after routing; inputs 12 ps early; 548 + 2 hold buffers (800 with 5 ps after the tree on nlc_tile-15); flat setup +34.6 ps and hold +1.1 ps in func
 release-08,both,signoff,34.6,0,1.1,26,0,,9c5acd0,make signoff --record on a clean clone of 9c5acd0 with an empty build: SIGNOFF PASS nlc_tile (27) and lancers_nlc (30); own checks and bad inputs passed; views built; 61 minutes; then make signoff --release on the same build at 87fdd4b: no stage rebuilt; SIGNOFF PASS nlc_tile (28) and lancers_nlc (31) with the record compared; flat figures in the slack columns; top 78.899 mW; tile 139 and top 551 hold buffers
