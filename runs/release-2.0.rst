@@ -15,6 +15,14 @@ continuation: SIGNOFF PASS at both levels with the record compared (tile 28
 checks, top 31), then every own check, every check on its bad input and the
 hand-off views.
 
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS nlc_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   PASS  faults       10 of 10 items passed, 195 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS lancers_nlc: 31 passed; not applicable: frozen, antenna, rebuilt
+
 The digests of release-08's tile and top streams, without their dates, are
 in ``release-2.0-nlc_tile-gds.txt`` and ``release-2.0-lancers_nlc-gds.txt``,
 the start that a later change in metal alone must equal. A second build of
