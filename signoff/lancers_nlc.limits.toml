@@ -87,3 +87,10 @@ max = 0
 [[goal]]
 figure = "die_area_um2"
 max = 68900
+
+# power recovery of release 2.1: workload power at TT, the tiles included,
+# at least 10% under release 2.0's 78.899 mW (run release-08)
+
+[[goal]]
+figure = "power_mw"
+max = 71.0

@@ -35,3 +35,10 @@ uncertainty_ns = [0.008, 0.028]
 [[goal]]
 figure = "die_area_um2"
 max = 4166
+
+# power recovery of release 2.1: workload power at TT at least 8% under
+# release 2.0's 6.004 mW (run release-08)
+
+[[goal]]
+figure = "power_mw"
+max = 5.52
