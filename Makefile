@@ -17,7 +17,7 @@ design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(op
 RTL := $(call design_files,design.json)
 MEMORY_MODELS := rtl/models/fakeram_256x128.v rtl/models/fakeregfile_64x64.v
 CELL_MODELS := tb/cells/ICGx2_ASAP7_75t_R.v
-BENCH_CHECKS := tb/nlc_rf_checks.sv
+BENCH_CHECKS := tb/nlc_rf_checks.sv rtl/checks/nlc_memory_gate_checks.sv
 
 all: views
 

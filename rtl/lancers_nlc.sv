@@ -206,6 +206,7 @@ module lancers_nlc (
     .core_reset_n       (core_reset_n),
     .reg_reset_n        (reg_reset_n),
     .reg_in_reset       (reg_in_reset),
+    .test_mode          (test_mode),
     .need_recent        (need_recent),
     .branch_enable      (branch_enable),
     .pair_slot          (pair_slot),
@@ -445,6 +446,7 @@ module lancers_nlc (
   nlc_delay u_delay (
     .core_clk     (core_clk),
     .core_reset_n (core_reset_n),
+    .test_mode    (test_mode),
     .pair_valid   (pair_valid),
     .pair_train   (pair_train),
     .pair_data    (pair_data),
@@ -459,6 +461,7 @@ module lancers_nlc (
     .stage_clk       (stage_clk),
     .core_reset_n    (core_reset_n),
     .reg_reset_n     (reg_reset_n),
+    .test_mode       (test_mode),
     .reg_edge        (reg_edge),
     .capture_start   (capture_start),
     .capture_train   (capture_train),

@@ -2,6 +2,7 @@ module nlc_accumulator #(
   parameter int LANES = 8
 ) (
   input  logic                   clk,
+  input  logic                   correction_clk,
   input  logic                   reset_n,
   input  logic                   sum_start,
   input  logic [LANES-1:0][14:0] product_real,
@@ -59,11 +60,13 @@ module nlc_accumulator #(
     assign neuron_imag[neuron] = imag_q;
 
     // correction sum
-    always_ff @(posedge clk) begin
+    // It takes the clock of its phase (sum_start), which runs only in the
+    // cycle of the strobe and through the reset.
+    always_ff @(posedge correction_clk) begin
       if (!reset_n) begin
         correction_real_q <= '0;
         correction_imag_q <= '0;
-      end else if (sum_start) begin
+      end else begin
         correction_real_q <= 16'($signed(product_real[BASE])) + 16'($signed(product_real[BASE + 1]));
         correction_imag_q <= 16'($signed(product_imag[BASE])) + 16'($signed(product_imag[BASE + 1]));
       end

@@ -1,11 +1,10 @@
 module nlc_act (
-  input  logic              clk,
+  input  logic              hidden_clk,
+  input  logic              square_clk,
+  input  logic              lookup_clk,
+  input  logic              gain_clk,
+  input  logic              product_clk,
   input  logic              reset_n,
-  input  logic              hidden_load,
-  input  logic              square_load,
-  input  logic              lookup_load,
-  input  logic              gain_load,
-  input  logic              product_load,
   input  logic [1:0][19:0]  neuron_real,
   input  logic [1:0][19:0]  neuron_imag,
   input  logic [3:0]        shift_hidden,
@@ -16,6 +15,8 @@ module nlc_act (
 
   // Every stage register loads once per group and holds for four cycles,
   // so the product stage still finds the hidden value of its own group.
+  // Each stage takes the clock of its phase, which runs only in the cycle of
+  // its load strobe and through the reset.
   for (genvar neuron = 0; neuron < 2; neuron++) begin : neuron_path
     logic [5:0]         hidden_real;
     logic [5:0]         hidden_imag;
@@ -55,11 +56,11 @@ module nlc_act (
       .rounded (hidden_imag)
     );
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge hidden_clk) begin
       if (!reset_n) begin
         hidden_real_q <= '0;
         hidden_imag_q <= '0;
-      end else if (hidden_load) begin
+      end else begin
         hidden_real_q <= hidden_real;
         hidden_imag_q <= hidden_imag;
       end
@@ -70,11 +71,11 @@ module nlc_act (
     assign square_imag = hidden_imag_q * hidden_imag_q;
     assign power = square_real + square_imag;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge square_clk) begin
       if (!reset_n) begin
         segment_q <= '0;
         remainder_q <= '0;
-      end else if (square_load) begin
+      end else begin
         segment_q <= power[11] ? 4'd15 : power[10:7];
         remainder_q <= {power[11], power[6:0]};
       end
@@ -83,11 +84,11 @@ module nlc_act (
     // table lookup
     assign entry = table_entries[segment_q];
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge lookup_clk) begin
       if (!reset_n) begin
         offset_q <= '0;
         slope_q <= '0;
-      end else if (lookup_load) begin
+      end else begin
         offset_q <= entry[11:0];
         slope_q <= entry[23:12];
       end
@@ -96,20 +97,20 @@ module nlc_act (
     // gain
     assign slope_part = slope_q * $signed({1'b0, remainder_q});
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge gain_clk) begin
       if (!reset_n) begin
         gain_q <= '0;
-      end else if (gain_load) begin
+      end else begin
         gain_q <= {offset_q[11], offset_q, 7'd0} + slope_part;
       end
     end
 
     // activated product
-    always_ff @(posedge clk) begin
+    always_ff @(posedge product_clk) begin
       if (!reset_n) begin
         product_real_q <= '0;
         product_imag_q <= '0;
-      end else if (product_load) begin
+      end else begin
         product_real_q <= hidden_real_q * gain_q;
         product_imag_q <= hidden_imag_q * gain_q;
       end

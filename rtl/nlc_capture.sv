@@ -4,6 +4,7 @@ module nlc_capture (
   input  logic         stage_clk,
   input  logic         core_reset_n,
   input  logic         reg_reset_n,
+  input  logic         test_mode,
   input  logic         reg_edge,
   input  logic         capture_start,
   input  logic         capture_train,
@@ -30,6 +31,7 @@ module nlc_capture (
   logic         read_done;
   logic [63:0]  input_pair;
   logic [127:0] read_data;
+  logic         clock_enable;
 
   // start pulse
   // A capture started on a training pair waits, storing nothing, until a
@@ -85,8 +87,16 @@ module nlc_capture (
   always_ff @(posedge capture_clk)
     input_pair <= raw_data;
 
+  // buffer clock
+  // It runs through a capture, from the cycle after its start (two before
+  // its first write) to its last write, while a staging read is requested,
+  // and in the cycles of each access.
+  assign clock_enable = capture_active || write || stage_pending || stage_read;
+
   nlc_sram_256x128 u_ram (
     .clk          (core_clk),
+    .clock_enable (clock_enable),
+    .test_enable  (test_mode),
     .chip_enable  (write || stage_read),
     .write_enable (write),
     .address      (address),

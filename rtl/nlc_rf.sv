@@ -2,7 +2,9 @@ module nlc_rf #(
   parameter int LANES = 8
 ) (
   input  logic                   clk,
+  input  logic                   hidden_clk,
   input  logic                   reset_n,
+  input  logic                   test_mode,
   input  logic                   pair_live,
   input  logic [2:0]             ring_pointer,
   input  logic [63:0]            pair,
@@ -33,18 +35,39 @@ module nlc_rf #(
   end
 
   // ring and hidden entry
-  always_ff @(posedge clk) begin
+  // A pair that is not live is written as zero, so a ring left over from
+  // bypass never reaches a live window after the tile clock stopped. The two
+  // entries of each pointer value take a clock of their own, which runs in
+  // the cycle that writes them and through the reset. The hidden entry takes
+  // the clock of its write phase (hidden_write) from the control.
+  for (genvar pointer = 0; pointer < 8; pointer++) begin : ring
+    logic             entry_clk;
+    logic [1:0][23:0] entry_q;
+
+    nlc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (ring_pointer == 3'(pointer) || !reset_n),
+      .test_enable (test_mode),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (!reset_n) begin
+        entry_q <= '0;
+      end else begin
+        entry_q[0] <= pair_live ? component[3:0] : '0;
+        entry_q[1] <= pair_live ? component[7:4] : '0;
+      end
+    end
+
+    assign ring_q[2*pointer +: 2] = entry_q;
+  end
+
+  always_ff @(posedge hidden_clk) begin
     if (!reset_n) begin
-      ring_q <= '0;
       hidden_q <= '0;
     end else begin
-      // A pair that is not live is written as zero, so a ring left over from
-      // bypass never reaches a live window after the tile clock stopped.
-      ring_q[{ring_pointer, 1'b0}] <= pair_live ? component[3:0] : '0;
-      ring_q[{ring_pointer, 1'b1}] <= pair_live ? component[7:4] : '0;
-      if (hidden_write) begin
-        hidden_q <= hidden_data;
-      end
+      hidden_q <= hidden_data;
     end
   end
 

@@ -43,13 +43,9 @@ module nlc_tile #(
   logic [LANES/2-1:0]     read_hidden;
   logic [LANES-1:0][11:0] read_data;
   logic                   sum_start;
-  logic                   hidden_load;
-  logic                   square_load;
-  logic                   lookup_load;
-  logic                   gain_load;
-  logic                   product_load;
   logic                   hidden_write;
   logic                   output_load;
+  logic [3:0]             phase_clk;
   logic [3:0]             shift_hidden;
   logic [4:0]             shift_act;
   logic [3:0]             shift_out;
@@ -103,24 +99,22 @@ module nlc_tile #(
     .read_address        (read_address),
     .read_hidden         (read_hidden),
     .sum_start           (sum_start),
-    .hidden_load         (hidden_load),
-    .square_load         (square_load),
-    .lookup_load         (lookup_load),
-    .gain_load           (gain_load),
-    .product_load        (product_load),
     .hidden_write        (hidden_write),
     .output_load         (output_load),
     .shift_hidden        (shift_hidden),
     .shift_act           (shift_act),
     .shift_out           (shift_out),
-    .table_entries       (table_entries)
+    .table_entries       (table_entries),
+    .phase_clk           (phase_clk)
   );
 
   nlc_rf #(
     .LANES (LANES)
   ) u_rf (
     .clk          (core_clk),
+    .hidden_clk   (phase_clk[2]),
     .reset_n      (reset_n_q),
+    .test_mode    (test_mode),
     .pair_live   (pair_live),
     .ring_pointer (ring_pointer),
     .pair         (smp_data_q),
@@ -145,7 +139,8 @@ module nlc_tile #(
   nlc_accumulator #(
     .LANES (LANES)
   ) u_accumulator (
-    .clk          (core_clk),
+    .clk            (core_clk),
+    .correction_clk (phase_clk[1]),
     .reset_n      (reset_n_q),
     .sum_start    (sum_start),
     .product_real (product_real),
@@ -156,14 +151,14 @@ module nlc_tile #(
     .correction   (correction)
   );
 
+  // the stages of the activation, each on the clock of its phase
   nlc_act u_act (
-    .clk           (core_clk),
+    .hidden_clk    (phase_clk[1]),
+    .square_clk    (phase_clk[2]),
+    .lookup_clk    (phase_clk[3]),
+    .gain_clk      (phase_clk[0]),
+    .product_clk   (phase_clk[1]),
     .reset_n       (reset_n_q),
-    .hidden_load   (hidden_load),
-    .square_load   (square_load),
-    .lookup_load   (lookup_load),
-    .gain_load     (gain_load),
-    .product_load  (product_load),
     .neuron_real   (neuron_real),
     .neuron_imag   (neuron_imag),
     .shift_hidden  (shift_hidden),
@@ -173,15 +168,21 @@ module nlc_tile #(
   );
 
   // output registers
+  // The correction loads on the clock of its phase (output_load), which runs
+  // only in the cycle of the strobe and through the reset.
   always_ff @(posedge core_clk) begin
     if (!reset_n_q) begin
       cor_valid_q <= 1'b0;
-      cor_data_q <= '0;
     end else begin
       cor_valid_q <= output_load;
-      if (output_load) begin
-        cor_data_q <= correction;
-      end
+    end
+  end
+
+  always_ff @(posedge phase_clk[2]) begin
+    if (!reset_n_q) begin
+      cor_data_q <= '0;
+    end else begin
+      cor_data_q <= correction;
     end
   end
 

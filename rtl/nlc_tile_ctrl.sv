@@ -19,17 +19,13 @@ module nlc_tile_ctrl #(
   output logic [LANES-1:0][3:0]  read_address,
   output logic [LANES/2-1:0]     read_hidden,
   output logic                   sum_start,
-  output logic                   hidden_load,
-  output logic                   square_load,
-  output logic                   lookup_load,
-  output logic                   gain_load,
-  output logic                   product_load,
   output logic                   hidden_write,
   output logic                   output_load,
   output logic [3:0]             shift_hidden,
   output logic [4:0]             shift_act,
   output logic [3:0]             shift_out,
-  output logic [15:0][23:0]      table_entries
+  output logic [15:0][23:0]      table_entries,
+  output logic [3:0]             phase_clk
 );
 
   logic [2:0]  read_slot;
@@ -67,14 +63,24 @@ module nlc_tile_ctrl #(
   end
 
   // stage strobes
+  // The stages that load once in four cycles take the phase clocks below.
   assign sum_start = slot[1:0] == 2'd1;
-  assign hidden_load = slot[1:0] == 2'd1;
-  assign square_load = slot[1:0] == 2'd2;
-  assign lookup_load = slot[1:0] == 2'd3;
-  assign gain_load = slot[1:0] == 2'd0;
-  assign product_load = slot[1:0] == 2'd1;
   assign hidden_write = slot[1:0] == 2'd2;
   assign output_load = slot[1:0] == 2'd2;
+
+  // phase clocks
+  // The stages that load once in four cycles take the clock of their phase,
+  // which runs in the cycle of their strobe and through the reset, so that
+  // they hold without feedback multiplexers. Phase k runs where slot[1:0] is
+  // k; the enable comes from the slot and reset registers of the tile.
+  for (genvar phase = 0; phase < 4; phase++) begin : phase_gate
+    nlc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (slot[1:0] == 2'(phase) || !reset_n),
+      .test_enable (test_mode),
+      .gated_clk   (phase_clk[phase])
+    );
+  end
 
   // switch marker, bit k set k cycles after the switch word
   always_ff @(posedge clk) begin

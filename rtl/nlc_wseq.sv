@@ -4,6 +4,7 @@ module nlc_wseq (
   input  logic         core_reset_n,
   input  logic         reg_reset_n,
   input  logic         reg_in_reset,
+  input  logic         test_mode,
   input  logic         need_recent,
   input  logic         branch_enable,
   input  logic [2:0]   pair_slot,
@@ -49,6 +50,9 @@ module nlc_wseq (
   logic         macro_bank;
   logic [2:0]   macro_slot;
   logic         macro_switch;
+  logic         read_soon;
+  logic         bank_0_clock_enable;
+  logic         bank_1_clock_enable;
   logic [127:0] bank_0_data;
   logic [127:0] bank_1_data;
 
@@ -141,12 +145,24 @@ module nlc_wseq (
   always_ff @(posedge core_clk)
     read_address <= {switch_now ? requested_set : active_set, pair_slot[1:0] + 2'd1};
 
+  // bank clocks
+  // A bank's clock runs while reads are needed and it is the active bank, or
+  // a switch is pending or in progress, and while any bank word is written.
+  // need_recent leads read_enable by a cycle, so the clock opens a cycle
+  // before the first read after bypass; switch_busy rises with the request,
+  // before the bank switch, and holds for the switch's 24 cycles.
+  assign read_soon = need_recent || read_enable;
+  assign bank_0_clock_enable = (read_soon && (!active_bank || switch_busy)) || bank_write;
+  assign bank_1_clock_enable = (read_soon && (active_bank || switch_busy)) || bank_write;
+
   // weight banks
   // The active bank is read, the other one is written from the staging
   // registers. Both ports take register-domain signals, so a word accepted
   // just before a core reset still reaches the bank.
   nlc_sram_256x128 u_bank_0 (
     .clk          (core_clk),
+    .clock_enable (bank_0_clock_enable),
+    .test_enable  (test_mode),
     .chip_enable  (active_bank ? bank_write : read_enable),
     .write_enable (active_bank && bank_write),
     .address      (active_bank ? bank_write_address : read_address),
@@ -156,6 +172,8 @@ module nlc_wseq (
 
   nlc_sram_256x128 u_bank_1 (
     .clk          (core_clk),
+    .clock_enable (bank_1_clock_enable),
+    .test_enable  (test_mode),
     .chip_enable  (active_bank ? read_enable : bank_write),
     .write_enable (!active_bank && bank_write),
     .address      (active_bank ? read_address : bank_write_address),
