@@ -1,4 +1,5 @@
 module nlc_act (
+  input  logic              clk,
   input  logic              hidden_clk,
   input  logic              square_clk,
   input  logic              lookup_clk,
@@ -115,6 +116,12 @@ module nlc_act (
         product_imag_q <= hidden_imag_q * gain_q;
       end
     end
+
+    // reset state
+    // The phase gates open for the reset, so a reset cycle clears every stage.
+    stage_reset: assert property (@(posedge clk) !reset_n |=>
+      {hidden_real_q, hidden_imag_q, segment_q, remainder_q, offset_q, slope_q, gain_q,
+       product_real_q, product_imag_q} == '0);
 
     // activated rounding
     nlc_round #(
