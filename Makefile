@@ -1,6 +1,6 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := all
-.PHONY: all ci test model-test cases check-cases bench bench-bad signoff-function signoff-early signoff
+.PHONY: all ci test model-test cases check-cases bench bench-bad bench-gates-bad signoff-function signoff-early signoff
 
 # synthesis, layout and equivalence recipes
 include tools/flow.mk
@@ -83,6 +83,30 @@ bench-bad: $(BENCH_BAD)/obj/Vnlc_tb
 	    else echo "FAIL  $$fault: the $$run run fails, but not with '$$message'"; grep -m3 '^mismatch' $$log; failed=1; fi; \
 	  done; test -z "$$failed"; }
 
+# the bound gate checks must fire on the RTL with the clock of bank 1 opening
+# a cycle late for each bank word. The outputs need not show it, because the
+# word is written again at the second edge of its reg_clk cycle.
+GATES_BAD := build/bench-gates-bad
+GATES_PATCH := tests/cases/gate_checks/bank_1_enable_registered.patch
+GATES_SOURCES := $(patsubst rtl/%,$(GATES_BAD)/rtl/%,$(BENCH_CHECKS) $(RTL) $(MEMORY_MODELS))
+
+$(GATES_BAD)/patched: $(GATES_PATCH) $(BENCH_CHECKS) $(RTL) $(MEMORY_MODELS)
+	rm -rf $(GATES_BAD)/rtl
+	mkdir -p $(GATES_BAD)
+	cp -r rtl $(GATES_BAD)/rtl
+	patch -s -p1 -d $(GATES_BAD) < $(GATES_PATCH)
+	touch $@
+
+$(GATES_BAD)/obj/Vnlc_tb: $(GATES_BAD)/patched tb/nlc_tb.sv $(CELL_MODELS)
+	verilator --binary --timing --top-module nlc_tb -Mdir $(@D) -j 4 tb/nlc_tb.sv $(GATES_SOURCES) $(CELL_MODELS) \
+	  > $(GATES_BAD)/build.log 2>&1 || { tail -20 $(GATES_BAD)/build.log; exit 1; }
+
+bench-gates-bad: $(GATES_BAD)/obj/Vnlc_tb
+	@log=$(GATES_BAD)/workload.log; \
+	  $< +test=workload +period_ns=$(CORE_PERIOD_NS) > $$log 2>&1; \
+	  if line=$$(grep -m1 -o 'memory gate: .*' $$log); then echo "fails $(notdir $(basename $(GATES_PATCH))) (workload): $$line"; \
+	  else echo "FAIL  $(notdir $(basename $(GATES_PATCH))): no memory gate message in the workload run"; tail -3 $$log; exit 1; fi
+
 # sign-off groups that need only the sources
 # The command can start a bench script while another of its runs still holds
 # it open for writing ("Text file busy"); a level that fails that way alone is
@@ -109,7 +133,7 @@ signoff-early: place-tile synth-top
 test: model-test check-cases bench
 
 ci: test signoff-function place-tile equivalence-tile signoff-early check-floorplan-tile check-floorplan-damage \
-  check-floorplan-top bench-bad
+  check-floorplan-top bench-bad bench-gates-bad
 
 # every level from a clean checkout to GDS, each signed off whole, tile first,
 # then the project's own checks on the signed-off layouts and the hand-off

@@ -53,3 +53,26 @@ fails = "bench"
 [[fault]]
 patch = "tests/cases/faults/wait_without_end.patch"
 fails = "bench"
+
+# Bugs planted in the clock gates of the memories, each of which a bench run
+# must catch at the outputs.
+
+[[fault]]
+patch = "tests/cases/faults/bank_1_clock_on_bank_0_select.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/bank_1_write_clock_when_active.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/capture_clock_without_staging.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/capture_clock_on_store.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/delay_clock_closes_early.patch"
+fails = "bench"

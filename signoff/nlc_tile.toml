@@ -49,3 +49,17 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after the first placement"
+
+# bugs planted in the ring and phase clocks, each caught by a bench run
+
+[[fault]]
+patch = "tests/cases/faults/ring_clock_pointer_late.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/ring_clock_stops_in_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/product_clock_phase_late.patch"
+fails = "bench"
