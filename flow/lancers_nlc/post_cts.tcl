@@ -27,4 +27,6 @@ while {$gap > $step / 2 && $count < 16} {
 utl::info FLW 961 "reg_clk delayed by $count buffers, [format %.1f $gap] ps before core_clk at the slow corner"
 detailed_placement
 
+source flow/lancers_nlc/memory_clocks.tcl
+
 source flow/post_cts.tcl
