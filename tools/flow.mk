@@ -183,7 +183,7 @@ route-top: $(TOP)/route.def
 final-top: $(TOP)/final/lancers_nlc.def
 
 $(TOP)/cts.stamp: $(TOP)/place.def $(TOP)/place.stamp flow/pre_cts.tcl flow/post_cts.tcl \
-    flow/lancers_nlc/post_cts.tcl flow/lancers_nlc/port_hold.tcl flow/scan_order.tcl FORCE
+    flow/lancers_nlc/post_cts.tcl flow/lancers_nlc/memory_clocks.tcl flow/lancers_nlc/port_hold.tcl flow/scan_order.tcl FORCE
 	$(call stamp,$(TOP_CTS_ARGS))
 
 $(TOP)/cts.def: $(TOP)/cts.stamp
