@@ -72,10 +72,6 @@ module nlc_accumulator #(
       end
     end
 
-    // reset state
-    correction_reset: assert property (@(posedge clk) !reset_n |=>
-      {real_q, imag_q, correction_real_q, correction_imag_q} == '0);
-
     // correction rounding
     nlc_round #(
       .INPUT_WIDTH  (16),

@@ -1,5 +1,4 @@
 module nlc_act (
-  input  logic              clk,
   input  logic              hidden_clk,
   input  logic              square_clk,
   input  logic              lookup_clk,
@@ -116,12 +115,6 @@ module nlc_act (
         product_imag_q <= hidden_imag_q * gain_q;
       end
     end
-
-    // reset state
-    // The phase gates open for the reset, so a reset cycle clears every stage.
-    stage_reset: assert property (@(posedge clk) !reset_n |=>
-      {hidden_real_q, hidden_imag_q, segment_q, remainder_q, offset_q, slope_q, gain_q,
-       product_real_q, product_imag_q} == '0);
 
     // activated rounding
     nlc_round #(

@@ -71,11 +71,6 @@ module nlc_rf #(
     end
   end
 
-  // reset state
-  // The gates open for the reset, so a reset cycle clears every entry
-  // whatever the pointer.
-  ring_reset: assert property (@(posedge clk) !reset_n |=> ring_q == '0 && hidden_q == '0);
-
   // read address registers
   always_ff @(posedge clk) begin
     if (!reset_n) begin

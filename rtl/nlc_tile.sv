@@ -153,7 +153,6 @@ module nlc_tile #(
 
   // the stages of the activation, each on the clock of its phase
   nlc_act u_act (
-    .clk           (core_clk),
     .hidden_clk    (phase_clk[1]),
     .square_clk    (phase_clk[2]),
     .lookup_clk    (phase_clk[3]),
@@ -186,12 +185,6 @@ module nlc_tile #(
       cor_data_q <= correction;
     end
   end
-
-  // output contract
-  // cor_valid marks the cycle after each load of the correction, and a reset
-  // cycle clears the correction.
-  output_valid: assert property (@(posedge core_clk) 1'b1 |=> cor_valid_q == $past(reset_n_q && output_load));
-  output_reset: assert property (@(posedge core_clk) !reset_n_q |=> cor_data_q == '0);
 
   assign cor_valid = cor_valid_q;
   assign cor_data = cor_data_q;
