@@ -1,6 +1,6 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := all
-.PHONY: all ci test model-test cases check-cases bench bench-bad bench-gates-bad signoff-function signoff-early signoff
+.PHONY: all ci test model-test cases check-cases bench bench-tile bench-tile-bad bench-bad bench-gates-bad signoff-function signoff-early signoff
 
 # synthesis, layout and equivalence recipes
 include tools/flow.mk
@@ -47,6 +47,42 @@ bench: build/bench/obj/Vnlc_tb
 	  build/bench/obj/Vnlc_tb +test=$$run +period_ns=$(CORE_PERIOD_NS) > build/bench/$$run.log 2>&1; \
 	  if [ "$$(grep -v '^- ' build/bench/$$run.log | tail -1)" = "BENCH PASS" ]; then echo "pass  $$run"; else echo "FAIL  $$run"; grep -m5 -i 'mismatch\|fail\|error' build/bench/$$run.log; failed=1; fi; \
 	done; test -z "$$failed"
+
+# testbench of one tile on its own
+TILE_RTL := $(call design_files,designs/nlc_tile.json)
+TILE_BENCH := build/bench-tile
+
+$(TILE_BENCH)/obj/Vnlc_tile_tb: tests/nlc_tile_tb.sv $(TILE_RTL) $(CELL_MODELS)
+	mkdir -p $(TILE_BENCH)
+	verilator --binary --timing --top-module nlc_tile_tb -Mdir $(@D) -j 4 $^ > $(TILE_BENCH)/build.log 2>&1 || { tail -20 $(TILE_BENCH)/build.log; exit 1; }
+
+bench-tile: $(TILE_BENCH)/obj/Vnlc_tile_tb
+	@$< +period_ns=$(CORE_PERIOD_NS) > $(TILE_BENCH)/run.log 2>&1; \
+	  if [ "$$(grep -v '^- ' $(TILE_BENCH)/run.log | tail -1)" = "BENCH PASS" ]; then grep '^tile bench' $(TILE_BENCH)/run.log; echo "pass  tile"; \
+	  else echo "FAIL  tile"; grep -m3 'BENCH FAIL\|rror' $(TILE_BENCH)/run.log; exit 1; fi
+
+# The tile bench must fail on each planted fault with the message of the
+# check that covers it. The simulator is built without assertions, because
+# those in the RTL would fire first and the bench's own checks are judged.
+TILE_BAD := build/bench-tile-bad
+
+bench-tile-bad: tests/nlc_tile_tb.sv $(TILE_RTL) $(CELL_MODELS)
+	@printf '%s\n' \
+	  'ring_5_kept_through_reset with no live pair since' \
+	  'phase_2_kept_through_reset after a reset cycle' \
+	  'output_valid_stuck_low cor_valid 0, expected 1' \
+	  'shadow_entry_7_loads_when_idle replayed correction' | \
+	{ while read -r fault message; do \
+	    dir=$(TILE_BAD)/$$fault; \
+	    rm -rf $$dir; mkdir -p $$dir; cp -r rtl $$dir/rtl; \
+	    patch -s -p1 -d $$dir < tests/cases/tile_bench/$$fault.patch || { echo "FAIL  $$fault: the patch does not apply"; failed=1; continue; }; \
+	    verilator --binary --timing --no-assert --top-module nlc_tile_tb -Mdir $$dir/obj -j 4 tests/nlc_tile_tb.sv \
+	      $(addprefix $$dir/,$(TILE_RTL)) $(CELL_MODELS) > $$dir/build.log 2>&1 || { echo "FAIL  $$fault: no build"; failed=1; continue; }; \
+	    $$dir/obj/Vnlc_tile_tb +period_ns=$(CORE_PERIOD_NS) > $$dir/run.log 2>&1; \
+	    if grep -q '^BENCH PASS' $$dir/run.log; then echo "FAIL  $$fault: the bench passes"; failed=1; \
+	    elif line=$$(grep -m1 "^BENCH FAIL.*$$message" $$dir/run.log); then echo "fails $$fault: $${line#BENCH FAIL }"; \
+	    else echo "FAIL  $$fault: the bench fails, but not with '$$message'"; grep -m3 'FAIL\|rror' $$dir/run.log; failed=1; fi; \
+	  done; test -z "$$failed"; }
 
 # the bench must fail on the RTL behind a wrapper that breaks one output or
 # reset per fault, each time with the message of the check that covers it
@@ -130,10 +166,10 @@ signoff-early: place-tile synth-top
 	signoff run signoff/nlc_tile.toml --early $(TILE)/place.def -j $(SIGNOFF_THREADS)
 	signoff run signoff/lancers_nlc.toml --early $(TOP)/synth/lancers_nlc.v -j $(SIGNOFF_THREADS)
 
-test: model-test check-cases bench
+test: model-test check-cases bench bench-tile
 
 ci: test signoff-function place-tile equivalence-tile signoff-early check-floorplan-tile check-floorplan-damage \
-  check-floorplan-top bench-bad bench-gates-bad
+  check-floorplan-top bench-bad bench-gates-bad bench-tile-bad
 
 # every level from a clean checkout to GDS, each signed off whole, tile first,
 # then the project's own checks on the signed-off layouts and the hand-off

@@ -15,6 +15,12 @@ model = ["rtl/models/fakeram_256x128.v"]
 name = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.v"]
 
+# the tile on its own, through core resets at every slot phase
+[[extra_bench]]
+top = "nlc_tile_tb"
+files = ["tests/nlc_tile_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/nlc_tile/func.sdc"]
