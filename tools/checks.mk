@@ -11,15 +11,16 @@ RTL_SIMULATE = $(POPPY) sim --threads $(CHECK_THREADS) --top {top} -f {files}
   check-utilization check-utilization-bad check-channels check-channels-bad \
   check-clock-tree check-clock-tree-bad check-flat-timing check-flat-timing-bad \
   check-bench-netlist check-bench-figures check-bench-figures-bad check-idle-power check-idle-power-bad \
-  check-ir-sum check-ir-sum-bad check-power-sources check-power-sources-bad hold-classes hold-classes-bad
+  check-ir-sum check-ir-sum-bad check-power-sources check-power-sources-bad hold-classes hold-classes-bad \
+  power-breakdown power-breakdown-bad power-tiles-flat power-tiles-flat-bad
 
 checks: check-scan-shift check-four-state check-four-state-netlist check-slvt check-utilization check-channels \
   check-clock-tree check-flat-timing check-bench-figures check-idle-power check-ir-sum \
-  check-power-sources hold-classes
+  check-power-sources hold-classes power-breakdown
 
 checks-bad: check-scan-shift-bad check-four-state-bad check-slvt-bad check-utilization-bad check-channels-bad \
   check-clock-tree-bad check-flat-timing-bad check-bench-figures-bad check-idle-power-bad check-ir-sum-bad \
-  check-power-sources-bad hold-classes-bad
+  check-power-sources-bad hold-classes-bad power-breakdown-bad power-tiles-flat-bad
 
 # inputs
 # Each level is taken at its last stage, final or placed, and its netlist is
@@ -258,3 +259,45 @@ timing-classes:
 	    > $(CHECKS)/timing_classes.$$corner.log 2>&1 || { tail -5 $(CHECKS)/timing_classes.$$corner.log; exit 1; }; \
 	  sed -n '/^timing classes/,$$p' $(CHECKS)/timing_classes.$$corner.log; \
 	done
+
+# power of each signed-off level by kind and by unit
+# The sign-off's power session is taken up again in openroad, which wrote its
+# database, because laypnr reads only databases of its own schema.
+POWER_TIMER = openroad -no_splash -no_init -exit -threads $(CHECK_THREADS)
+POWER_BREAKDOWN = python3 checks/power_breakdown.py
+POWER_PINS = $(CHECKS)/power_breakdown
+
+power-breakdown:
+	@mkdir -p $(POWER_PINS)
+	RUN=$(TILE_SIGNOFF) PINS=$(POWER_PINS)/nlc_tile.tsv $(POWER_TIMER) checks/power_breakdown.tcl \
+	  > $(POWER_PINS)/nlc_tile.log 2>&1 && grep -q '^power_breakdown: ' $(POWER_PINS)/nlc_tile.log \
+	  || { tail -5 $(POWER_PINS)/nlc_tile.log; exit 1; }
+	$(POWER_BREAKDOWN) $(TILE_SIGNOFF) --pins $(POWER_PINS)/nlc_tile.tsv --config signoff/nlc_tile.toml
+	RUN=$(TOP_SIGNOFF) PINS=$(POWER_PINS)/lancers_nlc.tsv $(POWER_TIMER) checks/power_breakdown.tcl \
+	  > $(POWER_PINS)/lancers_nlc.log 2>&1 && grep -q '^power_breakdown: ' $(POWER_PINS)/lancers_nlc.log \
+	  || { tail -5 $(POWER_PINS)/lancers_nlc.log; exit 1; }
+	$(POWER_BREAKDOWN) $(TOP_SIGNOFF) --pins $(POWER_PINS)/lancers_nlc.tsv --config signoff/lancers_nlc.toml \
+	  --block nlc_tile=$(TILE_SIGNOFF)
+
+power-breakdown-bad:
+	@mkdir -p $(CHECKS)
+	! $(POWER_BREAKDOWN) tests/cases/power_breakdown/run --pins tests/cases/power_breakdown/pins.tsv \
+	  --config tests/cases/power_breakdown/config.toml > $(CHECKS)/power_breakdown.case.log
+	grep '^FAIL the kinds add up' $(CHECKS)/power_breakdown.case.log
+
+# each tile's power in the flat workload run, over the run and over the window
+power-tiles-flat: check-bench-netlist
+	$(FLAT) TOP_SPEF=$(TOP_SIGNOFF)/parasitics/TT.spef TILE_SPEF=$(TILE_SIGNOFF)/parasitics/TT.spef \
+	  SDC=constraints/lancers_nlc/func.sdc CORNER=TT WORKLOAD_LOG=$(BENCH_NETLIST)/workload.log \
+	  WORKLOAD_VCD=$(BENCH_NETLIST)/workload.vcd TILE_REPORT=$(TILE_SIGNOFF)/report.json \
+	  $(CHECK_TOOL) checks/power_tiles_flat.tcl > $(CHECKS)/power_tiles_flat.log 2>&1 \
+	  && grep -q '^power_tiles_flat: done' $(CHECKS)/power_tiles_flat.log \
+	  || { tail -5 $(CHECKS)/power_tiles_flat.log; exit 1; }
+	sed -n '/^tile power flat/,$$p' $(CHECKS)/power_tiles_flat.log
+
+power-tiles-flat-bad:
+	@mkdir -p $(CHECKS)
+	! $(FLAT_CASE) CORNER=TT WORKLOAD_LOG=tests/cases/power_breakdown/workload.log \
+	  WORKLOAD_VCD=tests/cases/idle_power/workload.vcd TILE_REPORT=tests/cases/power_breakdown/run/report.json \
+	  $(CHECK_TOOL) checks/power_tiles_flat.tcl > $(CHECKS)/power_tiles_flat.case.log 2>&1
+	grep '^FAIL .* gives no throughput window' $(CHECKS)/power_tiles_flat.case.log
