@@ -1,6 +1,7 @@
 # clock arrival at each memory's clock pins against the registers that drive
-# its inputs, at one corner on the sign-off's netlist and parasitics; the
-# report fails where a memory, a clock pin or an arrival can't be found
+# its inputs, at one corner on the sign-off's netlist and parasitics; fails
+# where a memory's clock arrives after the mean of its core_clk drivers, or
+# where a memory, a clock pin or an arrival can't be found
 #
 # Environment: NETLIST, SPEF, SDC, TILE_LIB, CORNER (SS or FF), REPORT.
 
@@ -37,6 +38,7 @@ proc clock_arrival {pin {clock core_clk}} {
   return [expr {($early + $late) / 2.0}]
 }
 
+set late {}
 set report [open $::env(REPORT) w]
 puts $report [format "%-28s %-6s %10s %10s %10s %8s %8s" memory pin macro_ps drivers_ps offset_ps core_clk reg_clk]
 set macros [get_cells -quiet -hierarchical -filter "ref_name =~ fake*"]
@@ -94,7 +96,16 @@ foreach macro $macros {
     }
     puts $report [format "%-28s %-6s %10.1f %10.1f %10.1f %8d %8d" [string map {.u_macro ""} $name] [get_property $pin lib_pin_name] \
       $at $drivers [expr {$at - $drivers}] [llength $arrivals] $other]
+    if {$at > $drivers} {
+      lappend late "[get_full_name $pin] [format %.1f [expr {$at - $drivers}]] ps after its drivers"
+    }
   }
 }
 close $report
-puts "macro_clocks: $corner report written"
+foreach line $late {
+  puts "FAIL $line"
+}
+if {[llength $late]} {
+  exit 1
+}
+puts "macro_clocks: $corner passed"
