@@ -12,15 +12,15 @@ RTL_SIMULATE = $(POPPY) sim --threads $(CHECK_THREADS) --top {top} -f {files}
   check-clock-tree check-clock-tree-bad check-flat-timing check-flat-timing-bad \
   check-bench-netlist check-bench-figures check-bench-figures-bad check-idle-power check-idle-power-bad \
   check-ir-sum check-ir-sum-bad check-power-sources check-power-sources-bad hold-classes hold-classes-bad \
-  power-breakdown power-breakdown-bad power-tiles-flat power-tiles-flat-bad
+  power-breakdown power-breakdown-bad power-tiles-flat power-tiles-flat-bad macro-clocks macro-clocks-bad
 
 checks: check-scan-shift check-four-state check-four-state-netlist check-slvt check-utilization check-channels \
   check-clock-tree check-flat-timing check-bench-figures check-idle-power check-ir-sum \
-  check-power-sources hold-classes power-breakdown
+  check-power-sources hold-classes power-breakdown macro-clocks
 
 checks-bad: check-scan-shift-bad check-four-state-bad check-slvt-bad check-utilization-bad check-channels-bad \
   check-clock-tree-bad check-flat-timing-bad check-bench-figures-bad check-idle-power-bad check-ir-sum-bad \
-  check-power-sources-bad hold-classes-bad power-breakdown-bad power-tiles-flat-bad
+  check-power-sources-bad hold-classes-bad power-breakdown-bad power-tiles-flat-bad macro-clocks-bad
 
 # inputs
 # Each level is taken at its last stage, final or placed, and its netlist is
@@ -301,3 +301,22 @@ power-tiles-flat-bad:
 	  WORKLOAD_VCD=tests/cases/idle_power/workload.vcd TILE_REPORT=tests/cases/power_breakdown/run/report.json \
 	  $(CHECK_TOOL) checks/power_tiles_flat.tcl > $(CHECKS)/power_tiles_flat.case.log 2>&1
 	grep '^FAIL .* gives no throughput window' $(CHECKS)/power_tiles_flat.case.log
+
+# each memory's clock against the registers that drive it, at both corners
+macro-clocks:
+	@mkdir -p $(CHECKS)
+	@for corner in FF SS; do \
+	  lib=$$(case $$corner in FF) echo fast;; *) echo slow;; esac); \
+	  NETLIST=$(TOP_FINAL_NETLIST) SPEF=$(TOP_SIGNOFF)/parasitics/$$corner.spef SDC=constraints/lancers_nlc/func.sdc \
+	    TILE_LIB=$(TILE)/views/nlc_tile_$$lib.lib CORNER=$$corner REPORT=$(CHECKS)/macro_clocks.$$corner.txt \
+	    $(CHECK_TOOL) checks/macro_clocks.tcl > $(CHECKS)/macro_clocks.$$corner.log 2>&1 \
+	    || { grep FAIL $(CHECKS)/macro_clocks.$$corner.log || tail -5 $(CHECKS)/macro_clocks.$$corner.log; exit 1; }; \
+	  echo "corner $$corner"; cat $(CHECKS)/macro_clocks.$$corner.txt; \
+	done
+
+macro-clocks-bad:
+	@mkdir -p $(CHECKS)
+	! NETLIST=tests/cases/flat_timing/lancers_nlc.v SPEF=tests/cases/flat_timing/lancers_nlc.spef \
+	  SDC=tests/cases/flat_timing/func.sdc TILE_LIB=$(TILE)/views/nlc_tile_fast.lib CORNER=FF \
+	  REPORT=$(CHECKS)/macro_clocks.case.txt $(CHECK_TOOL) checks/macro_clocks.tcl > $(CHECKS)/macro_clocks.case.log 2>&1
+	grep '^FAIL' $(CHECKS)/macro_clocks.case.log
