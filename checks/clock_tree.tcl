@@ -31,7 +31,9 @@ foreach clock [all_clocks] {
   set name [get_name $clock]
   set levels {top {} tile {}}
   foreach pin [all_registers -clock_pins -rise_clock $clock -edge_triggered] {
-    if {[get_property [$pin instance] is_macro]} continue
+    # the register file's Liberty marks no macro, so memories go by name too
+    set cell [$pin instance]
+    if {[get_property $cell is_macro] || [string match fake* [get_property $cell ref_name]]} continue
     set arrival [get_property $pin arrival_max_rise]
     if {![string is double -strict $arrival]} {
       puts "FAIL no arrival at [get_full_name $pin]"
