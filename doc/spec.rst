@@ -389,7 +389,7 @@ instance                 macro                size (um)    use
 =======================  ===================  ===========  ==================================
 ``u_wseq/u_bank_0``      fakeram_256x128      16.72 x 84   weight bank 0
 ``u_wseq/u_bank_1``      fakeram_256x128      16.72 x 84   weight bank 1
-``u_delay/u_ram``        fakeregfile_64x64    8.36 x 28    delay line, written and read every cycle
+``u_delay/u_ram``        fakeregfile_64x64    8.36 x 28    delay line, written and read for valid pairs
 ``u_capture/u_ram``      fakeram_256x128      16.72 x 84   capture buffer
 =======================  ===================  ===========  ==================================
 
@@ -407,6 +407,71 @@ The active bank is read in every cycle that the sequencer reads, and the
 inactive bank is written only from the staging registers, so the two ports
 of the design never meet on one macro. The capture buffer is written while a
 capture runs and read over AXI only when it does not.
+
+Memory clock gates
+~~~~~~~~~~~~~~~~~~
+
+A macro of the kit draws its clock power (1.345 pJ for a 256x128 macro) on
+every clock edge, whether it is accessed or not. Each macro therefore takes
+its clock through its own gate (``u_gate`` in the wrapper, an instance of
+``nlc_clock_gate``), which passes an edge only when the enable below was high
+in the cycle before it. Every enable is formed from registers and holds
+through every access of its macro. The gates are open while ``test_mode`` is
+high.
+
+=======================  ==================================================================
+macro                    gate enable
+=======================  ==================================================================
+``u_wseq/u_bank_0``      reads needed (*need* in this cycle or one of the 32 before, or the
+                         read enable) while bank 0 is active or a switch is pending or in
+                         progress, or a bank word is written
+``u_wseq/u_bank_1``      the same with bank 1 active
+``u_capture/u_ram``      a capture is active, a buffer write is due, or a staging read is
+                         requested or due
+``u_delay/u_ram``        a valid pair is in the input register or was taken in one of the
+                         last 24 cycles
+=======================  ==================================================================
+
+The reads that *need* calls for follow it by a cycle, so a bank's clock opens
+a cycle before the first read after bypass. A switch is pending from the
+``SWITCH`` write on, which is before the bank changes, and it stays in
+progress for the 24 cycles after, so both banks are clocked across the
+switch. A bank word clocks both banks for the two ``core_clk`` edges of its
+``reg_clk`` cycle. A capture is active from the cycle after its start, two
+cycles before its first write, through its last write, and it stays active
+while it waits for a training pair. The delay line writes only valid pairs
+and reads each one 23 cycles later, with its flag in stage 23, so a valid
+pair holds the delay line's clock for the 24 cycles that reach its read. A
+core reset clears the read enables, the capture state and the delay line's
+flags, so no macro is accessed in reset. The register reset touches only
+the staging reads and the bank writes, which keep their own enables.
+
+The project's own simulations bind a check into each wrapper that fails
+when a macro is accessed at an edge that its gate holds back.
+
+Register clock gates in the tile
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Most of the tile's registers hold between loads. They take gated clocks in
+place of feedback multiplexers:
+
+======================================  ============  ===========================================
+registers                               flops         gate enable
+======================================  ============  ===========================================
+ring entries 2p and 2p+1, p = 0 to 7    8 x 48        the ring pointer equals p, or reset
+stages of phase 1: hidden rounding,     192           ``slot[1:0]`` = 1, or reset
+activated product, correction sums
+stages of phase 2: segment and          80            ``slot[1:0]`` = 2, or reset
+remainder, hidden entry, ``cor_data``
+phase 3: offset and slope               48            ``slot[1:0]`` = 3, or reset
+phase 0: gain                           40            ``slot[1:0]`` = 0, or reset
+shadow PWL entries, active table and    768           their write or the switch marker, as in
+shifts                                                release 2.0
+======================================  ============  ===========================================
+
+The slot and the reset are the tile's own input registers, so every enable
+is one gate level from a register. Every gate opens in reset, so a reset
+cycle clears the rings and pipelines as before.
 
 Clocks, resets and modes
 ------------------------
