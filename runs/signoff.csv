@@ -3,32 +3,32 @@ lancers_nlc,bench_latency_cycles,28
 lancers_nlc,bench_symbols_per_kcycle,2000
 lancers_nlc,bench_window_end_ns,1570.43
 lancers_nlc,bench_window_start_ns,682.428
-lancers_nlc,cell_area_um2,1465.36
+lancers_nlc,cell_area_um2,1434.66
 lancers_nlc,core_area_um2,64766
 lancers_nlc,die_area_um2,65893.2
 lancers_nlc,excepted_endpoints,0
 lancers_nlc,exceptions,6
-lancers_nlc,hold_slack_ns,0.001073
+lancers_nlc,hold_slack_ns,0.005632
 lancers_nlc,latency_spread_cycles,0
 lancers_nlc,period_ns,0.888
-lancers_nlc,power_mw,78.8986
-lancers_nlc,setup_slack_ns,0.063979
-lancers_nlc,synth_cells,5728
-lancers_nlc,timed_endpoints,21754
-lancers_nlc,wire_length_um,265413
+lancers_nlc,power_mw,63.8732
+lancers_nlc,setup_slack_ns,0.012797
+lancers_nlc,synth_cells,5767
+lancers_nlc,timed_endpoints,21802
+lancers_nlc,wire_length_um,269957
 nlc_tile,bench_latency_cycles,28
 nlc_tile,bench_symbols_per_kcycle,2000
 nlc_tile,bench_window_end_ns,1570.43
 nlc_tile,bench_window_start_ns,682.428
-nlc_tile,cell_area_um2,2187.55
+nlc_tile,cell_area_um2,2139.64
 nlc_tile,core_area_um2,3755.81
 nlc_tile,die_area_um2,4031.08
 nlc_tile,excepted_endpoints,0
 nlc_tile,exceptions,4
-nlc_tile,hold_slack_ns,0.004903
+nlc_tile,hold_slack_ns,0.000486
 nlc_tile,period_ns,0.888
-nlc_tile,power_mw,6.00364
-nlc_tile,setup_slack_ns,0.015861
-nlc_tile,synth_cells,13564
-nlc_tile,timed_endpoints,9062
-nlc_tile,wire_length_um,72435.8
+nlc_tile,power_mw,5.14989
+nlc_tile,setup_slack_ns,0.013373
+nlc_tile,synth_cells,12877
+nlc_tile,timed_endpoints,9086
+nlc_tile,wire_length_um,67504.3
