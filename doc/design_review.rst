@@ -256,6 +256,57 @@ G4.
        both levels, ``make check-ir-sum`` and ``make check-idle-power``
        in run release-08
 
+Power recovery 2.1
+------------------
+
+The plan of release 2.1, which recovers power at the 888 ps grade with
+memory clock gates and register clock gates, was reviewed against release
+2.0's Liberty figures and run records. Its three findings are W1 to W3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - W1
+     - medium
+     - A gate in front of a memory delays its clock pin by the gate's own
+       delay (about 45 ps at FF, 100 ps at SS), against macro inputs that
+       need some 50 ps of hold; the memory class of the hold repair held
+       130 buffers at a median slack of +26.9 ps. The flat clock-tree check
+       leaves memories out, so its skew would not show it.
+     - After the tree is built each memory gate's clock input is moved up
+       the tree until its macro leads the registers that drive it by 15 ps
+       at FF. The memories' clock arrival is reported against their drivers
+       at FF and SS, and the hold buffers by class.
+     - runs power-02 (delay line level with its drivers, memory class 174)
+       and power-03 (memories 16 to 36 ps ahead at FF, memory class 15);
+       ``make macro-clocks`` and ``make hold-classes``; the top's sign-off
+       hold at FF
+   * - W2
+     - low
+     - The memories' target in bypass was half of their 15.7 mW, not
+       derived. With both banks and the capture buffer stopped, the delay
+       line's clock (6.06 mW, 2.69 pJ an edge) and the leakage remain.
+     - The target is 7.0 mW in bypass, and no more with no valid input,
+       where the delay line stops too.
+     - ``make check-idle-power`` (memories 6.240 mW in bypass, 0.950 mW
+       with no valid input, run power-03)
+   * - W3
+     - low
+     - The tile's 8% goal was derived from 2.8 mW of flop clock pins, a
+       figure that counts the 768 PWL flops, which are gated already; the
+       744 flops that hold save less, and the margin is small.
+     - The breakdown was run before the levers were chosen. The holding
+       flops' clock pins draw 0.771 mW and gating them to their loads saves
+       about 0.63 mW; the tile's clock runs 80.8% of the workload.
+     - run power-01 (``make power-breakdown``); the tile's sign-off power
+       (5.150 mW against the goal of 5.52 mW, run power-02)
+
 Deviation
 ---------
 

@@ -78,27 +78,29 @@ Clock insertion delay
 The chip's clock plan must balance ``core_clk`` and ``reg_clk`` against the
 delays below. Each figure is the mean arrival, from the clock pin, at the
 registers behind the ports of that clock, with propagated clocks and the
-routed parasitics, as measured by the top's sign-off in release 2.0 (run
-release-08, from commit 9c5acd0).
+routed parasitics, as measured by the top's sign-off in release 2.1 (run
+release-09, from commit 303f89c).
 The figures are the same in the modes func, bypass and shift.
 
 ==========  ========  ========  ========
 clock       SS        TT        FF
 ==========  ========  ========  ========
-core_clk    387.9 ps  277.7 ps  215.0 ps
-reg_clk     368.0 ps  260.5 ps  199.5 ps
+core_clk    414.0 ps  294.0 ps  225.3 ps
+reg_clk     405.0 ps  290.7 ps  224.2 ps
 ==========  ========  ========  ========
 
 The latest arrival at any register, taken flat over both levels at SS without
-derates, is 410.2 ps for ``core_clk`` and 375.2 ps for ``reg_clk``, with a
-skew of 42.2 ps and 9.0 ps (run release-08, against 418.6 ps and 400.8 ps in
-release 1.1). Within a tile, ``core_clk`` reaches the registers behind the
-tile's ports 187.9 ps (SS), 133.0 ps (TT) and 102.1 ps (FF) after the tile's
-own clock pin (run release-08).
+derates, is 439.4 ps for ``core_clk`` and 415.5 ps for ``reg_clk``, with a
+skew of 42.4 ps and 11.9 ps (run release-09, against 410.2 ps and 375.2 ps in
+release 2.0). The memories are left out of these figures; each is clocked
+ahead of the registers that drive it (section *Power*). Within a tile,
+``core_clk`` reaches the registers behind the tile's ports 210.9 ps (SS),
+149.4 ps (TT) and 115.0 ps (FF) after the tile's own clock pin (run
+release-09).
 
 The tile's inputs other than ``scan_in`` must hold for 20 ps after that
 mean arrival; the top meets this against the tile's timing view, and the
-flat check of both levels times it with the routed wires (run release-08).
+flat check of both levels times it with the routed wires (run release-09).
 
 Outline and pins
 ----------------
@@ -228,47 +230,73 @@ points without drawing on this share.
 ================  ======  ========  ========  ==============  ===============
 level             limit   VDD       VSS       worst rail      run
 ================  ======  ========  ========  ==============  ===============
-nlc_tile          0.3%    0.096%    0.100%    0.100%          release-08
-lancers_nlc       1.7%    1.541%    1.017%    1.541%          release-08
-both levels       2.0%                        1.64%           release-08
+nlc_tile          0.3%    0.077%    0.086%    0.086%          release-09
+lancers_nlc       1.7%    1.166%    0.798%    1.166%          release-09
+both levels       2.0%                        1.25%           release-09
 ================  ======  ========  ========  ==============  ===============
 
-The figures are those of release 2.0 (run release-08, from commit 9c5acd0),
+The figures are those of release 2.1 (run release-09, from commit 303f89c),
 and the last row adds the worst rail of each level. The worst
 point at the top is the delay line (``u_delay/u_ram``) on the east edge, at
-10.8 mV on VDD.
+8.2 mV on VDD (10.8 mV in release 2.0, before its clock was gated).
 
 Power
 -----
 
 Power is given for three testbench runs on the final netlists of both levels,
-with the sign-off's parasitics: the workload (valid traffic, corrected),
-bypass, and no valid input, in release 2.0. The standard cells of both levels
-and the memories' Liberty figures come from the activity of each run (run
-release-08, from commit 9c5acd0). The memories' Liberty is that of the kit's
-abstract memories, which give a fixed energy per clock edge and a fixed
-leakage rather than characterized figures. Sign-off adds a fixed allowance for
-the draw that this Liberty leaves out, 2.0 mW for each 256x128 macro and
-0.9 mW for the 64x64 register file, 6.9 mW in all. The allowance follows neither
-activity nor corner, so it is the same in every row.
+with the sign-off's parasitics: the workload (valid traffic, corrected, over
+the bench's throughput window), bypass, and no valid input, in release 2.1
+(run release-09, from commit 303f89c). The standard cells of both levels
+and the memories' Liberty figures come from the activity of each run. The
+memories' Liberty is that of the kit's abstract memories, which give a fixed
+energy per clock edge (1.345 pJ for a 256x128 macro, 2.69 pJ for the 64x64
+register file with its two clock pins) and a fixed leakage rather than
+characterized figures. Sign-off adds a fixed allowance for the draw that this
+Liberty leaves out, 2.0 mW for each 256x128 macro and 0.9 mW for the 64x64
+register file, 6.9 mW in all. The allowance follows neither activity nor
+corner, so it is the same in every row.
 
 =================  ======  ==============  ================  ================  ========
 run                corner  standard cells  memories,         memories,         total
                            mW              Liberty mW        allowance mW      mW
 =================  ======  ==============  ================  ================  ========
-workload           TT      72.552          16.005            6.9               95.457
-workload           SS      60.737          16.004            6.9               83.641
-bypass             TT      3.632           15.691            6.9               26.223
-bypass             SS      4.462           15.691            6.9               27.053
-no valid input     TT      6.365           15.675            6.9               28.940
-no valid input     SS      6.662           15.675            6.9               29.237
+workload           TT      64.424          9.949             6.9               81.273
+workload           SS      54.736          9.948             6.9               71.584
+bypass             TT      3.671           6.240             6.9               16.811
+bypass             SS      4.769           6.240             6.9               17.909
+no valid input     TT      5.818           0.950             6.9               13.668
+no valid input     SS      6.407           0.950             6.9               14.257
 =================  ======  ==============  ================  ================  ========
 
-The top's sign-off gives 78.899 mW at TT for the workload at 1.125 GHz (run
-release-08), against 73.844 mW at 1.0625 GHz in release 1.3, which is 0.9%
-more energy per symbol. It counts each tile at the 6.004 mW of the
-tile's sign-off (run release-08), which runs the tile's own testbench, so its
-total differs from the flat figures above. Activity comes from simulation
+In release 2.0 the same runs gave 95.457, 26.223 and 28.940 mW at TT, with
+the memories at 16.005, 15.691 and 15.675 mW. Each memory now takes its
+clock through a gate of its own, which runs only while the memory is to be
+accessed (specification, section *Memory clock gates*):
+
+=======================  ==================================================================
+memory                   clock runs
+=======================  ==================================================================
+weight bank 0 or 1       while reads are needed and the bank is active or a switch is
+                         pending or in progress, and for every bank word written
+capture buffer           while a capture is active (waiting for a training pair too), and
+                         for each staging read
+delay line               from each valid pair taken to its read 24 cycles later
+=======================  ==================================================================
+
+In bypass only the delay line is clocked, and with no valid input none of
+the memories is. Each gate passes its clock while ``test_mode`` is high, so
+scan shift and capture see every memory clocked, as before. Each gate takes
+its clock from a point of the tree earlier than the registers that drive
+its memory, so that the memory is clocked 16 to 36 ps before them at FF; a
+chip that builds its own tree over the block's netlist must keep the
+memories no later than their drivers.
+
+The top's sign-off gives 63.873 mW at TT for the workload at 1.125 GHz (run
+release-09), against 78.899 mW in release 2.0 (19.0% less). It counts each
+tile at the 5.150 mW of the tile's sign-off (6.004 mW in release 2.0), whose
+activity is that of tile 0 over the whole workload run. Over the throughput
+window alone, where the tile clock runs in every cycle, a tile draws more
+(7.8 mW in release 2.0, run power-01). Activity comes from simulation
 without cell delays, so glitch power is left out of every figure.
 
 Scan
@@ -287,7 +315,7 @@ brought straight to the top's ports. Chains 16 to 18 hold the top's
 one clock domain. Once the clock tree is built, each chain visits its flops
 leaf by leaf of the tree, keeping its first and last flop. The lengths, in
 flops per chain, are those that the floorplan check traced on the final
-layouts of release 2.0 (run release-08, from commit 9c5acd0):
+layouts of release 2.1 (run release-09, from commit 303f89c):
 
 ======  ============  ========  =====  ================  ================
 chain   flops of      clock     flops  scan_in x um      scan_out x um
@@ -300,21 +328,23 @@ chain   flops of      clock     flops  scan_in x um      scan_out x um
 10, 11  ``u_tile_5``  core_clk  1,122  124.812, 147.948  125.676, 139.020
 12, 13  ``u_tile_6``  core_clk  1,122  187.020, 210.156  187.884, 201.324
 14, 15  ``u_tile_7``  core_clk  1,122  249.228, 272.364  250.092, 263.532
-16      top           core_clk  701    31.020            26.508
-17      top           core_clk  701    148.524           161.772
-18      top           core_clk  700    202.284           219.372
+16      top           core_clk  703    31.020            26.508
+17      top           core_clk  703    148.524           161.772
+18      top           core_clk  701    202.284           219.372
 19      top           reg_clk   246    104.460           75.756
 ======  ============  ========  =====  ================  ================
 
-The chains hold 20,300 flops, 2,244 in each tile and 2,348 at the top, the
+The chains hold 20,305 flops, 2,244 in each tile and 2,353 at the top, the
 spare flops among them. Every scan flop is an SDFH, whose only output is QN,
 and the next flop's scan input takes it, so each flop inverts the bit it
 passes on. A bit that leaves a chain has been inverted once for every flop it
-passed, and the test program must expect it. In release 2.0 the tiles' chains
-and the top's chains 18 and 19, all of even length, pass a bit on unchanged,
-and the top's chains 16 and 17, of odd length, invert it. No chain has a
-lockup latch. A pattern shifted through every chain of the final netlists came
-out as expected (release 2.0, run release-08).
+passed, and the test program must expect it. In release 2.1 the tiles' chains
+and the top's chain 19, all of even length, pass a bit on unchanged, and the
+top's chains 16 to 18, of odd length, invert it. No chain has a lockup latch.
+A pattern shifted through every chain of the final netlists came out as
+expected (release 2.1, run release-09). The clock gates pass their clocks
+while ``test_mode`` is high, so the memories and every gated register are
+clocked in shift and capture.
 
 Spare cells
 -----------

@@ -6,7 +6,10 @@ equalizer of a DP-16QAM receiver for access and utility links. Release 2.0
 is the speed grade for links at 2.25 GBd: it runs on ``core_clk`` at
 1.125 GHz (888.9 ps, constrained at 888 ps), where releases 1.x ran at
 1.0625 GHz (941 ps) for 2.125 GBd, and every cycle of the ports and
-registers is the same in both. It takes two
+registers is the same in both. Release 2.1 keeps that grade and every cycle,
+and gates the clocks of the memories and of the tile's holding registers to
+save power (sections *Memory clock gates* and *Register clock gates in the
+tile*). It takes two
 dual-polarization samples in every cycle, with no backpressure. A small
 complex network with two hidden neurons forms an X and a Y correction for
 every symbol, and the corrections are added with saturation to the delayed
@@ -445,6 +448,12 @@ pair holds the delay line's clock for the 24 cycles that reach its read. A
 core reset clears the read enables, the capture state and the delay line's
 flags, so no macro is accessed in reset. The register reset touches only
 the staging reads and the bank writes, which keep their own enables.
+
+A gate delays its macro's clock by its own delay (about 45 ps at FF and
+100 ps at SS), against macro inputs that need some 50 ps of hold. Once the
+clock tree is built, each memory gate therefore takes its clock from a point
+earlier in the tree, one buffer up at a time, until its macro is clocked at
+least 15 ps before the mean of the registers that drive it at FF.
 
 The project's own simulations bind a check into each wrapper that fails
 when a macro is accessed at an edge that its gate holds back.

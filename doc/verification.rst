@@ -39,7 +39,34 @@ unchanged in release 2.0.
 
 The tile is tested where it stands: its sign-off configuration names the
 same bench with the instance ``dut.u_tile_0``, and all eight copies are
-exercised.
+exercised. From release 2.1 the tile also has a testbench of its own,
+``tests/nlc_tile_tb.sv`` (``make bench-tile``), which the tile's sign-off
+runs as an extra bench. It drives one tile as the top does and checks what
+the top's bench can't see: ``cor_valid`` in every cycle against the slot,
+zero corrections after each of 18 core resets at every slot phase and reset
+length with no live pair since, and the same corrections replayed after two
+resets. Four faults planted in the tile's gates and outputs each fail it
+with the message of their check (``make bench-tile-bad``).
+
+Clock gates
+-----------
+
+Release 2.1 gates the memories' clocks and the tile's holding registers.
+Every bench run passes with the gates, and a bound check in each memory
+wrapper (``rtl/checks/nlc_memory_gate_checks.sv``, bound by ``make bench``)
+fails when a macro is accessed at an edge that its gate holds back; it
+fires on a bank 1 clock opened a cycle late (``make bench-gates-bad``). Eight
+faults planted in the gate enables fail the bench at the outputs and are
+run by the sign-off configurations: bank 1 clocked on bank 0's select, bank
+1's write clock only while active, the capture buffer's clock without the
+staging reads or closing a cycle before its last write, the delay line's
+clock closing before the last read, a ring gate a pointer late, a ring gate
+without reset, and the product stage on the wrong phase. The bench runs
+cover a bank switch (every run with a configuration, 45 decisions in all),
+AXI bank writes into the inactive bank (``edges``, ``switch``,
+``core_reset``, ``axi``), capture starts (``core_reset``, ``axi``), a capture
+waiting for a training pair and ``CAP_INDEX`` staging reads (``axi``), bypass
+entry and exit, core resets and register resets after power-up.
 
 Coverage and mutants
 --------------------
@@ -49,26 +76,26 @@ figure (sign-off function runs)   nlc_tile        lancers_nlc
 ================================  ==============  ==============
 line coverage                     100%            100%
 branch coverage                   100%            100%
-mutants caught, all (bar 26/30)   29/30           29/30
-mutants caught, control (14/20)   17/20           19/20
+mutants caught, all (bar 26/30)   30/30           29/30
+mutants caught, control (14/20)   20/20           19/20
+control, top's bench alone        12/20           19/20
 ================================  ==============  ==============
 
-Every survivor of the first two draws was given a test where an input can
-show it. The ones that remain change nothing that any input to the top can
-show, for these reasons:
+The figures are those of release 2.1 with the tile's own bench. At a
+release only the design's own bench counts, and for the tile that is the
+top's locked bench, which catches 12 of the 20 control mutants: the reset
+terms of ring gates 1, 2, 3 and 5 and of phase gate 2, whose registers are
+written again before the top reads them after a reset, ``cor_valid`` stuck
+or loaded in reset (the top does not read it), and a PWL entry written while
+idle. The tile's own bench catches all eight.
 
-* Tile 9, 95 and 103, top 97: the load enables of the activation's lookup
-  and product registers stuck at 1, or the hold path of the slope register
-  inverted. These registers are read only on the tile clock edge after
-  their load, and the stage before them loads the same value in both
-  designs. A difference needs a slot jump, which happens only on the fourth
-  edge after a stopped tile clock restarts, and a group whose activation
-  meets it has no valid live pair, so its corrections never reach
-  ``out_data``.
-* Tile 97: the write enable of shadow entry 7 inverted. Address and data of
-  the PWL bus change only at a PWL write, so the mutant writes entry 7 with
-  the data of its own last write within three tile clock edges, long before
-  any switch can copy the table.
+The top keeps two survivors:
+
+* Top 111: ``marker_q[4]`` stuck at 1 as the load condition of a tile's
+  ``shift_hidden_q``. The active shift then follows the shadow shift in
+  every cycle instead of at a switch. No bench run writes ``SHIFT`` and
+  then computes a group before the next switch, so the bench does not see
+  it; the bench is locked in release 2.1, and the mutant stays a survivor.
 * Top 18: a constant of the activated rounding changed from 25 to 29. It
   matters only for an activation shift of 26 and a product of exactly
   -2^24, and the product of a 6-bit value and a 20-bit gain never reaches
@@ -88,6 +115,15 @@ at a time (``make bench-bad``).
 
 Known weaknesses
 ----------------
+
+* Four gating faults change no output and are seen only by the bound
+  memory checks: a bank clock closing before the last read after *need*
+  falls, the capture buffer's clock closing before the last staging read or
+  opening after the first, and the phase clocks stopping in reset. A
+  repeated read returns the same word, a word is written twice, or a stage
+  is loaded again before use.
+* The tile's control mutants are held to their bar only with the tile's own
+  bench, which does not count at a release.
 
 * The register-file assertions (ring reads within the last five pairs
   written, hidden entry read in the cycle after its write) stand in

@@ -19,68 +19,67 @@ are in [doc/interface.rst](doc/interface.rst), the review table in
 
 ## Status
 
-Release 2.0 is the 1.125 GHz speed grade (`core_clk` held to 888 ps,
-`reg_clk` to 1,776 ps) with the function and every port and register cycle
-of release 1.3. The capture on a training pair, which release 1.3 made in
-metal, is folded into the RTL, model, bench and vectors, and the bench is
-release 1.3's unchanged. `ID` reads 0x4E4C4302. The speed comes from the
-implementation alone: the tile is synthesized for 913 ps and closed at
-888 ps by threshold voltage on release 1.3's outline, the tile's port
-budgets come from the top's measured arrivals, and the hold margins follow
-the measured gaps between the flow's estimates and sign-off. Run retime-01
-timed release 1.3's layouts at the new periods by class of path and found
-only the tile's lane multiply short (-16.7 ps).
+Release 2.1 is release 2.0 with less power: the same function, every port
+and register cycle, the 888 ps grade (`reg_clk` 1,776 ps), the outlines,
+names and testbench. `ID` stays 0x4E4C4302. Each memory now takes its clock
+through a gate of its own that runs only while the memory is to be accessed,
+and in the tile the ring entries and the stages loaded once in four cycles
+run on gated clocks instead of holding behind multiplexers (specification,
+sections *Memory clock gates* and *Register clock gates in the tile*). Each
+memory gate is moved up the clock tree until its memory is clocked ahead of
+the registers that drive it. The levers were chosen from a breakdown of
+release 2.0's power by kind and by unit (run power-01).
 
-Release 2.0's layouts were built and signed off from a clean checkout of
-commit 9c5acd0 with an empty `build/` by `make signoff` with
-`SIGNOFF_FLAGS=--record` (run release-08), and its figures are recorded in
-`runs/signoff.csv` by commit 87fdd4b. On the same build at commit 87fdd4b,
-`make signoff SIGNOFF_FLAGS=--release` rebuilt no stage and passed without a
-continuation: SIGNOFF PASS at both levels with the record compared (tile 28
-checks, top 31), every own check, every bad input and the hand-off views.
-The tile is 51.840 x 77.760 um (4,031 um2) at 58.8% utilization and the top
-314.496 x 209.520 um (65,893 um2, 3:2), as in release 1.3. The release
-record is [runs/release-2.0.rst](runs/release-2.0.rst); runs/ has the table
+**Release 2.1 is not signed off, and release 2.0 stays the signed-off
+release.** From a clean checkout of commit 303f89c with an empty `build/`,
+`make signoff SIGNOFF_FLAGS=--record` gave SIGNOFF PASS at both levels with
+both power goals met (run release-09). The release bars fail on one item:
+at a release only the design's own testbench counts, and for the tile that
+is the top's locked testbench, which catches 12 of 20 control mutants
+against a bar of 14. The survivors are the reset terms of four ring gates
+and a phase gate, whose registers are written again before the top reads
+them, the tile's `cor_valid`, which the top does not read, and a PWL entry
+written while idle. The tile's own testbench (`make bench-tile`) catches all
+20 and counts in every run but a release. Four of the issue's other targets
+are missed and stand in `signoff/pending` with their figures. The release
+record is [runs/release-2.1.rst](runs/release-2.1.rst); runs/ has the table
 of runs and a record of each run that decided something.
 
-| target | limit | 2.0 measured (release-08) | 1.3 (release-07) |
+| target | limit | 2.1 measured (release-09) | 2.0 (release-08) |
 |---|---|---|---|
-| sign-off, tile | SIGNOFF PASS | PASS, 28 checks with the release bars | PASS, 28 with the release bars |
-| sign-off, top | SIGNOFF PASS | PASS, 31 checks with the release bars | PASS, 32 (metal-only change) |
-| setup at SS, 5% OCV, flat, every mode | 0 at 888 ps | +34.6 ps (tile +15.9, top alone +64.0) | +36.3 ps at 941 ps |
-| hold at FF, flat, every mode | 0 | +1.1 ps (tile +4.9, top alone +1.1) | +2.7 ps |
-| hold buffers | no more than 1.3's | tile 139 (pending), top 551 | tile 125, top 779 |
-| latency, both modes | 36 cycles, no spread | 28 in every run, RTL and final netlist | 28 |
-| throughput | 2 symbols per cycle | 2,000 per 1,000 cycles, RTL and final netlist | 2,000 |
-| tile utilization | 58% within a point | 58.8% | 58.8% |
-| die area | tile 4,166 um2, top 68,900 um2 | 4,031.1 and 65,893.2 um2 | the same |
-| power at TT, workload | energy per symbol at most 5% over 1.3's: tile 6.14 mW, top 82.1 mW | tile 6.004 mW, top 78.899 mW at 1.125 GHz (+2.7% and +0.9% per symbol) | 5.523 and 73.844 mW at 1.0625 GHz |
-| idle power (bypass, no valid input) | 15% of full load | TT 5.0% and 8.8%, SS 7.3% and 11.0% | TT 5.0% and 8.7% |
-| SLVT share | 32% | tile 12.8%, top 9.0% | 7.7%, 4.7% |
-| static IR drop | tile 0.3%, top 1.7%, sum 2% | tile 0.10%, top 1.54%, worst rails 1.64% | 0.10%, 1.48%, 1.58% |
-| clock insertion delay, flat | 595 ps | 410.2 ps (core_clk), 375.2 ps (reg_clk) | 403.5, 370.5 ps |
-| clock skew, flat | 100 ps | 42.2 ps (core_clk), 9.0 ps (reg_clk) | 33.0, 3.3 ps |
-| `rf_read` group at SS with OCV | closes | +216.3 ps | +291.4 ps |
-| channels between tiles | 12 um | 11.88 um | the same |
-| global route overflow, top | no worse than 109 edges | 26 edges (pending) | 109 |
+| sign-off, tile | SIGNOFF PASS | PASS, 28 checks in the record run; the release bars fail on control mutants (12/20 with the top's bench alone) | PASS, 28 with the release bars |
+| sign-off, top | SIGNOFF PASS | PASS, 30 checks in the record run | PASS, 31 with the release bars |
+| power at TT, workload, sign-off | tile 5.52 mW, top with tiles 71.0 mW | tile 5.150 mW (-14.2%), top 63.873 mW (-19.0%) | 6.004 and 78.899 mW |
+| memories' Liberty power, bypass and no valid input | 7.0 mW | 6.240 and 0.950 mW | 15.691 and 15.675 mW |
+| idle power (bypass, no valid input) | 15% of full load, TT and SS | TT 5.7% and 9.0%, SS 8.7% and 11.7% | TT 5.0% and 8.8%, SS 7.3% and 11.0% |
+| setup at SS, 5% OCV, flat, every mode | 0 at 888 ps | +12.0 ps (tile +13.4, top alone +12.8) | +34.6 ps |
+| hold at FF, flat, every mode | 0 | +5.4 ps (tile +0.5, top alone +5.6) | +1.1 ps |
+| hold buffers, by class | no more than 2.0's, memory class compared | tile 222 (pending); top 327: memory 15, crossing 85, port 153, rest 27, shift 47 (pending) | tile 139; top 551: memory 130, crossing 166, port 197, rest 37, shift 21 |
+| memories' clock against their drivers, FF | no later | 16.3 to 35.6 ps ahead | 4.6 ps ahead to 2.5 ps after |
+| SLVT share | no more than 2.0's | tile 17.7% (pending), top 4.4% | 12.8%, 9.0% |
+| clock insertion delay, flat | 595 ps | 439.4 ps (core_clk), 415.5 ps (reg_clk) | 410.2, 375.2 ps |
+| clock skew, flat | 100 ps | 42.4 ps (core_clk), 11.9 ps (reg_clk) | 42.2, 9.0 ps |
+| static IR drop | tile 0.3%, top 1.7%, sum 2% | tile 0.09%, top 1.17% | 0.10%, 1.54%, worst rails 1.64% |
+| tile utilization, outlines | 58% within a point, 2.0's | 57.5%; the same outlines | 58.8% |
+| latency, throughput | 28 cycles, 2 symbols per cycle | 28 in every run, 2,000 per 1,000 cycles, RTL and final netlist | the same |
+| global route overflow, top | no worse than 26 edges | 219 edges (pending) | 26 |
+| `rf_read` group at SS | closes | +188.3 ps | +216.3 ps |
 | coverage | 90% lines and branches | 100% and 100% at both levels | the same |
-| mutants | 26/30 and 14/20 | tile 29/30 and 17/20, top 29/30 and 20/20 | the same |
-| planted faults in the capture | each caught | 10 of 10 fail the bench | 10 of 10 |
-| scan chains | every chain shifts | 20 chains at the top, 2 per tile | the same |
-| control outputs after reset | never unknown | none unknown in 256 cycles, RTL and netlists | the same |
+| mutants | 26/30 and 14/20, no lower | tile 30/30 and 20/20 with its own bench (28/30, 12/20 with the top's alone), top 29/30 and 19/20 | tile 29/30 and 17/20, top 29/30 and 20/20 |
+| planted faults | each caught | 15 of 15 at the top (10 capture, 5 memory gates), 3 of 3 in the tile | 10 of 10 |
 
 Every figure that depends on the SRAM macros rests on their typical-only
 Liberty, derated by 10%, and is an estimate; memory power is the Liberty's
-fixed figures and an allowance per macro. Two items are open in
-`signoff/pending`, both project targets that sign-off does not judge: the
-tile holds 139 hold buffers against release 1.3's 125, all but four on its
-input ports, where three hold margins left 136 to 142 (run record
-lancers_nlc-16); and the top's global route ends 26 gcell edges over the
-router's adjusted capacity, down from 109, though detailed routing ends with
-no marker. The requirements name a 24-entry register file; the design has
-17 entries, which the review table records as deviation D1. Release 1.3
-stays buildable from its commit 717e6ec, and the integration notes give the
-procedure for the next change in metal alone.
+fixed figures and an allowance per macro. The open items in
+`signoff/pending` are project targets that sign-off does not judge: the
+top's global route ends 219 gcell edges over the router's adjusted capacity
+in the center channel, though detailed routing ends with no marker; the
+tile holds 222 hold buffers, 215 of them on its input ports, and its SLVT
+share is 17.7%, where three tries changed neither (run power-04); and the
+top's scan shift paths take 47 hold buffers against 21, while its total
+fell from 551 to 327. The requirements name a 24-entry register file; the
+design has 17 entries, which the review table records as deviation D1.
+Release 2.0 stays buildable from its commit 87fdd4b.
 
 ## Running
 
@@ -91,12 +90,15 @@ them: Verilator, OpenROAD and Python 3.
 
 | command | what it does |
 |---|---|
-| `make ci` | model self-checks, vectors against a fresh generation, the testbench, the sign-off function checks with mutants at both levels, the tile's flow to its views with equivalence at placement, the top's flow through placement, the early sign-off at both levels, the floorplan checks of both levels and `make bench-bad` |
+| `make ci` | model self-checks, vectors against a fresh generation, the testbench, the sign-off function checks with mutants at both levels, the tile's flow to its views with equivalence at placement, the top's flow through placement, the early sign-off at both levels, the floorplan checks of both levels, `make bench-bad`, `make bench-gates-bad` and `make bench-tile-bad` |
 | `make bench` | the twelve testbench runs on the RTL (`TEST=NAME` for one) |
 | `make bench-bad` | the bench on the design behind a wrapper that breaks one AXI output or reset at a time; each must fail |
+| `make bench-tile` | the tile's own testbench, through core resets at every slot phase |
+| `make bench-tile-bad`, `make bench-gates-bad` | the tile's testbench on four planted faults, and the memory gate checks on a bank clock opened late; each must fail |
 | `make cases` | regenerates the vectors in `tests/cases/` from the reference model |
 | `make place-tile place-top` | synthesis, floorplan and placement of both levels |
 | `make signoff` | every level from the sources to GDS, the sign-off of the tile and then the top, the own checks with their bad inputs, and the hand-off views (`SIGNOFF_FLAGS=--record` to record the figures, then `SIGNOFF_FLAGS=--release` for a release run) |
+| `make power-breakdown`, `make power-tiles-flat`, `make macro-clocks` | power of each signed-off level by kind and by unit, each tile's flat power, and the memories' clock against their drivers |
 | `make timing-classes` | setup at SS and hold at FF flat over both signed-off levels by class of path, and the arrivals at the tile pins that set the tile's port budgets |
 | `make eco-sources eco-synth eco-map eco-top` | the steps of a change in metal alone on a frozen release, with `ECO_PATCH` and `FROZEN_RELEASE` (integration notes) |
 | `make views` (or `make`) | the hand-off views in `build/handoff`: GDS, LEF, Liberty per corner, netlist, SPEF per corner and SDC of both levels |
