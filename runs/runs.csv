@@ -51,4 +51,4 @@ power-01,both,signoff,15.9,0,4.9,26,0,,f621587,release 2.0 rebuilt on this machi
 power-02,both,signoff,13.4,0,-1.0,,0,,e65500c,first gated layouts: tile 5.150 mW and top 63.888 mW; top hold -1.0 ps at FF into the capture buffer; memory hold class 174 buffers; tile control mutants 12 of 20; hold buffers tile 222 and top 381
 power-03,lancers_nlc,signoff,12.8,0,5.6,219,0,,64f300b,memory gates moved up the tree 15 ps ahead of their drivers at FF; top 63.873 mW; hold buffers 327 (memory class 15); own checks passed; flat setup +12.0 ps and hold +5.4 ps
 power-04,nlc_tile,route,,,,,,,eb1a77e,three working copies of eb1a77e on the tile: input-register leaves up the tree (none qualified); hold margin 0 ps after the tree (226 hold buffers); power recovery after the tree (no cell changed)
-release-09,both,signoff,12.0,0,5.4,219,0,,303f89c,make signoff --record on a clean clone of 303f89c with an empty build: SIGNOFF PASS nlc_tile (28) and lancers_nlc (30); own checks and bad inputs passed; views built; 35 minutes; tile 5.150 mW and top 63.873 mW; then make signoff --release on the same build at eede365: no stage rebuilt; nlc_tile SIGNOFF FAIL on control mutants (12 of 20 with the top's bench alone); flat figures in the slack columns
+release-09,both,signoff,12.0,0,5.4,219,0,,303f89c,make signoff --record on a clean clone of 303f89c with an empty build: SIGNOFF PASS nlc_tile (28) and lancers_nlc (30); own checks and bad inputs passed; views built; 35 minutes; tile 5.150 mW and top 63.873 mW; then make signoff --release on the same build at eede365: no stage rebuilt; nlc_tile SIGNOFF FAIL on control mutants (12 of 20 with the top's bench alone); the top alone with --release failed only levels; flat figures in the slack columns
