@@ -40,7 +40,7 @@ against a bar of 14. The survivors are the reset terms of four ring gates
 and a phase gate, whose registers are written again before the top reads
 them, the tile's `cor_valid`, which the top does not read, and a PWL entry
 written while idle. The tile's own testbench (`make bench-tile`) catches all
-20 and counts in every run but a release. Four of the issue's other targets
+20 and counts in every run but a release. Four of the release's other targets
 are missed and stand in `signoff/pending` with their figures. The release
 record is [runs/release-2.1.rst](runs/release-2.1.rst); runs/ has the table
 of runs and a record of each run that decided something.
