@@ -323,3 +323,100 @@ as described in the specification's pipeline table: the word of phase p of
 group g reaches the tile in cycle 10+p of that group, together with pair
 4g+4+p. The correction of tile i for symbol 8g+i is on ``cor_data`` in cycle
 25 of group g, with ``cor_valid`` high.
+
+Tile timing
+~~~~~~~~~~~
+
+The tile is a synchronous block on its ``core_clk`` pin. A tile edge is a
+rising edge at that pin. The top stops the pin low in bypass and when idle,
+so the tile can see any number of whole cycles without an edge. Nothing in
+the tile changes between tile edges, and its outputs hold while the clock
+is stopped.
+
+At every tile edge the tile registers all its inputs except ``test_mode``,
+``scan_en`` and ``scan_in``. The rules below use the inputs registered at
+the previous tile edge, written with a prefix r (``r.wgt_slot``), so an input
+acts one tile edge after it was sampled. After a stop, the first edge uses
+the inputs sampled at the last edge before it. The slot is
+s = ``r.wgt_slot`` and the phase is p = s mod 4. An edge is a reset edge when
+``r.core_rst_n`` is 0.
+
+Every register in the following table holds 0 after a reset edge. At any
+other edge it takes the value given, computed from the register values that
+stand before the edge, and it holds where the table gives none.
+
+================================  ======  ==================================================================
+register (per neuron k = 0, 1)    loads   value
+================================  ======  ==================================================================
+ring entries E[0] to E[15]        every   E[2s] and E[2s+1] take the earlier and later sample of
+                                  edge    ``r.smp_data``, each component rounded to ``rnd(c, 2, 6)``, if
+                                          ``r.smp_valid`` is 1, and 0 if it is 0. The others hold.
+read address D[L], lane L         every   with q = (s - 2) mod 8 and t = 8 (q div 4) + ``r.tile_id`` + 2 (q mod 4):
+                                  edge    t - 4 for lanes 0, 1, 4 and 5, t - 3 for lanes 2, 3, 6 and 7,
+                                          modulo 16
+hidden select Z                   every   1 when q mod 4 is 0
+                                  edge
+operand O[L]                      every   lanes 0, 1, 4 and 5 with Z set: ``a_0`` of H for even lanes,
+                                  edge    ``a_1`` for odd lanes. Otherwise E[D[L]], its X half for even
+                                          lanes and its Y half for odd lanes.
+product P[L]                      every   the complex product of O[L] and lane L's weight in
+                                  edge    ``r.wgt_word``, exact in 15 bits
+neuron sum N[k]                   every   p = 1: P[4k+2] + P[4k+3]. Otherwise N[k] + P[4k] + P[4k+1] +
+                                  edge    P[4k+2] + P[4k+3].
+correction sum C[k]               p = 1   P[4k] + P[4k+1], 16 bits
+hidden value U[k]                 p = 1   ``rnd(N[k], SH1, 6)``
+segment and remainder             p = 2   ``seg`` and ``r`` of U[k] as in the specification, section
+                                          *Network*
+offset and slope                  p = 3   active table entry ``seg``
+gain G[k]                         p = 0   128 offset + slope x remainder
+activated product Q[k]            p = 1   U[k] x G[k], 26 bits, with U[k] from before the edge
+hidden entry H                    p = 2   ``rnd(Q[k], SHA, 6)``: [5:0] ``a_0`` real, [11:6] ``a_0``
+                                          imaginary, [17:12] ``a_1`` real, [23:18] ``a_1`` imaginary
+``cor_valid``                     every   1 when p = 2
+                                  edge
+``cor_data``                      p = 2   ``rnd(C[k], SH2, 8)``: [7:0] C[0] real, [15:8] C[0] imaginary,
+                                          [23:16] C[1] real, [31:24] C[1] imaginary
+switch marker M[1] to M[13]       every   M[1] takes ``r.cfg_switch`` and M[j] takes M[j-1]
+                                  edge
+================================  ======  ==================================================================
+
+Sums and products are two's complement and exact in the widths given, and
+N[k] wraps at 20 bits, which no input reaches. Every register but the
+segment, remainder, offset, slope and gain holds a real and an imaginary
+part, and each rounding acts on the two alone. A lane's operand is 6 bits
+real ([5:0]) and 6 bits imaginary ([11:6]), and its weight is split as in
+the specification, section *Weight words*.
+
+The configuration registers have no reset, and they load at reset edges as
+at any other:
+
+=====================  ===============================================================
+register               loads
+=====================  ===============================================================
+shadow entry e         ``r.cfg_pwl_data`` at every edge with ``r.cfg_pwl_we`` 1 and
+                       ``r.cfg_pwl_addr`` = e
+active table           the whole shadow table, as it stands before the edge, at every
+                       edge with M[6] = 1
+active SH1             ``r.cfg_shift_hidden`` at every edge with M[4] = 1
+active SHA             ``r.cfg_shift_act`` at every edge with M[9] = 1
+active SH2             ``r.cfg_shift_out`` at every edge with M[13] = 1
+=====================  ===============================================================
+
+A PWL write therefore lands in the shadow table whether the tile is
+running, idle or in reset, and reaches the active table only through a
+switch. A shift presented between a switch and its copy is the one copied,
+because the active shifts load from the registered shift inputs at their own
+marker edge. A switch marker that has not reached its copy when a reset
+edge comes is lost, and that copy does not happen.
+
+Every output is undefined until the first reset edge. A shadow entry is
+undefined until written, an active entry or shift until loaded from a
+defined value, and a register that loads from an undefined value becomes
+undefined, except that rounding 0 gives 0 with any shift.
+
+In the top's use the slot counts up by one at every edge outside a reset,
+the top sets it to 3 during a reset, and the stops start and end as
+*Idle gating* in the specification describes. The rules hold for any slot
+sequence, reset pattern and stop pattern. The tile does not allow
+``test_mode`` or ``scan_en`` at 1 outside scan testing, or an unknown
+value on any input, and its testbench drives neither.
