@@ -176,15 +176,38 @@ ci: test signoff-function place-tile equivalence-tile signoff-early check-floorp
 # views. The sign-off's figures are recorded by a run of their own
 # (SIGNOFF_FLAGS=--record), and a release run (SIGNOFF_FLAGS=--release)
 # compares with them.
+# The tile is also judged where it stands, by the top's bench through tile 0,
+# into a folder of its own (IN_TOP), while the top is built. That run keeps
+# its function and power checks and is never a release run: its mutants are
+# held to the bars only by the tile's own bench.
 SIGNOFF_FLAGS ?=
+IN_TOP := build/signoff/nlc_tile-in-top
+IN_TOP_CHECKS := lock,design,bench,gatesim,coverage,mutants,power
 signoff:
 	@echo "signoff started $$(date -u '+%F %T') UTC at commit $$(git rev-parse --short HEAD)"
 	$(MAKE) final-tile views-tile
 	signoff run signoff/nlc_tile.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
-	$(MAKE) final-top views-top
+	@mkdir -p build/signoff
+	@{ signoff run signoff/nlc_tile_in_top.toml --only $(IN_TOP_CHECKS) -j 4 > $(IN_TOP).log 2>&1; echo $$? > $(IN_TOP).status; } & \
+	  $(MAKE) final-top views-top; status=$$?; wait; \
+	  cat $(IN_TOP).log; test $$status -eq 0 && test "$$(cat $(IN_TOP).status)" = 0
 	signoff run signoff/lancers_nlc.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) checks checks-bad views
 	@echo "signoff ended $$(date -u '+%F %T') UTC"
+
+# the tile's power on its own bench against tile 0's on the top's bench, on
+# the same layout
+POWER_AGREEMENT := tests/cases/power_agreement
+checks: check-power-agreement
+checks-bad: check-power-agreement-bad
+.PHONY: check-power-agreement check-power-agreement-bad
+
+check-power-agreement:
+	python3 checks/power_agreement.py $(TILE_SIGNOFF)/report.json $(IN_TOP)/report.json
+
+check-power-agreement-bad:
+	! python3 checks/power_agreement.py $(POWER_AGREEMENT)/nlc_tile.json $(POWER_AGREEMENT)/nlc_tile-in-top.json
+	! python3 checks/power_agreement.py $(POWER_AGREEMENT)/nlc_tile.json $(POWER_AGREEMENT)/nlc_tile-in-top-other-layout.json
 
 # hand-off views for chip integration
 HANDOFF := build/handoff
