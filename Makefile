@@ -1,6 +1,7 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := all
-.PHONY: all ci test model-test cases check-cases bench bench-tile bench-tile-bad bench-bad bench-gates-bad signoff-function signoff-early signoff
+.PHONY: all ci test model-test cases check-cases bench bench-tile bench-tile-bad bench-bad bench-gates-bad signoff-function signoff-early signoff \
+  tile-trace tile-workload check-tile-workload check-tile-workload-bad
 
 # synthesis, layout and equivalence recipes
 include tools/flow.mk
@@ -143,6 +144,41 @@ bench-gates-bad: $(GATES_BAD)/obj/Vnlc_tb
 	  if line=$$(grep -m1 -o 'memory gate: .*' $$log); then echo "fails $(notdir $(basename $(GATES_PATCH))) (workload): $$line"; \
 	  else echo "FAIL  $(notdir $(basename $(GATES_PATCH))): no memory gate message in the workload run"; tail -3 $$log; exit 1; fi
 
+# tile 0's inputs and clock in the top's workload run
+TILE_TRACE := build/tile-trace
+TILE_WORKLOAD ?= tests/cases/tile/workload.stim
+
+$(TILE_TRACE)/obj/Vtile_trace: tests/tile_trace.sv tb/nlc_tb.sv $(BENCH_CHECKS) $(RTL) $(MEMORY_MODELS) $(CELL_MODELS)
+	mkdir -p $(TILE_TRACE)
+	verilator --binary --timing --top-module tile_trace -Mdir $(@D) -j 4 $^ > $(TILE_TRACE)/build.log 2>&1 || { tail -20 $(TILE_TRACE)/build.log; exit 1; }
+
+tile-trace: $(TILE_TRACE)/obj/Vtile_trace
+	@rm -f $(TILE_TRACE)/workload.stim
+	@$< +test=workload +period_ns=$(CORE_PERIOD_NS) +stim=$(TILE_TRACE)/workload.stim > $(TILE_TRACE)/workload.log 2>&1; \
+	  if grep -q '^BENCH PASS' $(TILE_TRACE)/workload.log && ! grep -q '^tile trace error' $(TILE_TRACE)/workload.log && \
+	    grep -q '^tile trace: .* cycles, ' $(TILE_TRACE)/workload.log; then grep '^tile trace' $(TILE_TRACE)/workload.log; \
+	  else echo "FAIL  tile trace"; grep -m5 'BENCH FAIL\|^tile trace error\|rror' $(TILE_TRACE)/workload.log; rm -f $(TILE_TRACE)/workload.stim; exit 1; fi
+
+tile-workload: tile-trace
+	mkdir -p tests/cases/tile
+	cp $(TILE_TRACE)/workload.stim tests/cases/tile/workload.stim
+
+check-tile-workload: tile-trace
+	@test -f $(TILE_WORKLOAD) || { echo "FAIL  $(TILE_WORKLOAD) is missing"; exit 1; }
+	@cmp $(TILE_TRACE)/workload.stim $(TILE_WORKLOAD) || { echo "FAIL  $(TILE_WORKLOAD) differs from a fresh recording"; exit 1; }
+	@echo "$(TILE_WORKLOAD) equals a fresh recording"
+
+# the check must fail on a stream with the edge flag of cycle 1000 cleared,
+# at that cycle's line
+TILE_WORKLOAD_BAD := tests/cases/tile_workload/edge_cleared.stim
+
+check-tile-workload-bad:
+	@log=$(TILE_TRACE)/bad.log; mkdir -p $(TILE_TRACE); \
+	  if $(MAKE) --no-print-directory check-tile-workload TILE_WORKLOAD=$(TILE_WORKLOAD_BAD) > $$log 2>&1; then \
+	    echo "FAIL  $(TILE_WORKLOAD_BAD): the check passes"; exit 1; \
+	  elif line=$$(grep -m1 -o 'differ: .*line 1001$$' $$log); then echo "fails $(notdir $(TILE_WORKLOAD_BAD)): $$line"; \
+	  else echo "FAIL  $(TILE_WORKLOAD_BAD): the check fails, but not at line 1001"; tail -5 $$log; exit 1; fi
+
 # sign-off groups that need only the sources
 # The command can start a bench script while another of its runs still holds
 # it open for writing ("Text file busy"); a level that fails that way alone is
@@ -166,10 +202,10 @@ signoff-early: place-tile synth-top
 	signoff run signoff/nlc_tile.toml --early $(TILE)/place.def -j $(SIGNOFF_THREADS)
 	signoff run signoff/lancers_nlc.toml --early $(TOP)/synth/lancers_nlc.v -j $(SIGNOFF_THREADS)
 
-test: model-test check-cases bench bench-tile
+test: model-test check-cases bench bench-tile check-tile-workload
 
 ci: test signoff-function place-tile equivalence-tile signoff-early check-floorplan-tile check-floorplan-damage \
-  check-floorplan-top bench-bad bench-gates-bad bench-tile-bad
+  check-floorplan-top bench-bad bench-gates-bad bench-tile-bad check-tile-workload-bad
 
 # every level from a clean checkout to GDS, each signed off whole, tile first,
 # then the project's own checks on the signed-off layouts and the hand-off
