@@ -88,6 +88,13 @@ export POST_CTS_TCL = flow/lancers_nlc/post_cts.tcl
 # clock level with theirs (run power-02).
 export MEMORY_CLOCK_LEAD = 15
 export UNCASE_PORTS = scan_en test_mode
+# Each chain visits its leaves by the clock gain of the links between them
+# (flow/scan_order.tcl). In the stitched order of release 2.1 the repair
+# after the tree padded 28 of the 46 links between leaves with a gain under
+# -15 ps, 2 of the 16 between -15 and -10 ps and none of the 111 above. At
+# -15 ps the scan links are no longer than in stitched order (8.1 mm against
+# 8.4 mm, run hold-01).
+export SCAN_LINK_FLOOR = -15
 # Repairs hold the core_clk inputs against the flat mean arrival.
 export REPAIR_CONSTRAINTS = flow/lancers_nlc/port_hold.tcl
 # Margins (ps) on top of the specification's uncertainty. Hold is repaired
