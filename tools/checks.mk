@@ -260,6 +260,19 @@ timing-classes:
 	  sed -n '/^timing classes/,$$p' $(CHECKS)/timing_classes.$$corner.log; \
 	done
 
+# scan links of the signed-off top and the shift-class hold buffers on them,
+# at FF; another release's sign-off is read with TOP_SIGNOFF and its tile's
+# fast view with SCAN_LINKS_TILE_LIB
+SCAN_LINKS_TILE_LIB ?= $(TILE)/views/nlc_tile_fast.lib
+SCAN_LINKS_REPORT ?= $(CHECKS)/scan_links.txt
+.PHONY: scan-links
+scan-links:
+	@mkdir -p $(dir $(SCAN_LINKS_REPORT))
+	NETLIST=$(TOP_SIGNOFF)/layout/final.v SPEF=$(TOP_SIGNOFF)/parasitics/FF.spef SDC=constraints/lancers_nlc/func.sdc \
+	  TILE_LIB=$(SCAN_LINKS_TILE_LIB) REPORT=$(SCAN_LINKS_REPORT) $(CHECK_TOOL) flow/scan_links.tcl \
+	  > $(SCAN_LINKS_REPORT:.txt=.log) 2>&1 || { tail -5 $(SCAN_LINKS_REPORT:.txt=.log); exit 1; }
+	awk 'NF == 0 {blank++} blank < 2' $(SCAN_LINKS_REPORT)
+
 # power of each signed-off level by kind and by unit
 # The sign-off's power session is taken up again in openroad, which wrote its
 # database, because laypnr reads only databases of its own schema.
