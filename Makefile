@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := all
-.PHONY: all ci test model-test cases check-cases bench bench-tile bench-tile-bad bench-bad bench-gates-bad signoff-function signoff-early signoff \
-  tile-trace tile-workload check-tile-workload check-tile-workload-bad
+.PHONY: all ci test model-test cases check-cases check-tile-cases bench bench-tile bench-tile-bad bench-bad bench-gates-bad signoff-function \
+  signoff-early signoff tile-trace tile-workload check-tile-workload check-tile-workload-bad
 
 # synthesis, layout and equivalence recipes
 include tools/flow.mk
@@ -49,41 +49,68 @@ bench: build/bench/obj/Vnlc_tb
 	  if [ "$$(grep -v '^- ' build/bench/$$run.log | tail -1)" = "BENCH PASS" ]; then echo "pass  $$run"; else echo "FAIL  $$run"; grep -m5 -i 'mismatch\|fail\|error' build/bench/$$run.log; failed=1; fi; \
 	done; test -z "$$failed"
 
-# testbench of one tile on its own
+# testbench of one tile on its own, with vectors of the tile model
 TILE_RTL := $(call design_files,designs/nlc_tile.json)
 TILE_BENCH := build/bench-tile
+TILE_CASES := tests/cases/tile
+TILE_RUNS := workload reset_phase reset_stopped stop_restart pwl_writes switch_copies segments tile_ids \
+  saturation rounding stream random
+TILE_TEST ?= $(TILE_RUNS)
+
+# The workload stimulus is recorded from the top's workload run, so only
+# its expected outputs come from the generator.
+check-tile-cases:
+	rm -rf build/tile-cases
+	python3 $(TILE_CASES)/generate.py --out build/tile-cases > build/tile-cases.log
+	@for file in build/tile-cases/*; do cmp $$file $(TILE_CASES)/$$(basename $$file) || exit 1; done
+	@for file in $(TILE_CASES)/*.stim $(TILE_CASES)/*.exp; do \
+	  test $$file = $(TILE_CASES)/workload.stim || test -f build/tile-cases/$$(basename $$file) || \
+	    { echo "$$file is not made by the generator"; exit 1; }; \
+	done
+	@echo "tile vectors equal a fresh generation"
 
 $(TILE_BENCH)/obj/Vnlc_tile_tb: tests/nlc_tile_tb.sv $(TILE_RTL) $(CELL_MODELS)
 	mkdir -p $(TILE_BENCH)
 	verilator --binary --timing --top-module nlc_tile_tb -Mdir $(@D) -j 4 $^ > $(TILE_BENCH)/build.log 2>&1 || { tail -20 $(TILE_BENCH)/build.log; exit 1; }
 
 bench-tile: $(TILE_BENCH)/obj/Vnlc_tile_tb
-	@$< +period_ns=$(CORE_PERIOD_NS) > $(TILE_BENCH)/run.log 2>&1; \
-	  if [ "$$(grep -v '^- ' $(TILE_BENCH)/run.log | tail -1)" = "BENCH PASS" ]; then grep '^tile bench' $(TILE_BENCH)/run.log; echo "pass  tile"; \
-	  else echo "FAIL  tile"; grep -m3 'BENCH FAIL\|rror' $(TILE_BENCH)/run.log; exit 1; fi
+	@for run in $(TILE_TEST); do \
+	  $< +test=$$run +period_ns=$(CORE_PERIOD_NS) > $(TILE_BENCH)/$$run.log 2>&1; \
+	  if [ "$$(grep -v '^- ' $(TILE_BENCH)/$$run.log | tail -1)" = "BENCH PASS" ]; then echo "pass  $$run"; \
+	  else echo "FAIL  $$run"; grep -m5 '^mismatch\|BENCH FAIL\|rror' $(TILE_BENCH)/$$run.log; failed=1; fi; \
+	done; test -z "$$failed"
 
-# The tile bench must fail on each planted fault with the message of the
-# check that covers it. The simulator is built without assertions, because
-# those in the RTL would fire first and the bench's own checks are judged.
+# The tile bench must fail on each planted fault, in the run named, with a
+# mismatch that holds the message. The simulator is built without
+# assertions, because those in the RTL would fire first and the bench's own
+# comparison is judged.
 TILE_BAD := build/bench-tile-bad
+TILE_FLIPPED := tests/cases/tile_bench/reset_stopped_flipped.exp
+TILE_FLIPPED_CYCLE := 303
 
-bench-tile-bad: tests/nlc_tile_tb.sv $(TILE_RTL) $(CELL_MODELS)
+bench-tile-bad: tests/nlc_tile_tb.sv $(TILE_RTL) $(CELL_MODELS) $(TILE_BENCH)/obj/Vnlc_tile_tb
 	@printf '%s\n' \
-	  'ring_5_kept_through_reset with no live pair since' \
-	  'phase_2_kept_through_reset after a reset cycle' \
-	  'output_valid_stuck_low cor_valid 0, expected 1' \
-	  'shadow_entry_7_loads_when_idle replayed correction' | \
-	{ while read -r fault message; do \
+	  'ring_5_kept_through_reset reset_phase cor_data' \
+	  'phase_2_kept_through_reset reset_phase expected 00000000' \
+	  'output_valid_stuck_low reset_phase cor_valid 0, expected 1' \
+	  'shadow_entry_7_loads_when_idle pwl_writes cor_data' | \
+	{ while read -r fault run message; do \
 	    dir=$(TILE_BAD)/$$fault; \
 	    rm -rf $$dir; mkdir -p $$dir; cp -r rtl $$dir/rtl; \
 	    patch -s -p1 -d $$dir < tests/cases/tile_bench/$$fault.patch || { echo "FAIL  $$fault: the patch does not apply"; failed=1; continue; }; \
 	    verilator --binary --timing --no-assert --top-module nlc_tile_tb -Mdir $$dir/obj -j 4 tests/nlc_tile_tb.sv \
 	      $(addprefix $$dir/,$(TILE_RTL)) $(CELL_MODELS) > $$dir/build.log 2>&1 || { echo "FAIL  $$fault: no build"; failed=1; continue; }; \
-	    $$dir/obj/Vnlc_tile_tb +period_ns=$(CORE_PERIOD_NS) > $$dir/run.log 2>&1; \
-	    if grep -q '^BENCH PASS' $$dir/run.log; then echo "FAIL  $$fault: the bench passes"; failed=1; \
-	    elif line=$$(grep -m1 "^BENCH FAIL.*$$message" $$dir/run.log); then echo "fails $$fault: $${line#BENCH FAIL }"; \
-	    else echo "FAIL  $$fault: the bench fails, but not with '$$message'"; grep -m3 'FAIL\|rror' $$dir/run.log; failed=1; fi; \
+	    $$dir/obj/Vnlc_tile_tb +test=$$run +period_ns=$(CORE_PERIOD_NS) > $$dir/$$run.log 2>&1; \
+	    if grep -q '^BENCH PASS' $$dir/$$run.log; then echo "FAIL  $$fault: the $$run run passes"; failed=1; \
+	    elif line=$$(grep -m1 "^mismatch .*$$message" $$dir/$$run.log); then echo "fails $$fault ($$run): $${line#mismatch }"; \
+	    else echo "FAIL  $$fault: the $$run run fails, but not with '$$message'"; grep -m3 '^mismatch\|FAIL\|rror' $$dir/$$run.log; failed=1; fi; \
 	  done; test -z "$$failed"; }
+	@mkdir -p $(TILE_BAD); log=$(TILE_BAD)/flipped.log; \
+	  $(TILE_BENCH)/obj/Vnlc_tile_tb +test=reset_stopped +expected=$(TILE_FLIPPED) +period_ns=$(CORE_PERIOD_NS) > $$log 2>&1; \
+	  if grep -q '^BENCH PASS' $$log; then echo "FAIL  flipped bit: the reset_stopped run passes"; exit 1; \
+	  elif [ "$$(grep -c '^mismatch' $$log)" = 1 ] && line=$$(grep "^mismatch cycle $(TILE_FLIPPED_CYCLE): " $$log); then \
+	    echo "fails flipped bit (reset_stopped): $${line#mismatch }"; \
+	  else echo "FAIL  flipped bit: expected one mismatch in cycle $(TILE_FLIPPED_CYCLE)"; grep -m3 '^mismatch\|FAIL' $$log; exit 1; fi
 
 # the bench must fail on the RTL behind a wrapper that breaks one output or
 # reset per fault, each time with the message of the check that covers it
@@ -202,7 +229,7 @@ signoff-early: place-tile synth-top
 	signoff run signoff/nlc_tile.toml --early $(TILE)/place.def -j $(SIGNOFF_THREADS)
 	signoff run signoff/lancers_nlc.toml --early $(TOP)/synth/lancers_nlc.v -j $(SIGNOFF_THREADS)
 
-test: model-test check-cases bench bench-tile check-tile-workload
+test: model-test check-cases check-tile-workload check-tile-cases bench bench-tile
 
 ci: test signoff-function place-tile equivalence-tile signoff-early check-floorplan-tile check-floorplan-damage \
   check-floorplan-top bench-bad bench-gates-bad bench-tile-bad check-tile-workload-bad

@@ -14,38 +14,25 @@
   "clocks": [{"port": "core_clk", "period_ns": 0.888, "target_ns": 0.888}],
   "reset": {"port": "core_rst_n", "active": "low", "sync": true},
   "bench": {
-    "top": "nlc_tb",
-    "instance": "dut.u_tile_0",
-    "files": [
-      "rtl/nlc_sram_256x128.sv",
-      "rtl/nlc_regfile_64x64.sv",
-      "rtl/nlc_clkrst.sv",
-      "rtl/nlc_regs.sv",
-      "rtl/nlc_feeder.sv",
-      "rtl/nlc_wseq.sv",
-      "rtl/nlc_delay.sv",
-      "rtl/nlc_collector.sv",
-      "rtl/nlc_capture.sv",
-      "rtl/lancers_nlc.sv",
-      "tb/nlc_tb.sv"
-    ],
+    "top": "nlc_tile_tb",
+    "files": ["tests/nlc_tile_tb.sv"],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": ["tests/cases/tile"],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=bypass",
-      "+test=idle",
-      "+test=bursts",
-      "+test=edges",
-      "+test=switch",
-      "+test=pwl_bypass",
-      "+test=bypass_toggle",
-      "+test=core_reset",
-      "+test=reg_reset",
-      "+test=axi",
-      "+test=restart"
+      "+test=reset_phase",
+      "+test=reset_stopped",
+      "+test=stop_restart",
+      "+test=pwl_writes",
+      "+test=switch_copies",
+      "+test=segments",
+      "+test=tile_ids",
+      "+test=saturation",
+      "+test=rounding",
+      "+test=stream",
+      "+test=random"
     ]
   },
   "spec": "doc/spec.rst",
@@ -53,6 +40,6 @@
   "macros": [],
   "platform": "asap7",
   "flow": {"config": "flow/nlc_tile/config.mk", "sdc": ["constraints/nlc_tile/func.sdc"]},
-  "goal": {"figure": "symbols_per_kcycle", "claimed": 2000},
+  "goal": {"figure": "symbols_per_kcycle", "claimed": 250},
   "lineage": {"kind": "own", "documents": []}
 }

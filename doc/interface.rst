@@ -414,9 +414,11 @@ undefined until written, an active entry or shift until loaded from a
 defined value, and a register that loads from an undefined value becomes
 undefined, except that rounding 0 gives 0 with any shift.
 
-In the top's use the slot counts up by one at every edge outside a reset,
-the top sets it to 3 during a reset, and the stops start and end as
-*Idle gating* in the specification describes. The rules hold for any slot
+In the top's use the slot counts up by one at every tile edge outside a
+reset, and the top sets it to 3 during a reset. The top stops the clock as
+*Idle gating* in the specification describes, and at the first edge after a
+stop the slot is the top's count, which can differ from the last slot plus
+one. The rules hold for any slot
 sequence, reset pattern and stop pattern. The tile does not allow
 ``test_mode`` or ``scan_en`` at 1 outside scan testing, or an unknown
 value on any input, and its testbench drives neither.

@@ -1,12 +1,6 @@
 include = ["signoff/nlc_tile.limits.toml", "signoff/nlc_tile.common.toml"]
 design = "designs/nlc_tile.json"
 
-# the tile on its own, through core resets at every slot phase
-[[extra_bench]]
-top = "nlc_tile_tb"
-files = ["tests/nlc_tile_tb.sv"]
-plusargs = ["+seed=1", "+seed=2"]
-
 # bugs planted in the ring and phase clocks, each caught by a bench run
 
 [[fault]]
