@@ -68,12 +68,16 @@ foreach inst [$block getInsts] {
 }
 
 # clock gain of links between leaves
+# A tree buffer can show no arrival (---) at the fast corner: it is then
+# passed over when the shared part of two paths is sought.
 proc clock_edges {pin} {
   with_output_to_variable text [list report_arrival -scene fast -digits 3 $pin]
-  if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    utl::error FLW 986 "no rising clock arrival at [get_full_name $pin]"
+  foreach {-> early late} [regexp -all -inline {\^\) r ([-0-9.]+):([-0-9.]+)} $text] {
+    if {[string is double -strict $early] && [string is double -strict $late]} {
+      return [list $early $late]
+    }
   }
-  return [list $early $late]
+  return {}
 }
 
 set ::tree_arrival [dict create]
@@ -109,11 +113,16 @@ proc tree_path {net} {
 }
 
 proc link_gain {from to} {
+  foreach leaf [list [lindex $from 0] [lindex $to 0]] {
+    if {![llength [dict get $::tree_arrival $leaf]]} {
+      utl::error FLW 986 "no rising clock arrival at $leaf"
+    }
+  }
   set launch [lindex [dict get $::tree_arrival [lindex $from 0]] 0]
   set capture [lindex [dict get $::tree_arrival [lindex $to 0]] 1]
   set shared 0.0
   foreach pin $from {
-    if {[lsearch -exact $to $pin] >= 0} {
+    if {[lsearch -exact $to $pin] >= 0 && [llength [dict get $::tree_arrival $pin]]} {
       lassign [dict get $::tree_arrival $pin] early late
       set shared [expr {$late - $early}]
       break
