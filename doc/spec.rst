@@ -539,6 +539,16 @@ a clock leaf except at one link per leaf, and shift needs hold buffers only
 there (release 1.1; release 1.0 held 159 shift-path hold buffers in each
 tile and 964 at the top).
 
+At the top, a chain takes its leaves in the order of their clock gain from
+release 2.1 on. The gain of a link is the launch leaf's early arrival less
+the capture leaf's late arrival at the fast corner, plus the pessimism that
+the two share above their common buffer. From each leaf the chain goes on to
+the nearest leaf whose link keeps a gain of -15 ps or more, or to the leaf
+of the best gain where none does. In the stitched order the tree repair
+padded links from an early leaf into a later one and between gated branches
+that met hold only narrowly, 31 of the top's 47 shift-path hold buffers
+(run hold-01).
+
 Spare cells
 -----------
 
