@@ -296,3 +296,16 @@ picture: final-top views-tile
 	QT_QPA_PLATFORM=offscreen DEF=build/flow/lancers_nlc/final/lancers_nlc.def \
 	  TILE_LEF=build/flow/nlc_tile/views/nlc_tile.lef IMAGE=doc/layout.png \
 	  openroad -exit -no_splash -threads 2 flow/lancers_nlc/layout_picture.tcl > build/picture.log 2>&1
+
+# the top's global routes through the center channel by kind of net, and the
+# wires across its hot spots (CENSUS_FLOW may name another release's build)
+CENSUS_FLOW ?= $(FLOW_BUILD)
+CENSUS_CUTS ?= 171.57 224.01
+CENSUS_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_R_1x_220121a.lef \
+  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeregfile_64x64.lef) \
+  $(CENSUS_FLOW)/nlc_tile/views/nlc_tile.lef
+.PHONY: channel-census
+channel-census:
+	python3 checks/channel_census.py --def $(CENSUS_FLOW)/lancers_nlc/grt.def \
+	  --guide $(CENSUS_FLOW)/lancers_nlc/results/asap7/lancers_nlc/base/route.guide \
+	  $(addprefix --lef ,$(CENSUS_LEFS)) $(addprefix --cut ,$(CENSUS_CUTS))
