@@ -46,10 +46,17 @@ def main():
     for name, figures in ((own_name, own), (top_name, top)):
         print(f"{name}: {figures['power_mw']:.4f} mW over {figures['workload_ns']:.2f} ns")
 
-    if own_layout != top_layout:
-        differing = sorted(set(own_layout.items()) ^ set(top_layout.items()))
-        print(f"FAIL the runs read different layouts: {', '.join(sorted({file for file, _ in differing}))}")
+    # A run limited to some checks reads only the files they need, so the
+    # layout files that both runs read are compared.
+    common = sorted(set(own_layout) & set(top_layout))
+    if not any(file.endswith(".def") for file in common):
+        print("FAIL the runs share no layout file to compare")
         return 1
+    differing = [file for file in common if own_layout[file] != top_layout[file]]
+    if differing:
+        print(f"FAIL the runs read different layouts: {', '.join(differing)}")
+        return 1
+    print(f"both runs read the same {', '.join(common)}")
 
     difference = 100.0 * (own["power_mw"] - top["power_mw"]) / top["power_mw"]
     verdict = "ok  " if abs(difference) <= LIMIT_PCT else "FAIL"
