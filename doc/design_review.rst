@@ -307,6 +307,79 @@ memory clock gates and register clock gates, was reviewed against release
      - run power-01 (``make power-breakdown``); the tile's sign-off power
        (5.150 mW against the goal of 5.52 mW, run power-02)
 
+Tile bench 2.1
+--------------
+
+The plan to judge the tile by a bench of its own was reviewed against the
+tile's release-09 figures and the top's bench. Its five findings are V1 to
+V5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - V1
+     - high
+     - The tile's power is that of its bench's workload run. The top's gate
+       clocks tile 0 in about 2,200 of the run's 2,720 cycles, so a stream
+       with a free-running clock would add about 0.35 mW a tile and 2.8 mW
+       at the top, and nothing would judge the agreement.
+     - The workload run drives tile 0's ports and clock pin with what the
+       top gives tile 0 in the top's workload run, recorded from a
+       simulation of the top's RTL (``tests/tile_trace.sv``). The tile's
+       power from its own bench and tile 0's from the top's bench must
+       agree within 1% on the same layout.
+     - ``make check-power-agreement`` and its bad inputs; ``make
+       check-tile-workload``; the tile's sign-off power and that of
+       ``nlc_tile-in-top`` (run release-11)
+   * - V2
+     - high
+     - The tile's 30 of 30, 20 of 20 and 100% coverage were counted with
+       both benches, and nothing showed the new bench reaching them alone.
+       The top's control mutants fell from 20 to 19 of 20 (survivor 111).
+     - The tile's bars are met with its own bench alone: at least 29 of 30
+       and 17 of 20 mutants and 100% of lines and branches. Survivor 111
+       stays listed with its cause.
+     - the tile's sign-off mutants and coverage under ``--release`` (run
+       release-11); verification, section *Coverage and mutants*
+   * - V3
+     - high
+     - The top stops a tile's clock in bypass and when idle and restarts it
+       with the slot moved on. The top's bursts, restart and bypass-toggle
+       runs judged this on the tile's netlists, and after the switch of
+       benches nothing at the tile level would.
+     - The tile's bench stops and restarts the clock at every slot phase,
+       and ``make signoff`` keeps running the tile through the top's bench
+       (``nlc_tile-in-top``) into a folder of its own.
+     - runs ``stop_restart``, ``reset_stopped`` and ``random`` on RTL and
+       both netlists; the function and power checks of ``nlc_tile-in-top``
+   * - V4
+     - medium
+     - The model had no tile ports and the interface gave only the tile's
+       normal timing, so a reset at each slot phase, or a PWL or shift
+       change between a switch and its copy, had no specified result, and
+       expected values would have come from the RTL.
+     - The interface states the tile's registers edge by edge for any
+       input, with the inputs it does not allow, and the tile model is
+       written from that text.
+     - interface, section *Tile timing*; ``model/test_tile_model.py``;
+       every run of the tile's bench
+   * - V5
+     - medium
+     - The eight survivors change no output of the top, and the bench that
+       judges them was written after they were known, so the change reads
+       as swapping the judge until the bar passes.
+     - The release record and the README give both figures for the same
+       draw, say that the eight are seen only at the tile's boundary and
+       that the top never reads ``cor_valid``. The bench and model were
+       written from the interface apart from the RTL.
+     - release record 2.1; README
+
 Deviation
 ---------
 

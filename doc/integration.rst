@@ -79,28 +79,28 @@ The chip's clock plan must balance ``core_clk`` and ``reg_clk`` against the
 delays below. Each figure is the mean arrival, from the clock pin, at the
 registers behind the ports of that clock, with propagated clocks and the
 routed parasitics, as measured by the top's sign-off in release 2.1 (run
-release-09, from commit 303f89c).
+release-11, from commit 35e280b).
 The figures are the same in the modes func, bypass and shift.
 
 ==========  ========  ========  ========
 clock       SS        TT        FF
 ==========  ========  ========  ========
-core_clk    414.0 ps  294.0 ps  225.3 ps
-reg_clk     405.0 ps  290.7 ps  224.2 ps
+core_clk    411.8 ps  292.1 ps  223.6 ps
+reg_clk     405.0 ps  290.5 ps  223.9 ps
 ==========  ========  ========  ========
 
 The latest arrival at any register, taken flat over both levels at SS without
-derates, is 439.4 ps for ``core_clk`` and 415.5 ps for ``reg_clk``, with a
-skew of 42.4 ps and 11.9 ps (run release-09, against 410.2 ps and 375.2 ps in
+derates, is 439.8 ps for ``core_clk`` and 415.5 ps for ``reg_clk``, with a
+skew of 43.4 ps and 11.7 ps (run release-11, against 410.2 ps and 375.2 ps in
 release 2.0). The memories are left out of these figures; each is clocked
 ahead of the registers that drive it (section *Power*). Within a tile,
 ``core_clk`` reaches the registers behind the tile's ports 210.9 ps (SS),
 149.4 ps (TT) and 115.0 ps (FF) after the tile's own clock pin (run
-release-09).
+release-11).
 
 The tile's inputs other than ``scan_in`` must hold for 20 ps after that
 mean arrival; the top meets this against the tile's timing view, and the
-flat check of both levels times it with the routed wires (run release-09).
+flat check of both levels times it with the routed wires (run release-11).
 
 Outline and pins
 ----------------
@@ -230,12 +230,12 @@ points without drawing on this share.
 ================  ======  ========  ========  ==============  ===============
 level             limit   VDD       VSS       worst rail      run
 ================  ======  ========  ========  ==============  ===============
-nlc_tile          0.3%    0.077%    0.086%    0.086%          release-09
-lancers_nlc       1.7%    1.166%    0.798%    1.166%          release-09
-both levels       2.0%                        1.25%           release-09
+nlc_tile          0.3%    0.077%    0.086%    0.086%          release-11
+lancers_nlc       1.7%    1.166%    0.798%    1.166%          release-11
+both levels       2.0%                        1.25%           release-11
 ================  ======  ========  ========  ==============  ===============
 
-The figures are those of release 2.1 (run release-09, from commit 303f89c),
+The figures are those of release 2.1 (run release-11, from commit 35e280b),
 and the last row adds the worst rail of each level. The worst
 point at the top is the delay line (``u_delay/u_ram``) on the east edge, at
 8.2 mV on VDD (10.8 mV in release 2.0, before its clock was gated).
@@ -246,7 +246,7 @@ Power
 Power is given for three testbench runs on the final netlists of both levels,
 with the sign-off's parasitics: the workload (valid traffic, corrected, over
 the bench's throughput window), bypass, and no valid input, in release 2.1
-(run release-09, from commit 303f89c). The standard cells of both levels
+(run release-11, from commit 35e280b). The standard cells of both levels
 and the memories' Liberty figures come from the activity of each run. The
 memories' Liberty is that of the kit's abstract memories, which give a fixed
 energy per clock edge (1.345 pJ for a 256x128 macro, 2.69 pJ for the 64x64
@@ -260,12 +260,12 @@ corner, so it is the same in every row.
 run                corner  standard cells  memories,         memories,         total
                            mW              Liberty mW        allowance mW      mW
 =================  ======  ==============  ================  ================  ========
-workload           TT      64.424          9.949             6.9               81.273
-workload           SS      54.736          9.948             6.9               71.584
-bypass             TT      3.671           6.240             6.9               16.811
-bypass             SS      4.769           6.240             6.9               17.909
-no valid input     TT      5.818           0.950             6.9               13.668
-no valid input     SS      6.407           0.950             6.9               14.257
+workload           TT      64.380          9.947             6.9               81.227
+workload           SS      54.677          9.946             6.9               71.523
+bypass             TT      3.650           6.241             6.9               16.791
+bypass             SS      4.735           6.241             6.9               17.876
+no valid input     TT      5.810           0.950             6.9               13.660
+no valid input     SS      6.384           0.950             6.9               14.234
 =================  ======  ==============  ================  ================  ========
 
 In release 2.0 the same runs gave 95.457, 26.223 and 28.940 mW at TT, with
@@ -287,14 +287,16 @@ In bypass only the delay line is clocked, and with no valid input none of
 the memories is. Each gate passes its clock while ``test_mode`` is high, so
 scan shift and capture see every memory clocked, as before. Each gate takes
 its clock from a point of the tree earlier than the registers that drive
-its memory, so that the memory is clocked 16 to 36 ps before them at FF; a
+its memory, so that the memory is clocked 19 to 37 ps before them at FF; a
 chip that builds its own tree over the block's netlist must keep the
 memories no later than their drivers.
 
-The top's sign-off gives 63.873 mW at TT for the workload at 1.125 GHz (run
-release-09), against 78.899 mW in release 2.0 (19.0% less). It counts each
-tile at the 5.150 mW of the tile's sign-off (6.004 mW in release 2.0), whose
-activity is that of tile 0 over the whole workload run. Over the throughput
+The top's sign-off gives 63.830 mW at TT for the workload at 1.125 GHz (run
+release-11), against 78.899 mW in release 2.0 (19.1% less). It counts each
+tile at the 5.149 mW of the tile's sign-off (6.004 mW in release 2.0). The
+tile's own workload run replays, cycle by cycle, what the top gives tile 0
+in the top's workload run, its gated clock included, and tile 0's power
+from the top's bench on the same layout is 5.150 mW. Over the throughput
 window alone, where the tile clock runs in every cycle, a tile draws more
 (7.8 mW in release 2.0, run power-01). Activity comes from simulation
 without cell delays, so glitch power is left out of every figure.
@@ -313,9 +315,11 @@ The top has 20 chains. Chains 2i and 2i+1 are the two chains of tile i,
 brought straight to the top's ports. Chains 16 to 18 hold the top's
 ``core_clk`` flops and chain 19 its ``reg_clk`` flops, so each chain stays in
 one clock domain. Once the clock tree is built, each chain visits its flops
-leaf by leaf of the tree, keeping its first and last flop. The lengths, in
+leaf by leaf of the tree, keeping its first and last flop, and at the top
+the leaves follow one another by clock gain (specification, section
+*Scan*). The lengths, in
 flops per chain, are those that the floorplan check traced on the final
-layouts of release 2.1 (run release-09, from commit 303f89c):
+layouts of release 2.1 (run release-11, from commit 35e280b):
 
 ======  ============  ========  =====  ================  ================
 chain   flops of      clock     flops  scan_in x um      scan_out x um
@@ -342,7 +346,7 @@ passed, and the test program must expect it. In release 2.1 the tiles' chains
 and the top's chain 19, all of even length, pass a bit on unchanged, and the
 top's chains 16 to 18, of odd length, invert it. No chain has a lockup latch.
 A pattern shifted through every chain of the final netlists came out as
-expected (release 2.1, run release-09). The clock gates pass their clocks
+expected (release 2.1, run release-11). The clock gates pass their clocks
 while ``test_mode`` is high, so the memories and every gated register are
 clocked in shift and capture.
 

@@ -283,7 +283,9 @@ follows.
 Tile ports
 ----------
 
-The tile ``nlc_tile`` is hardened once and placed eight times. Its inputs
+The tile ``nlc_tile`` is hardened once and placed eight times. This section
+describes release 2.1 (commit 35e280b, signed off by run release-11), whose
+tile testbench is written from it. Its inputs
 are on its north edge with ``core_clk`` at the middle and its outputs on its
 south edge. Every input is registered in the tile and every output is driven
 from a register.

@@ -9,7 +9,8 @@ is the speed grade for links at 2.25 GBd: it runs on ``core_clk`` at
 registers is the same in both. Release 2.1 keeps that grade and every cycle,
 and gates the clocks of the memories and of the tile's holding registers to
 save power (sections *Memory clock gates* and *Register clock gates in the
-tile*). It takes two
+tile*). Release 2.1 is signed off by run release-11, from commit 35e280b,
+whose figures the README and the integration notes give. It takes two
 dual-polarization samples in every cycle, with no backpressure. A small
 complex network with two hidden neurons forms an X and a Y correction for
 every symbol, and the corrections are added with saturation to the delayed

@@ -37,16 +37,35 @@ logic (``tests/cases/faults``) each fail the ``axi`` run, and the top's
 sign-off configuration runs them. The testbench is that of release 1.3,
 unchanged in release 2.0.
 
-The tile is tested where it stands: its sign-off configuration names the
-same bench with the instance ``dut.u_tile_0``, and all eight copies are
-exercised. From release 2.1 the tile also has a testbench of its own,
-``tests/nlc_tile_tb.sv`` (``make bench-tile``), which the tile's sign-off
-runs as an extra bench. It drives one tile as the top does and checks what
-the top's bench can't see: ``cor_valid`` in every cycle against the slot,
-zero corrections after each of 18 core resets at every slot phase and reset
-length with no live pair since, and the same corrections replayed after two
-resets. Four faults planted in the tile's gates and outputs each fail it
-with the message of their check (``make bench-tile-bad``).
+The tile has a testbench of its own, ``tests/nlc_tile_tb.sv``, which is the
+bench of its sign-off configuration from release 2.1 and the one that
+judges it at a release. It was written from the interface (section *Tile
+timing*), apart from the RTL. The tile model ``model/nlc_tile_model.py``
+follows the tile's rules edge by edge, and its self-checks hold it to the
+block model: in the top's use, tile i gives the correction of symbol 8g+i
+in cycle 25 of group g. The generator ``tests/cases/tile/generate.py``
+writes the expected outputs of twelve runs through the model, and the bench
+compares ``cor_valid`` and ``cor_data`` with them in every cycle, bit-exact.
+The workload run drives tile 0's ports, its clock pin included, with what
+the top gives tile 0 in the top's workload run, recorded cycle by cycle from
+a simulation of the top's RTL (``tests/tile_trace.sv``, ``make
+check-tile-workload``), so that both benches give the tile the same
+activity. The other eleven runs make what the top never does: a core reset
+at every slot phase and of 1 to 9 cycles, resets that start or end while the
+clock is stopped, the clock stopped and restarted at every slot phase, PWL
+writes while idle, running and in reset, shift and table changes around
+each copy edge of a switch, every segment and shift, saturation, every
+``tile_id``, and irregular slot sequences. The runs and their contents are
+listed in ``tests/cases/README.rst``. Four faults planted in the tile's gates
+and outputs and one flipped expected bit each fail it (``make
+bench-tile-bad``).
+
+The tile is also still tested where it stands. The configuration
+``nlc_tile-in-top`` names the top's bench with the instance ``dut.u_tile_0``
+on the same layout, all eight copies are exercised, and ``make signoff``
+runs its function and power checks into a folder of its own. Its power is
+the reference for the tile's own workload run, and ``make
+check-power-agreement`` fails when the two differ by more than 1%.
 
 Clock gates
 -----------
@@ -71,23 +90,51 @@ entry and exit, core resets and register resets after power-up.
 Coverage and mutants
 --------------------
 
-================================  ==============  ==============
-figure (sign-off function runs)   nlc_tile        lancers_nlc
-================================  ==============  ==============
-line coverage                     100%            100%
-branch coverage                   100%            100%
-mutants caught, all (bar 26/30)   30/30           29/30
-mutants caught, control (14/20)   20/20           19/20
-control, top's bench alone        12/20           19/20
-================================  ==============  ==============
+==================================  ==============  ==============  ==============
+figure (sign-off, run release-11)   nlc_tile, own   nlc_tile,       lancers_nlc
+                                    bench           top's bench
+==================================  ==============  ==============  ==============
+line coverage                       100%            100%            100%
+branch coverage                     100%            100%            100%
+mutants caught, all (bar 26/30)     30/30           28/30           29/30
+mutants caught, control (14/20)     20/20           12/20           19/20
+==================================  ==============  ==============  ==============
 
-The figures are those of release 2.1 with the tile's own bench. At a
-release only the design's own bench counts, and for the tile that is the
-top's locked bench, which catches 12 of the 20 control mutants: the reset
-terms of ring gates 1, 2, 3 and 5 and of phase gate 2, whose registers are
-written again before the top reads them after a reset, ``cor_valid`` stuck
-or loaded in reset (the top does not read it), and a PWL entry written while
-idle. The tile's own bench catches all eight.
+The figures are those of run release-11, from commit 35e280b, and the two
+tile columns are the same draw (default seed) on the same RTL.
+From release 2.1 the tile's own bench is the tile's sign-off bench and
+judges its mutants at a release, while the configuration ``nlc_tile-in-top``
+keeps the top's bench through tile 0 and records its figures beside them.
+Before, the tile was judged by the top's bench alone, which at a release
+caught 12 of the 20 control mutants against a bar of 14 (run release-09).
+The judge changed in release 2.1. The eight control survivors of the top's
+bench change no output that the top reads, so only a bench at the tile's
+ports can see them. The tile's bench was written from the interface apart
+from the RTL, after the interface had been given the tile's timing for
+every input. The top's bench cannot see the following, which the tile's
+bench catches:
+
+* the reset terms of ring gates 1, 2, 3 and 5 and of phase gate 2 (control
+  91, 100, 102, 104 and 109): the top writes every ring entry and stage
+  again before it reads it after a core reset;
+* ``cor_valid`` stuck at 0 or loaded in reset (control 103 and 106) and its
+  phase constant (all 8): the top never reads ``cor_valid``;
+* PWL entry 7 loaded while ``cfg_pwl_we`` is low (control 96), which no run
+  of the top makes visible, while every run of the tile drives other values
+  on the PWL bus between writes;
+* the reset of lane 0's real product (all 29), which no run of the top makes
+  visible.
+
+Sign-off names the run that caught each mutant first, and for all ten it is
+``reset_stopped``.
+
+The tile's bench caught 30/30 and 20/20 in the sign-off of runs release-10
+and release-11 and in function runs of seeds 2, 4 and 5. At seed 3 it left
+one survivor, a
+shift bit inverted in the sticky-bit mask of the correction rounding of
+C[0] real; emulated in the model, indices 11 to 13 of that mask show only
+with correction sums of 2^12 or more and one bit pattern, which no run
+reaches.
 
 The top keeps two survivors:
 
@@ -122,8 +169,12 @@ Known weaknesses
   opening after the first, and the phase clocks stopping in reset. A
   repeated read returns the same word, a word is written twice, or a stage
   is loaded again before use.
-* The tile's control mutants are held to their bar only with the tile's own
-  bench, which does not count at a release.
+* At the tile's boundary the top's bench sees neither ``cor_valid`` nor the
+  eight survivors listed under *Coverage and mutants*; only the tile's own
+  bench judges them.
+* The tile's model treats a product with an undefined factor as undefined
+  even where the other factor is 0, as the interface states, so a few
+  outputs that the hardware gives as 0 after power-up are not compared.
 
 * The register-file assertions (ring reads within the last five pairs
   written, hidden entry read in the cycle after its write) stand in

@@ -52,3 +52,8 @@ power-02,both,signoff,13.4,0,-1.0,,0,,e65500c,first gated layouts: tile 5.150 mW
 power-03,lancers_nlc,signoff,12.8,0,5.6,219,0,,64f300b,memory gates moved up the tree 15 ps ahead of their drivers at FF; top 63.873 mW; hold buffers 327 (memory class 15); own checks passed; flat setup +12.0 ps and hold +5.4 ps
 power-04,nlc_tile,route,,,,,,,eb1a77e,three working copies of eb1a77e on the tile: input-register leaves up the tree (none qualified); hold margin 0 ps after the tree (226 hold buffers); power recovery after the tree (no cell changed)
 release-09,both,signoff,12.0,0,5.4,219,0,,303f89c,make signoff --record on a clean clone of 303f89c with an empty build: SIGNOFF PASS nlc_tile (28) and lancers_nlc (30); own checks and bad inputs passed; views built; 35 minutes; tile 5.150 mW and top 63.873 mW; then make signoff --release on the same build at eede365: no stage rebuilt; nlc_tile SIGNOFF FAIL on control mutants (12 of 20 with the top's bench alone); the top alone with --release failed only levels; flat figures in the slack columns
+hold-01,lancers_nlc,route,35.1,0,5.1,246,0,,3d41591,top scan chains take their leaves by clock gain (floor -15 ps); shift-class hold buffers 47 to 18 and top total 327 to 305 (port 159 and crossing 86 against 153 and 85); top SLVT 2.0%; flat setup and hold in the slack columns; global route 246 edges
+overflow-01,lancers_nlc,route,39.5,0,8.2,38,0,,f8c0dba,working copies of f8c0dba: the center-channel overflow traced to the read multiplexer's first level; layout 1 (region box) 38 edges with 383 hold buffers and 9.0% SLVT (in the columns); layout 4 (gates held at x = 232 um and memory lead 32 ps) 24 edges with 551 hold buffers and 7.6% SLVT; layout 6 (layout 4's placement with the lead of 15 ps and the scan order of hold-01) 36 edges with 550 hold buffers and 8.7% SLVT; none kept
+tile-bench-01,nlc_tile,signoff,,,,,,,cb0295e,function sign-off of the tile's own bench in a working copy: 12 runs; 30/30 and 20/20 mutants at the default seed and at seeds 2 4 5 (29/30 at seed 3); coverage 100% and 100%; gatesim 24/24; faults 3/3; power 5.1493 mW on the release-09 tile against 5.1499 mW through the top's bench
+release-10,both,signoff,35.1,0,5.1,246,0,,4eb2e75,make signoff --record on a clean clone of 4eb2e75 with an empty build: SIGNOFF PASS nlc_tile (28) and lancers_nlc (30); nlc_tile-in-top open on control mutants (12 of 20) alone; make checks stopped at the power agreement check, which took a GDS named by one report alone for a different layout (fixed in 35e280b); flat figures in the slack columns
+release-11,both,signoff,35.1,0,5.1,246,0,,35e280b,make signoff --record on a clean clone of 35e280b with an empty build (34 minutes): SIGNOFF PASS nlc_tile (28) and lancers_nlc (30) with the same figures as release-10; power agreement -0.01%; own checks and bad inputs passed; views built; then make signoff --release on the same build at e80d775: no stage rebuilt; SIGNOFF PASS nlc_tile (29) and lancers_nlc (31); tile 5.149 mW and top 63.830 mW; flat figures in the slack columns
