@@ -187,7 +187,9 @@ The slave serves one transaction at a time, in ``reg_clk`` cycles.
 2. Otherwise, in an idle cycle n with ARVALID high, ARREADY is high in cycle
    n+1, and RVALID with RDATA and RRESP follows in cycle n+2 and stays until
    RREADY. RDATA is the register as it stands in cycle n+1 (for STATUS, in its
-   second ``core_clk`` cycle).
+   second ``core_clk`` cycle). ARADDR is decoded at the edge that ends cycle n,
+   so the master must hold it from cycle n to the handshake, as AXI4-Lite
+   requires of every master; an address changed in cycle n+1 is not seen.
 3. A write waiting for a hold-off to end does not block a read: the read is
    served, and the write is taken in the first idle cycle after the hold
    ends. When both are valid and neither is held, the write goes first.

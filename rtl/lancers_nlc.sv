@@ -78,7 +78,8 @@ module lancers_nlc (
   logic         capture_running;
   logic         stage_read;
   logic         stage_done;
-  logic [127:0] stage_data;
+  logic [31:0]  stage_word;
+  logic [1:0]   stage_select;
 
   logic         pair_valid;
   logic [1:0]   pair_train;
@@ -161,7 +162,7 @@ module lancers_nlc (
     .capture_waiting    (capture_waiting),
     .pwl_done           (pwl_done),
     .stage_done         (stage_done),
-    .stage_data         (stage_data),
+    .stage_word         (stage_word),
     .bypass             (bypass),
     .requested_bank     (requested_bank),
     .requested_set      (requested_set),
@@ -178,6 +179,7 @@ module lancers_nlc (
     .capture_start      (capture_start),
     .capture_train      (capture_train),
     .capture_index      (capture_index),
+    .stage_select       (stage_select),
     .stage_pending      (stage_pending)
   );
 
@@ -467,6 +469,7 @@ module lancers_nlc (
     .capture_train   (capture_train),
     .stage_pending   (stage_pending),
     .capture_index   (capture_index),
+    .stage_select    (stage_select),
     .out_valid_next  (out_valid_next),
     .raw_train       (raw_train),
     .out_data        (out_data),
@@ -477,7 +480,7 @@ module lancers_nlc (
     .capture_running (capture_running),
     .stage_read      (stage_read),
     .stage_done      (stage_done),
-    .stage_data      (stage_data)
+    .stage_word      (stage_word)
   );
 
 endmodule

@@ -10,6 +10,7 @@ module nlc_capture (
   input  logic         capture_train,
   input  logic         stage_pending,
   input  logic [7:0]   capture_index,
+  input  logic [1:0]   stage_select,
   input  logic         out_valid_next,
   input  logic [1:0]   raw_train,
   input  logic [63:0]  out_data,
@@ -20,7 +21,7 @@ module nlc_capture (
   output logic         capture_running,
   output logic         stage_read,
   output logic         stage_done,
-  output logic [127:0] stage_data
+  output logic [31:0]  stage_word
 );
 
   logic         start;
@@ -31,6 +32,7 @@ module nlc_capture (
   logic         read_done;
   logic [63:0]  input_pair;
   logic [127:0] read_data;
+  logic [127:0] stage_data;
   logic         clock_enable;
 
   // start pulse
@@ -110,5 +112,15 @@ module nlc_capture (
       stage_data <= '0;
     else
       stage_data <= read_data;
+
+  // the word of a CAP_DATA read, selected beside the staging registers so
+  // that only 32 bits go to the AXI registers
+  always_comb
+    case (stage_select)
+      2'd0: stage_word = stage_data[31:0];
+      2'd1: stage_word = stage_data[63:32];
+      2'd2: stage_word = stage_data[95:64];
+      default: stage_word = stage_data[127:96];
+    endcase
 
 endmodule

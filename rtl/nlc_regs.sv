@@ -30,7 +30,7 @@ module nlc_regs (
   input  logic         capture_waiting,
   input  logic         pwl_done,
   input  logic         stage_done,
-  input  logic [127:0] stage_data,
+  input  logic [31:0]  stage_word,
 
   output logic         bypass,
   output logic         requested_bank,
@@ -48,6 +48,7 @@ module nlc_regs (
   output logic         capture_start,
   output logic         capture_train,
   output logic [7:0]   capture_index,
+  output logic [1:0]   stage_select,
   output logic         stage_pending
 );
 
@@ -102,6 +103,7 @@ module nlc_regs (
 
   register_t   write_register;
   register_t   read_register;
+  logic        read_start;
   logic        write_request;
   logic        write_held;
   logic        idle;
@@ -117,7 +119,6 @@ module nlc_regs (
   logic [31:0] word_3;
 
   assign write_register = decode(s_axi_awaddr);
-  assign read_register = decode(s_axi_araddr);
 
   // hold-offs while a switch runs or the core domain is in reset
   always_comb
@@ -134,6 +135,7 @@ module nlc_regs (
   // transaction sequence
   assign idle = !(s_axi_awready || write_waiting || s_axi_bvalid || s_axi_arready || s_axi_rvalid);
   assign write_request = s_axi_awvalid && s_axi_wvalid && !write_held;
+  assign read_start = idle && !write_request && s_axi_arvalid;
 
   always_comb
     case (write_register)
@@ -167,7 +169,7 @@ module nlc_regs (
     end else begin
       s_axi_awready <= idle && write_request;
       s_axi_wready <= idle && write_request;
-      s_axi_arready <= idle && !write_request && s_axi_arvalid;
+      s_axi_arready <= read_start;
 
       if (s_axi_awready) begin
         s_axi_bresp <= write_error ? SLVERR : OKAY;
@@ -183,6 +185,21 @@ module nlc_regs (
       end
 
       s_axi_rvalid <= s_axi_arready || (s_axi_rvalid && !s_axi_rready);
+    end
+
+  // read decode
+  // The register and the capture word are decoded at the edge that raises
+  // ARREADY. The master holds ARADDR until the handshake, so the decode is
+  // the address's for the whole ARREADY cycle, and the read multiplexer
+  // works from registers: the capture word is selected in u_capture from
+  // stage_select, and only that word comes to the AXI registers.
+  always_ff @(posedge reg_clk)
+    if (!reg_reset_n) begin
+      read_register <= REG_NONE;
+      stage_select <= '0;
+    end else if (read_start) begin
+      read_register <= decode(s_axi_araddr);
+      stage_select <= s_axi_araddr[3:2];
     end
 
   // read data, taken in the ARREADY cycle
@@ -202,10 +219,10 @@ module nlc_regs (
       REG_WDATA2:    read_value = word_2;
       REG_WDATA3:    read_value = word_3;
       REG_CAP_INDEX: read_value = {24'd0, capture_index};
-      REG_CAP_DATA0: read_value = stage_data[31:0];
-      REG_CAP_DATA1: read_value = stage_data[63:32];
-      REG_CAP_DATA2: read_value = stage_data[95:64];
-      REG_CAP_DATA3: read_value = stage_data[127:96];
+      REG_CAP_DATA0,
+      REG_CAP_DATA1,
+      REG_CAP_DATA2,
+      REG_CAP_DATA3: read_value = stage_word;
       default: begin
         read_value = 32'd0;
         read_error = 1'b1;
