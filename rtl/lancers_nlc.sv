@@ -78,7 +78,9 @@ module lancers_nlc (
   logic         capture_running;
   logic         stage_read;
   logic         stage_done;
-  logic [31:0]  stage_word;
+  // kept apart, so that synthesis does not fold the capture word's select
+  // into the AXI read multiplexer and the staging bits stay east
+  (* keep *) logic [31:0] stage_word;
   logic [1:0]   stage_select;
 
   logic         pair_valid;
