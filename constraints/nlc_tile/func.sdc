@@ -33,13 +33,22 @@ set outside [at_mean_arrival core_clk]
 set input_arrival 700
 set output_required 530
 set inputs [delete_from_list [all_inputs] [get_ports core_clk]]
-set_input_delay {*}$outside -max $input_arrival $inputs
-# Hold budget: the top drives every input but the scan inputs from its own
-# registers, whose data changes no earlier than 20 ps after the tile's mean
-# clock arrival at the fast corner (the earliest functional input of the
-# re-timed release 1.3 layouts arrived 22.9 ps after it, flat). The scan
+set_input_delay {*}$outside -max $input_arrival [delete_from_list $inputs [get_ports scan_in*]]
+# The scan inputs come from the top's scan ports, whose own budget is 376 ps,
+# and arrived at most 454 ps after each copy's mean at SS in the first layout
+# of release 2.2 with this budget for the other inputs.
+set scan_arrival 500
+set_input_delay {*}$outside -max $scan_arrival [get_ports scan_in*]
+# Hold budget: what the input registers need at the fast corner. The latest
+# of them is clocked 22.3 ps after the reference register's early arrival
+# (late arrival, OCV included), and takes 6.3 ps of hold and 8 ps of
+# uncertainty, 36.6 ps in all in the routed tile of release 2.1; 40 ps keeps
+# 3.4 ps for a rebuilt tree. The top drives every input but the scan inputs
+# from its own registers and keeps its data that long (at least 53 ps flat in
+# release 2.1), so the tile needs no hold buffers on its inputs. The scan
 # inputs come straight from the top's scan ports and keep no budget.
-set_input_delay {*}$outside -min 20 [delete_from_list $inputs [get_ports scan_in*]]
+set input_hold 40
+set_input_delay {*}$outside -min $input_hold [delete_from_list $inputs [get_ports scan_in*]]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max $output_required [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

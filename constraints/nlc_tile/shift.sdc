@@ -22,12 +22,10 @@ set outside [at_mean_arrival core_clk]
 set half_period [expr {10000 / 2.0}]
 set inputs [delete_from_list [all_inputs] [get_ports core_clk]]
 set_input_delay {*}$outside -max $half_period $inputs
-# Hold budget: the top drives every input but the scan inputs from its own
-# registers, whose data changes no earlier than 20 ps after the tile's mean
-# clock arrival at the fast corner (the earliest functional input of the
-# release-1.0 layout arrived 30 ps after it, flat). The scan inputs come
-# straight from the top's scan ports and keep no budget.
-set_input_delay {*}$outside -min 20 [delete_from_list $inputs [get_ports scan_in*]]
+# Hold budget as in functional mode: the top's registers drive every input
+# but the scan inputs, and the same input registers take them.
+set input_hold 40
+set_input_delay {*}$outside -min $input_hold [delete_from_list $inputs [get_ports scan_in*]]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max $half_period [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
