@@ -1,7 +1,10 @@
 # clock arrival at each memory's clock pins against the registers that drive
-# its inputs, at one corner on the sign-off's netlist and parasitics; fails
-# where a memory's clock arrives after the mean of its core_clk drivers, or
-# where a memory, a clock pin or an arrival can't be found
+# its inputs, at one corner on the sign-off's netlist and parasitics: against
+# the mean of its core_clk drivers, and against the earliest of its direct
+# drivers, the registers of either clock that reach an input through
+# repeaters alone (reg_clk rises with every other core_clk edge, so both
+# arrivals count from one time); fails where a memory's clock arrives after that earliest direct
+# driver, or where a memory, a clock pin or an arrival can't be found
 #
 # Environment: NETLIST, SPEF, SDC, TILE_LIB, CORNER (SS or FF), REPORT.
 
@@ -38,9 +41,38 @@ proc clock_arrival {pin {clock core_clk}} {
   return [expr {($early + $late) / 2.0}]
 }
 
+# clock pins of the registers that reach the pins through repeaters alone
+proc direct_drivers {data_pins} {
+  set found {}
+  foreach pin $data_pins {
+    set net [get_nets -quiet -of_objects $pin]
+    while {$net ne ""} {
+      set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+      if {$driver eq "" || [get_property $driver is_port]} {
+        break
+      }
+      set cell [get_cells -of_objects $driver]
+      if {[get_property $cell is_macro]} {
+        break
+      }
+      if {[regexp {^(BUF|INV|HB|CKINV)} [get_property $cell ref_name]]} {
+        set net [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
+        continue
+      }
+      foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+        if {[sta::is_clock $input]} {
+          dict set found [get_full_name $input] $input
+        }
+      }
+      break
+    }
+  }
+  return [dict values $found]
+}
+
 set late {}
 set report [open $::env(REPORT) w]
-puts $report [format "%-28s %-6s %10s %10s %10s %8s %8s" memory pin macro_ps drivers_ps offset_ps core_clk reg_clk]
+puts $report [format "%-28s %-6s %10s %10s %10s %8s %8s %8s %10s" memory pin macro_ps drivers_ps offset_ps core_clk reg_clk direct earliest_ps]
 set macros [get_cells -quiet -hierarchical -filter "ref_name =~ fake*"]
 if {[llength $macros] != 4} {
   puts "FAIL [llength $macros] memories found, four expected"
@@ -88,16 +120,34 @@ foreach macro $macros {
     exit 1
   }
   set drivers [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set direct {}
+  foreach pin [direct_drivers $data_pins] {
+    set at [clock_arrival $pin]
+    if {$at eq ""} {
+      set at [clock_arrival $pin reg_clk]
+    }
+    if {$at eq ""} {
+      puts "FAIL no clock arrival at [get_full_name $pin]"
+      exit 1
+    }
+    lappend direct $at
+  }
+  if {![llength $direct]} {
+    puts "FAIL no register drives $name directly"
+    exit 1
+  }
+  set earliest [tcl::mathfunc::min {*}$direct]
   foreach pin $clock_pins {
     set at [clock_arrival $pin]
     if {$at eq ""} {
       puts "FAIL no core_clk arrival at [get_full_name $pin]"
       exit 1
     }
-    puts $report [format "%-28s %-6s %10.1f %10.1f %10.1f %8d %8d" [string map {.u_macro ""} $name] [get_property $pin lib_pin_name] \
-      $at $drivers [expr {$at - $drivers}] [llength $arrivals] $other]
-    if {$at > $drivers} {
-      lappend late "[get_full_name $pin] [format %.1f [expr {$at - $drivers}]] ps after its drivers"
+    puts $report [format "%-28s %-6s %10.1f %10.1f %10.1f %8d %8d %8d %10.1f" [string map {.u_macro ""} $name] \
+      [get_property $pin lib_pin_name] $at $drivers [expr {$at - $drivers}] [llength $arrivals] $other \
+      [llength $direct] [expr {$at - $earliest}]]
+    if {$at > $earliest} {
+      lappend late "[get_full_name $pin] [format %.1f [expr {$at - $earliest}]] ps after its earliest direct driver"
     }
   }
 }

@@ -81,12 +81,11 @@ export PATH_GROUPS =
 export PRE_CTS_TCL = flow/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/lancers_nlc/post_cts.tcl
-# Each memory's gate is moved up the tree until the macro's clock leads the
-# registers that drive it by this much (ps, fast corner), as the ungated
-# macros of release 2.0 led theirs by up to 4.6 ps. The delay line's 64 data
-# inputs come straight from registers and took 128 hold buffers with its
-# clock level with theirs (run power-02).
-export MEMORY_CLOCK_LEAD = 15
+# Each memory's gate is moved up the tree until every data input of its
+# macro meets hold by this much (ps, fast corner, before repair). Its direct
+# drivers bind: the capture buffer's input registers and the delay line's
+# address and data registers, and the bank words of reg_clk.
+export MEMORY_HOLD_SLACK = 2
 export UNCASE_PORTS = scan_en test_mode
 # Each chain visits its leaves by the clock gain of the links between them
 # (flow/scan_order.tcl). In the stitched order of release 2.1 the repair
