@@ -28,7 +28,19 @@ if {[info exists ::env(SCAN_CHAINS)] && $::env(SCAN_CHAINS) ne ""} {
 # 80 ps late (run record hold-baseline-1.0).
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
-repair_timing_helper
+if {[info exists ::env(TREE_REPAIR_TCL)] && $::env(TREE_REPAIR_TCL) ne ""} {
+  source $::env(TREE_REPAIR_TCL)
+} else {
+  repair_timing_helper
+}
+
+# threshold recovery
+# Where some end misses on the estimate, the repair resizes cells all over
+# the level while it works on that end, and leaves low-threshold cells on
+# paths that then keep far more slack than the margin.
+if {[info exists ::env(RECOVER_AFTER_TREE)] && $::env(RECOVER_AFTER_TREE) > 0} {
+  repair_timing -recover_power $::env(RECOVER_AFTER_TREE) -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

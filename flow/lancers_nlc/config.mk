@@ -86,6 +86,9 @@ export POST_CTS_TCL = flow/lancers_nlc/post_cts.tcl
 # drivers bind: the capture buffer's input registers and the delay line's
 # address and data registers, and the bank words of reg_clk.
 export MEMORY_HOLD_SLACK = 2
+# Low-threshold cells that the repair after the tree leaves on paths with
+# slack to spare are recovered at once, on all such paths (percent).
+export RECOVER_AFTER_TREE = 100
 export UNCASE_PORTS = scan_en test_mode
 # Each chain visits its leaves by the clock gain of the links between them
 # (flow/scan_order.tcl). In the stitched order of release 2.1 the repair
