@@ -126,9 +126,10 @@ TOP_RTL = $(call rtl_files,design.json)
 TOP_MACRO_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib \
   $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib
 # noise_cures.tcl is sourced before the floorplan, and its setting stays in
-# the database for every later stage. route_eco.tcl ends detailed routing.
+# the database for every later stage. tree_repair.tcl is the repair after the
+# tree, and route_eco.tcl ends detailed routing.
 TOP_ORFS = $(ORFS) DESIGN_CONFIG=flow/lancers_nlc/config.mk WORK_HOME=$(TOP) TILE_VIEWS=$(TILE)/views \
-  PRE_FLOORPLAN_TCL=tools/noise_cures.tcl POST_DETAIL_ROUTE_TCL=tools/route_eco.tcl
+  PRE_FLOORPLAN_TCL=tools/noise_cures.tcl POST_DETAIL_ROUTE_TCL=tools/route_eco.tcl TREE_REPAIR_TCL=tools/tree_repair.tcl
 
 synth-top: $(TOP)/synth/lancers_nlc.v
 floorplan-top: $(TOP)/floorplan.def
@@ -183,7 +184,8 @@ route-top: $(TOP)/route.def
 final-top: $(TOP)/final/lancers_nlc.def
 
 $(TOP)/cts.stamp: $(TOP)/place.def $(TOP)/place.stamp flow/pre_cts.tcl flow/post_cts.tcl \
-    flow/lancers_nlc/post_cts.tcl flow/lancers_nlc/memory_clocks.tcl flow/lancers_nlc/port_hold.tcl flow/scan_order.tcl FORCE
+    flow/lancers_nlc/post_cts.tcl flow/lancers_nlc/memory_clocks.tcl flow/lancers_nlc/port_hold.tcl flow/scan_order.tcl \
+    tools/tree_repair.tcl FORCE
 	$(call stamp,$(TOP_CTS_ARGS))
 
 $(TOP)/cts.def: $(TOP)/cts.stamp
