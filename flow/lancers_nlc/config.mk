@@ -124,7 +124,13 @@ export HOLD_SLACK_MARGIN = 1
 # a margin of 5 ps the repair put 292 buffers where two endpoints failed.
 export SKIP_INCREMENTAL_REPAIR = 1
 export ROUTE_SETUP_MARGIN = 10
-export ROUTE_HOLD_MARGIN = 1
+# The hold margin covers the gap between the flow's extraction and sign-off's
+# at the top: its worst hold read +1.2 ps in the flow and -2.2 ps in
+# sign-off, at a bank input (run hold-03).
+export ROUTE_HOLD_MARGIN = 4
+# Each SLVT cell off the clock network is swapped to LVT after routing where
+# this much setup slack (ps) stays on the flow's extraction.
+export VT_RECOVERY_MARGIN = 20
 
 # final report
 export PRE_FINAL_REPORT_TCL = flow/lancers_nlc/final_rc.tcl
