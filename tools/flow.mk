@@ -84,7 +84,7 @@ $(TILE)/cts.def: $(TILE)/cts.stamp
 	$(TILE_ORFS) do-cts CTS_ARGS="$(TILE_CTS_ARGS)"
 	$(call write_def,$(TILE_RESULTS)/4_cts.odb,$@)
 
-$(TILE)/route.stamp: $(TILE)/cts.def $(TILE)/cts.stamp tools/route_eco.tcl FORCE
+$(TILE)/route.stamp: $(TILE)/cts.def $(TILE)/cts.stamp tools/route_eco.tcl flow/vt_recovery.tcl FORCE
 	$(call stamp)
 
 $(TILE)/route.def: $(TILE)/route.stamp
@@ -205,7 +205,7 @@ $(TOP)/grt.def: $(TOP)/grt.stamp
 	LEVEL=lancers_nlc DEF=$@ TILE_LEF=$(TILE)/views/nlc_tile.lef IMAGE=$(TOP_REPORTS)/5_1_grt.png \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(FLOW_THREADS) flow/lancers_nlc/picture.tcl > $(@D)/picture.log 2>&1
 
-$(TOP)/route.stamp: $(TOP)/grt.def $(TOP)/grt.stamp tools/route_eco.tcl flow/lancers_nlc/port_hold.tcl FORCE
+$(TOP)/route.stamp: $(TOP)/grt.def $(TOP)/grt.stamp tools/route_eco.tcl flow/vt_recovery.tcl flow/lancers_nlc/port_hold.tcl FORCE
 	$(call stamp)
 
 $(TOP)/route.def: $(TOP)/route.stamp

@@ -19,4 +19,8 @@ set_dont_use $::env(DONT_USE_CELLS)
 # top for one end that failed.
 repair_routed_timing -setup_margin $::env(ROUTE_SETUP_MARGIN) -hold_margin $::env(ROUTE_HOLD_MARGIN) \
   -hold_args [list -hold_missed_only] -extract_args [list -ext_model_file $::env(RCX_RULES)]
+if {[info exists ::env(VT_RECOVERY_MARGIN)] && $::env(VT_RECOVERY_MARGIN) ne ""} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  source flow/vt_recovery.tcl
+}
 utl::info FLW 971 "[finish_route] router markers left"
