@@ -60,13 +60,46 @@ set_propagated_clock [all_clocks]
 read_spef $::env(TOP_SPEF)
 
 # every driver annotated, or the copies' names did not match
-with_output_to_variable annotation {report_parasitic_annotation}
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+# An output with no load (a spare's open output, an unused carry) has no
+# wire to annotate and is not counted.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+set lines [split $annotation "\n"]
+set head [lsearch -inline -regexp $lines {Found \d+ unannotated drivers}]
+if {![regexp {Found (\d+) unannotated drivers} $head -> listed]} {
   puts "FAIL cannot read the parasitic annotation report"
   exit 1
 }
+set unannotated 0
+set open 0
+set section 0
+foreach line $lines {
+  set name [string trim $line]
+  if {[string match Found* $name]} {
+    set section [regexp {Found \d+ unannotated drivers} $name]
+    continue
+  }
+  if {$name eq "" || !$section} continue
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    set pin [get_ports -quiet $name]
+  }
+  if {$pin eq ""} {
+    puts "FAIL unannotated driver $name is not a pin of the design"
+    exit 1
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq "" || ![llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+    incr open
+  } else {
+    incr unannotated
+  }
+}
+if {$unannotated + $open != $listed} {
+  puts "FAIL the annotation report lists $listed unannotated drivers, of which [expr {$unannotated + $open}] were read"
+  exit 1
+}
 set drivers [llength [get_pins -hierarchical -filter "direction == output" *]]
-puts "parasitics: $unannotated of $drivers drivers unannotated"
+puts "parasitics: $unannotated of $drivers drivers with a load unannotated ($open more with no load)"
 if {$unannotated > 0.01 * $drivers} {
   puts "FAIL more than 1% of drivers carry no parasitics"
   exit 1
