@@ -143,7 +143,11 @@ check-flat-timing:
 	done; done; test $$failed = 0
 
 check-flat-timing-bad:
+	@mkdir -p $(CHECKS)
 	! $(FLAT_CASE) CORNER=SS $(CHECK_TOOL) checks/flat_timing.tcl
+	! $(FLAT_CASE) TILE_SPEF=tests/cases/flat_annotation/nlc_tile.spef CORNER=SS $(CHECK_TOOL) checks/flat_timing.tcl \
+	  > $(CHECKS)/flat_annotation.case.log 2>&1
+	grep '^FAIL more than 1% of drivers carry no parasitics' $(CHECKS)/flat_annotation.case.log
 
 # bench figures and idle power on the final netlists
 BENCH_NETLIST = $(CHECKS)/bench
