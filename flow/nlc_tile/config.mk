@@ -28,14 +28,11 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
 
 # floorplan
 # outline.tcl writes the outline, frozen with the RTL and set again for
-# releases 1.1 and 2.2. Release 2.2's tile takes its hold budget from its
-# input registers and pads none of its inputs: its first layout held
-# 2,139.5 um2 of cells and taps, 57.0% of the 3,756 um2 core of release 1.1's
-# 51.840 x 77.760 um. At 58% that asks for 3,689 um2 of core. One step less
-# across gives 59.0% and one less up 60.5%; two steps less across and one
-# more up, 48.384 x 82.080 um, give 3,694 um2 of core and 57.9%, and the
-# banks, 84 um tall, still set the top's rows.
-export TILE_FROZEN_OUTLINE = 48.384 82.080
+# release 1.1: with hold repaired at its causes the routed tile holds
+# 2,190 um2 of cells and taps, which at 58% asks for 3,776 um2 of core. On the
+# 1.728 um and 4.32 um grids that is a die of 51.840 x 77.760 um (3,756 um2
+# of core). Release 1.0 held 2,259 um2 on 53.568 x 77.760 um.
+export TILE_FROZEN_OUTLINE = 51.840 77.760
 export OUTLINE_FILE = $(WORK_HOME)/outline.mk
 -include $(OUTLINE_FILE)
 export IO_CONSTRAINTS = flow/nlc_tile/pins.tcl
