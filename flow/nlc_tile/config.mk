@@ -33,6 +33,13 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
 # 1.728 um and 4.32 um grids that is a die of 51.840 x 77.760 um (3,756 um2
 # of core). Release 1.0 held 2,259 um2 on 53.568 x 77.760 um.
 export TILE_FROZEN_OUTLINE = 51.840 77.760
+# Release 2.2's tile takes its hold budget from its input registers and pads
+# none of its inputs: its first layout held 2,139.5 um2 of cells and taps,
+# 57.0% of that core. No outline on the grids gives 58% within a point at
+# 2:3 (one step less across gives 59.0%, one less up 60.5%), so the die stays
+# and the core keeps 1.35 um from its edges (5 rows, 25 sites) where it kept
+# 1.08 um: 3,688 um2 of core, 58.0%.
+export TILE_CORE_MARGIN = 1.35
 export OUTLINE_FILE = $(WORK_HOME)/outline.mk
 -include $(OUTLINE_FILE)
 export IO_CONSTRAINTS = flow/nlc_tile/pins.tcl

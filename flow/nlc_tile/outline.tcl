@@ -31,6 +31,9 @@ set height [expr {4.32 * ceil((1.5 * sqrt($core / 1.5) + 2 * $margin) / 4.32)}]
 if {[info exists ::env(TILE_FROZEN_OUTLINE)]} {
   lassign $::env(TILE_FROZEN_OUTLINE) width height
 }
+if {[info exists ::env(TILE_CORE_MARGIN)]} {
+  set margin $::env(TILE_CORE_MARGIN)
+}
 
 set outline [open $::env(OUTLINE_FILE) w]
 puts $outline "# synthesized area [format %.1f $area] um2, core [format %.1f $core] um2"
