@@ -125,9 +125,10 @@ export HOLD_SLACK_MARGIN = 1
 export SKIP_INCREMENTAL_REPAIR = 1
 export ROUTE_SETUP_MARGIN = 10
 # The hold margin covers the gap between the flow's extraction and sign-off's
-# at the top: its worst hold read +1.2 ps in the flow and -2.2 ps in
-# sign-off, at a bank input (run hold-03).
-export ROUTE_HOLD_MARGIN = 4
+# at the bank inputs, which the bank words reach from reg_clk: the flow read
+# them 3.4 ps and 6.6 ps better than sign-off in two layouts (+1.2 against
+# -2.2 ps, and +4.3 against -2.3 ps; run hold-03).
+export ROUTE_HOLD_MARGIN = 8
 # Each SLVT cell off the clock network is swapped to LVT after routing where
 # this much setup slack (ps) stays on the flow's extraction.
 export VT_RECOVERY_MARGIN = 20
