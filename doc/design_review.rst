@@ -380,6 +380,79 @@ V5.
        written from the interface apart from the RTL.
      - release record 2.1; README
 
+Congestion and hold recovery 2.2
+--------------------------------
+
+The plan of release 2.2, which fixes the top's channel congestion and the
+tile's input hold at their causes, was reviewed against the run records of
+release 2.1. Its four findings are C1 to C4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - C1
+     - high
+     - ``s_axi_rdata`` loads in the ARREADY cycle through a decode of
+       ``s_axi_araddr`` from the port, which leaves 713 ps (1,776 - 1,035 -
+       28). Selecting the capture word in ``u_capture`` in that time sends
+       the index east and the word back; a layout of run overflow-01 that
+       did so failed by 29.5 ps before repair and ended with 301 SLVT cells
+       on the read path. A register on a later edge would cost RVALID a
+       cycle.
+     - The decode and the word index are registered at the edge that raises
+       ARREADY, since the master holds ARADDR until the handshake, so the
+       select in ``u_capture`` starts from a register and has a whole
+       ``reg_clk`` period. The word is kept as a net of its own in
+       synthesis, so that the select is not folded into the read
+       multiplexer. The response keeps its cycle.
+     - the locked top bench, ``axi`` and ``workload`` runs, on RTL and
+       netlists; top sign-off timing at SS; top SLVT share; run
+       overflow-02
+   * - C2
+     - medium
+     - Overflow-01's census covered x = 170 to 230 um only, so it named no
+       net at the west end (x = 68 to 87 um) or beside the root gates. The
+       bank-word bus is a write bus that a bank takes whole, so a word
+       select cannot narrow it.
+     - The census was taken over the west end and the column on release
+       2.1's guides before the fix was chosen. The bank words are 7% of the
+       west end's crossings and the read decode from the port the largest
+       part, so the bank words stay in ``u_regs``.
+     - channel census over the three windows before and after; top
+       global-route overflow (run overflow-02)
+   * - C3
+     - medium
+     - The 20 ps minimum input budget came from release 1.3's earliest
+       arrival, so the tile padded 215 of its inputs, 1,776 buffers in the
+       block.
+     - The tile's minimum input budget is what its input registers need at
+       FF: 36.6 ps (latest clock against the reference, hold, 8 ps
+       uncertainty, OCV), taken as 40 ps. The top's earliest data at any
+       copy came 53.0 ps after the copy's reference, so no branch of the top
+       needs a delay.
+     - tile sign-off hold; top sign-off hold at the tile pins on the tile's
+       fast view; flat hold at FF; hold classes by level (runs hold-02 and
+       hold-03)
+   * - C4
+     - low
+     - A memory's lead was measured against the mean of its drivers, but a
+       macro input needs its lead over each direct driver: the capture
+       buffer led its 64 input registers by 13.5 ps in a layout of run
+       overflow-01 and took 78 memory-class hold buffers.
+     - Each memory gate moves up the tree until every data input of its
+       macro meets hold on the placement estimate, and no gate lands on a
+       clock leaf of ``u_feeder.pair_*``. The macro clock report gives the
+       lead over the earliest direct driver. The repair after the tree pads
+       only the ends that miss.
+     - ``make macro-clocks`` at FF and SS; hold classes, memory class
+       (run hold-03)
+
 Deviation
 ---------
 

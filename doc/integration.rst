@@ -72,6 +72,11 @@ finds. This procedure is supplied by the sign-off command, so a chip flow that
 reads the files must provide it, or add the mean arrivals of the next section
 to the port delays instead.
 
+From release 2.2 the slave decodes ARADDR at the ``reg_clk`` edge that
+raises ARREADY, one cycle before the handshake, so the master must hold
+ARADDR from ARVALID to the handshake, as AXI4-Lite requires of every master.
+The interconnect must not change ARADDR under a pending ARVALID.
+
 Clock insertion delay
 ---------------------
 
@@ -98,9 +103,13 @@ ahead of the registers that drive it (section *Power*). Within a tile,
 149.4 ps (TT) and 115.0 ps (FF) after the tile's own clock pin (run
 release-11).
 
-The tile's inputs other than ``scan_in`` must hold for 20 ps after that
-mean arrival; the top meets this against the tile's timing view, and the
-flat check of both levels times it with the routed wires (run release-11).
+The tile's inputs other than ``scan_in`` must hold for 40 ps after that
+mean arrival, what its input registers need (specification, section *Tile
+port budgets*), and its scan inputs must arrive within 500 ps in functional
+mode. The top meets both against the tile's timing views, and the flat check
+of both levels times them with the routed wires (run release-12). A level
+that places the tile elsewhere must keep the same budgets, since the tile
+pads none of its inputs.
 
 Outline and pins
 ----------------

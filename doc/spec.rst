@@ -385,6 +385,19 @@ schedule above assumes 8; with 8 lanes the block delivers LANES/4 = 2
 symbols per cycle, which is the input rate. The requirements accept 4 to 8
 lanes, and 8 is kept.
 
+AXI reads
+~~~~~~~~~
+
+A read is decoded at the edge that raises ARREADY, from the address that the
+master holds until the handshake: the register and, for ``CAP_DATA0`` to
+``CAP_DATA3``, the word index are registered in ``u_regs``. The capture
+word is selected from the 128 staging bits in ``u_capture``, beside the
+staging registers, and only the 32-bit word goes to the AXI registers, whose
+last multiplexer level stands with them below the north pins. The response
+keeps its cycle: ``RDATA`` is loaded at the handshake edge, a whole
+``reg_clk`` period after the decode. Synthesis keeps the word as a net of
+its own, so that the select is not folded into the read multiplexer.
+
 Memories
 --------
 
@@ -453,8 +466,18 @@ the staging reads and the bank writes, which keep their own enables.
 A gate delays its macro's clock by its own delay (about 45 ps at FF and
 100 ps at SS), against macro inputs that need some 50 ps of hold. Once the
 clock tree is built, each memory gate therefore takes its clock from a point
-earlier in the tree, one buffer up at a time, until its macro is clocked at
-least 15 ps before the mean of the registers that drive it at FF.
+earlier in the tree, one buffer up at a time, until every data input of its
+macro meets hold at FF by 2 ps on the placement estimate, before any
+repair. The inputs that bind are those of the direct drivers, the registers
+that reach the macro through repeaters alone (the capture buffer's input
+pair, the delay line's address and data registers, and the bank words of
+``reg_clk``), since no logic delays them. A lead over the mean of all
+drivers hid them. A move that gains nothing is taken back, and no gate is
+moved onto a clock leaf of the input registers ``u_feeder.pair_*``, whose
+port budget the added load would cost. The macro clock report gives each
+memory's lead over the mean of its drivers and over the earliest direct
+driver, at FF and SS, and a memory clocked after its earliest direct driver
+fails it.
 
 The project's own simulations bind a check into each wrapper that fails
 when a macro is accessed at an edge that its gate holds back.
@@ -491,6 +514,13 @@ Clocks, resets and modes
 the block, its rising edges coincide with every other ``core_clk`` rising
 edge, and the two are timed together, so no crossing between them needs a
 synchronizer.
+The tree builder does not wait for ``core_clk`` on the crossings, so a chain
+of buffers after the ``reg_clk`` port brings its mean arrival at SS level
+with that of ``core_clk`` or up to one buffer after it, never before. The
+crossings that run straight from register to register (the bank words, the
+PWL entry and the shifts into the sequencer) go from ``reg_clk`` into
+``core_clk``, and each of them asks for hold repair when ``reg_clk`` ends
+early.
 
 Both resets are synchronous and active low, because no scan flop of the kit
 has an asynchronous reset. Each is registered twice in ``nlc_clkrst`` before
@@ -675,7 +705,9 @@ tile inputs                               0.700 ns after the mean      func
                                           clock arrival
 tile outputs                              0.530 ns before the next     func
                                           mean clock arrival
-tile inputs but ``scan_in``, hold         20 ps after the mean clock   all
+tile ``scan_in``                          0.500 ns after the mean      func
+                                          clock arrival
+tile inputs but ``scan_in``, hold         40 ps after the mean clock   all
                                           arrival
 tile ports in shift                       half a period each way       shift
 corners                                   SS 0.63 V 100 C and FF,      all
@@ -717,12 +749,39 @@ The budgets take the first and third figures with 30 ps in hand for a new
 top layout: an input arrives 700 ps after the mean clock arrival and an
 output is needed 530 ps before the next one. The tile keeps the rest of the
 period, 188 ps behind each input register and 358 ps for each output, and a
-change of period moves only the tile's share. The tile's inputs other than
-``scan_in`` are driven by the top's registers, so they hold for 20 ps after
-the tile's mean clock arrival at every corner, which the earliest input
-keeps. The scan inputs come straight from the top's scan ports and keep no
-budget. Flat timing over both levels checks the budgets against the top as
-built.
+change of period moves only the tile's share. The scan inputs come from the
+top's scan ports, whose own budget is 376 ps, and arrived at most 454 ps
+after each copy's mean clock arrival at SS in the first layouts of release
+2.2, so in functional mode they take 500 ps. Flat timing over both levels
+checks the budgets against the top as built.
+
+The hold budget of the inputs is what the tile's input registers need at
+FF, so that the tile pads none of its inputs. Input delays count from the
+reference register, the register nearest the mean clock arrival, at its
+early arrival. In the routed tile of release 2.1 (sign-off parasitics):
+
+=============================================================  ========
+item                                                           value
+=============================================================  ========
+latest clock of an input register (late, with OCV), after the  22.3 ps
+reference register's early arrival
+hold time of that register (SDFHx1)                            6.3 ps
+hold uncertainty                                               8.0 ps
+need                                                           36.6 ps
+budget                                                         40 ps
+=============================================================  ========
+
+The budget keeps 3.4 ps for a rebuilt tree, and the input buffers of the
+ports (about 10 ps at FF) are not counted. The top drives every input but
+``scan_in`` from its own registers and must keep its data that long. Timed
+flat on the layouts of release 2.1, the earliest data at any copy's pins
+came 53.0 ps after the copy's reference (``u_tile_2``; ``u_tile_6`` 58.0 ps,
+the others 63 ps or more), so no branch of the top to a copy needs a delay,
+and none is added. The top's hold check at the tile pins, on the tile's
+fast view, holds the top to the budget, and flat timing checks it. Release
+2.1 took 20 ps from release 1.3's earliest arrival, and the tile then padded
+215 of its inputs. The scan inputs come straight from the top's scan ports
+and keep no hold budget. Shift mode takes the same hold budget.
 
 Hold repair
 ~~~~~~~~~~~
@@ -730,15 +789,33 @@ Hold repair
 Hold is repaired where the clock is as built: after the clock tree, on the
 placement estimate with clock wires on M5, whose arrivals stand within 6 ps
 of the routed tree's, with 1 ps in hand at both levels; and after detailed
-routing, on extracted wires, at the ends that fail, with 1 ps in hand at
+routing, on extracted wires, at the ends that fail, with 8 ps in hand at
 the top. Global routing repairs nothing, because its estimate puts the
 clock tree's arrivals up to 80 ps late. At FF the placement estimate's hold
 slack had a median gap of 0.2 ps to extraction's and came within 4.2 ps at
 95% of the endpoints under 60 ps (3.3 ps in the tile), so the repair after
 the tree aims at the median and the one after routing mends the rest. The
-flow's extraction read hold 1.0 ps worse than sign-off's in the tile and
-within 0.1 ps of flat timing at the top (runs nlc_tile-13 and
-lancers_nlc-15).
+flow's extraction read hold 1.0 ps worse than sign-off's in the tile (run
+nlc_tile-13). At the top it read within 0.1 ps of flat timing in release
+1.3 (run lancers_nlc-15), but in release 2.2 it gives the top's long clock
+nets far less capacitance than sign-off's, and the crossings into the banks
+read 3.4 and 6.8 ps better in the flow than in sign-off in two layouts (run
+hold-03), hence the 8 ps. At the top the repair after the tree pads only
+the ends that miss its margin: while some end misses, the repair otherwise
+keeps slack in hand at ends that meet it, and it padded 45 memory inputs
+that met hold by 5 ps or more before it began.
+
+Threshold recovery
+~~~~~~~~~~~~~~~~~~
+
+Both levels are built for a period at which synthesis leaves them near
+their timing, and closed by threshold voltage. Once routed, each SLVT cell
+that is off the clock network is swapped to its LVT twin, which has the
+same footprint and pins, where the worst setup slack through it on the
+flow's extraction stays at 20 ps or more; the rest keep SLVT. The top's
+repair after the tree is followed by a recovery of threshold and size on
+every path with slack to spare, since that repair resizes cells all over
+the level while it works on an end that misses.
 
 At the top the ``core_clk`` inputs are repaired as if their data came 12 ps
 earlier than the constraints say. The tiles' registers bring the mean clock

@@ -182,6 +182,18 @@ Known weaknesses
   bench`` only. In the RTL they fired before the first reset when sign-off
   simulated netlists from a random start (the top's netlist carries the
   tiles as RTL), so they are not part of the design's files.
+* Every AXI master of the benches holds ARADDR from ARVALID to the
+  handshake. From release 2.2 the slave decodes ARADDR an edge before the
+  handshake, so a master that changes it under ARVALID, which AXI4-Lite
+  forbids, would read another register; no run tries it.
+* The lead of each memory's clock over its earliest direct driver, in the
+  macro clock report, is taken on mid arrivals, which leave out the
+  pessimism of the two branches and the data path, so it can pass where
+  hold fails; sign-off's hold check at the macro pins judges them.
+* On the routed top the flow's extraction gives the long clock nets far
+  less capacitance than sign-off's, so the flow's hold on the crossings into
+  the banks reads up to 6.8 ps better; the repair after routing keeps 8 ps in
+  hand there, and only sign-off's figures are reported (run hold-03).
 * The bench does not compare ``scan_out``, which the RTL ties to 0 while a
   netlist carries the chains on it; the scan shift check covers the chains.
 * The response to a ``PWL`` or ``CAP_INDEX`` write is checked against a
