@@ -808,8 +808,9 @@ that met hold by 5 ps or more before it began.
 Threshold recovery
 ~~~~~~~~~~~~~~~~~~
 
-Both levels are built for a period at which synthesis leaves them near
-their timing, and closed by threshold voltage. Once routed, each SLVT cell
+The tile is synthesized for 913 ps and closed at 888 ps by threshold
+voltage, and the repairs at both levels choose thresholds on estimates that
+end with slack to spare on many paths. Once routed, each SLVT cell
 that is off the clock network is swapped to its LVT twin, which has the
 same footprint and pins, where the worst setup slack through it on the
 flow's extraction stays at 20 ps or more; the rest keep SLVT. The top's
