@@ -656,7 +656,11 @@ which at 58% asks for 3,776 um2 of core: the outline was set again at
 tile fills to 58.5% with 2,196 um2 (runs nlc_tile-10 and release-04). The register file and the lanes gave no congestion in
 either outline. Release 2.0 keeps that outline at 888 ps: its tile, built
 for 913 ps and closed by threshold voltage, fills it to 58.8% with 2,208 um2
-of cells and taps (run release-08).
+of cells and taps (run release-08). Release 2.2's tile pads none of its
+inputs and held 2,139.5 um2, 57.0% of that core. No outline on the grids
+gives 58% within a point at 2:3, so the die stays and the core stands
+1.35 um from the die's edges instead of 1.08 um: 3,688 um2 of core, which
+the routed tile fills to 57.9% (run hold-02). The top is unchanged.
 
 The top takes its width from the tiles and the side strips, each of which
 holds a bank or the delay line and the capture buffer, their 2 um halos and
