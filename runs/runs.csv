@@ -55,5 +55,9 @@ release-09,both,signoff,12.0,0,5.4,219,0,,303f89c,make signoff --record on a cle
 hold-01,lancers_nlc,route,35.1,0,5.1,246,0,,3d41591,top scan chains take their leaves by clock gain (floor -15 ps); shift-class hold buffers 47 to 18 and top total 327 to 305 (port 159 and crossing 86 against 153 and 85); top SLVT 2.0%; flat setup and hold in the slack columns; global route 246 edges
 overflow-01,lancers_nlc,route,39.5,0,8.2,38,0,,f8c0dba,working copies of f8c0dba: the center-channel overflow traced to the read multiplexer's first level; layout 1 (region box) 38 edges with 383 hold buffers and 9.0% SLVT (in the columns); layout 4 (gates held at x = 232 um and memory lead 32 ps) 24 edges with 551 hold buffers and 7.6% SLVT; layout 6 (layout 4's placement with the lead of 15 ps and the scan order of hold-01) 36 edges with 550 hold buffers and 8.7% SLVT; none kept
 tile-bench-01,nlc_tile,signoff,,,,,,,cb0295e,function sign-off of the tile's own bench in a working copy: 12 runs; 30/30 and 20/20 mutants at the default seed and at seeds 2 4 5 (29/30 at seed 3); coverage 100% and 100%; gatesim 24/24; faults 3/3; power 5.1493 mW on the release-09 tile against 5.1499 mW through the top's bench
-release-10,both,signoff,35.1,0,5.1,246,0,,4eb2e75,make signoff --record on a clean clone of 4eb2e75 with an empty build: SIGNOFF PASS nlc_tile (28) and lancers_nlc (30); nlc_tile-in-top open on control mutants (12 of 20) alone; make checks stopped at the power agreement check, which took a GDS named by one report alone for a different layout (fixed in 35e280b); flat figures in the slack columns
+release-10,both,signoff,35.1,0,5.1,246,0,,4eb2e75,make signoff --record on a clean clone of 4eb2e75 with an empty build: SIGNOFF PASS nlc_tile (28) and lancers_nlc (30); nlc_tile-in-top open on control mutants (12 of 20) alone; make checks stopped at the power agreement check: it took a GDS named by one report alone for a different layout (fixed in 35e280b); flat figures in the slack columns
 release-11,both,signoff,35.1,0,5.1,246,0,,35e280b,make signoff --record on a clean clone of 35e280b with an empty build (34 minutes): SIGNOFF PASS nlc_tile (28) and lancers_nlc (30) with the same figures as release-10; power agreement -0.01%; own checks and bad inputs passed; views built; then make signoff --release on the same build at e80d775: no stage rebuilt; SIGNOFF PASS nlc_tile (29) and lancers_nlc (31); tile 5.149 mW and top 63.830 mW; flat figures in the slack columns
+overflow-02,lancers_nlc,global route,,,,0,0,,546f5d4,working copies from release-11's build: census of the west end and the column beside the root gates on release 2.1's guides (bank words 7% of the west end; the read decode from the port the largest part); decode registered at ARREADY: 1 edge on release 2.1's tile; with the new tile and repairs the select folded west gave 36; with stage_word kept 3; last layout 0 edges and 446034 of demand against 494162
+hold-02,nlc_tile,signoff,23.1,0,4.5,,0,2115,f2dd368,working copies: tile hold budget from its input registers (36.6 ps needed at FF; 40 ps); earliest data from the top 53.0 ps flat so no copy padded; shift mode and scan inputs at 500 ps; core 1.35 um from the die edges for 57.9%; tile hold buffers 222 to 8; sign-off slack of the tile in the columns
+hold-03,lancers_nlc,signoff,18.1,0,1.5,0,0,1421,9a3662b,working copies: memory gates moved until every macro input meets hold; repair after the tree pads missed ends only (memory class 45 to 1); reg_clk chain never ends before core_clk (crossing class 91 to 0); flow's extraction gives long clock nets far less capacitance than sign-off's so the top keeps 8 ps of hold after routing; top 328 hold buffers (port 283); flat setup and hold in the columns
+slvt-01,both,signoff,,,,,,,27f0c52,class study of 2.0 and 2.1's tile SLVT cells over seeds (activation and lane multiply grew; 2.0 12.3 to 15.9% and 2.1 12.6 to 17.8% over ten seeds; two changes judged after the tree not kept); recovery after the tree at the top (5.5% to 2.2%) and LVT swap after routing at both levels (tile 17.1% to 4.4%; top 2.4% to 0.3%)
