@@ -83,25 +83,25 @@ Clock insertion delay
 The chip's clock plan must balance ``core_clk`` and ``reg_clk`` against the
 delays below. Each figure is the mean arrival, from the clock pin, at the
 registers behind the ports of that clock, with propagated clocks and the
-routed parasitics, as measured by the top's sign-off in release 2.1 (run
-release-11, from commit 35e280b).
+routed parasitics, as measured by the top's sign-off in release 2.2 (run
+release-12, from commit 7b324be).
 The figures are the same in the modes func, bypass and shift.
 
 ==========  ========  ========  ========
 clock       SS        TT        FF
 ==========  ========  ========  ========
-core_clk    411.8 ps  292.1 ps  223.6 ps
-reg_clk     405.0 ps  290.5 ps  223.9 ps
+core_clk    411.0 ps  292.3 ps  225.3 ps
+reg_clk     402.2 ps  286.1 ps  219.2 ps
 ==========  ========  ========  ========
 
 The latest arrival at any register, taken flat over both levels at SS without
-derates, is 439.8 ps for ``core_clk`` and 415.5 ps for ``reg_clk``, with a
-skew of 43.4 ps and 11.7 ps (run release-11, against 410.2 ps and 375.2 ps in
-release 2.0). The memories are left out of these figures; each is clocked
+derates, is 436.7 ps for ``core_clk`` and 412.1 ps for ``reg_clk``, with a
+skew of 59.3 ps and 11.8 ps (run release-12, against 439.8 ps and 415.5 ps in
+release 2.1). The memories are left out of these figures; each is clocked
 ahead of the registers that drive it (section *Power*). Within a tile,
-``core_clk`` reaches the registers behind the tile's ports 210.9 ps (SS),
-149.4 ps (TT) and 115.0 ps (FF) after the tile's own clock pin (run
-release-11).
+``core_clk`` reaches the registers behind the tile's ports 206.3 ps (SS),
+145.2 ps (TT) and 111.1 ps (FF) after the tile's own clock pin (run
+release-12).
 
 The tile's inputs other than ``scan_in`` must hold for 40 ps after that
 mean arrival, what its input registers need (specification, section *Tile
@@ -115,7 +115,7 @@ Outline and pins
 ----------------
 
 ``lancers_nlc`` is 314.496 x 209.520 um and ``nlc_tile`` is 51.840 x 77.760
-um in releases 1.1 to 2.0, as the SIZE of their abstracts states (release
+um in releases 1.1 to 2.2, as the SIZE of their abstracts states (release
 1.0: 321.408 x 213.840 um and 53.568 x 77.760 um). The top's abstract blocks
 M1 to M9 over the whole die, so no chip wiring may cross it, and its only
 pins above M5 are the supply straps on M9. The tile's abstract blocks M1 to M6 and
@@ -239,23 +239,24 @@ points without drawing on this share.
 ================  ======  ========  ========  ==============  ===============
 level             limit   VDD       VSS       worst rail      run
 ================  ======  ========  ========  ==============  ===============
-nlc_tile          0.3%    0.077%    0.086%    0.086%          release-11
-lancers_nlc       1.7%    1.166%    0.798%    1.166%          release-11
-both levels       2.0%                        1.25%           release-11
+nlc_tile          0.3%    0.101%    0.096%    0.101%          release-12
+lancers_nlc       1.7%    1.157%    0.795%    1.157%          release-12
+both levels       2.0%                        1.26%           release-12
 ================  ======  ========  ========  ==============  ===============
 
-The figures are those of release 2.1 (run release-11, from commit 35e280b),
+The figures are those of release 2.2 (run release-12, from commit 7b324be),
 and the last row adds the worst rail of each level. The worst
 point at the top is the delay line (``u_delay/u_ram``) on the east edge, at
-8.2 mV on VDD (10.8 mV in release 2.0, before its clock was gated).
+8.1 mV on VDD (8.2 mV in release 2.1, 10.8 mV in release 2.0, before its
+clock was gated).
 
 Power
 -----
 
 Power is given for three testbench runs on the final netlists of both levels,
 with the sign-off's parasitics: the workload (valid traffic, corrected, over
-the bench's throughput window), bypass, and no valid input, in release 2.1
-(run release-11, from commit 35e280b). The standard cells of both levels
+the bench's throughput window), bypass, and no valid input, in release 2.2
+(run release-12, from commit 7b324be). The standard cells of both levels
 and the memories' Liberty figures come from the activity of each run. The
 memories' Liberty is that of the kit's abstract memories, which give a fixed
 energy per clock edge (1.345 pJ for a 256x128 macro, 2.69 pJ for the 64x64
@@ -269,16 +270,17 @@ corner, so it is the same in every row.
 run                corner  standard cells  memories,         memories,         total
                            mW              Liberty mW        allowance mW      mW
 =================  ======  ==============  ================  ================  ========
-workload           TT      64.380          9.947             6.9               81.227
-workload           SS      54.677          9.946             6.9               71.523
-bypass             TT      3.650           6.241             6.9               16.791
-bypass             SS      4.735           6.241             6.9               17.876
-no valid input     TT      5.810           0.950             6.9               13.660
-no valid input     SS      6.384           0.950             6.9               14.234
+workload           TT      61.980          9.916             6.9               78.796
+workload           SS      51.420          9.915             6.9               68.235
+bypass             TT      3.482           6.234             6.9               16.616
+bypass             SS      3.896           6.234             6.9               17.030
+no valid input     TT      5.500           0.949             6.9               13.349
+no valid input     SS      5.455           0.949             6.9               13.304
 =================  ======  ==============  ================  ================  ========
 
-In release 2.0 the same runs gave 95.457, 26.223 and 28.940 mW at TT, with
-the memories at 16.005, 15.691 and 15.675 mW. Each memory now takes its
+Release 2.1 gave 81.227, 16.791 and 13.660 mW at TT. In release 2.0 the
+same runs gave 95.457, 26.223 and 28.940 mW at TT, with the memories at
+16.005, 15.691 and 15.675 mW. Each memory now takes its
 clock through a gate of its own, which runs only while the memory is to be
 accessed (specification, section *Memory clock gates*):
 
@@ -296,16 +298,18 @@ In bypass only the delay line is clocked, and with no valid input none of
 the memories is. Each gate passes its clock while ``test_mode`` is high, so
 scan shift and capture see every memory clocked, as before. Each gate takes
 its clock from a point of the tree earlier than the registers that drive
-its memory, so that the memory is clocked 19 to 37 ps before them at FF; a
+its memory, until every input of the memory meets hold: at FF in release 2.2
+each memory is clocked 20 to 42 ps before the mean of its drivers and 10 to
+31 ps before the earliest register that reaches it through repeaters alone; a
 chip that builds its own tree over the block's netlist must keep the
 memories no later than their drivers.
 
-The top's sign-off gives 63.830 mW at TT for the workload at 1.125 GHz (run
-release-11), against 78.899 mW in release 2.0 (19.1% less). It counts each
-tile at the 5.149 mW of the tile's sign-off (6.004 mW in release 2.0). The
-tile's own workload run replays, cycle by cycle, what the top gives tile 0
-in the top's workload run, its gated clock included, and tile 0's power
-from the top's bench on the same layout is 5.150 mW. Over the throughput
+The top's sign-off gives 61.966 mW at TT for the workload at 1.125 GHz (run
+release-12), against 63.830 mW in release 2.1 and 78.899 mW in release 2.0.
+It counts each tile at the 4.961 mW of the tile's sign-off (5.149 mW in
+release 2.1). The tile's own workload run replays, cycle by cycle, what the
+top gives tile 0 in the top's workload run, its gated clock included, and
+tile 0's power from the top's bench on the same layout is 4.962 mW. Over the throughput
 window alone, where the tile clock runs in every cycle, a tile draws more
 (7.8 mW in release 2.0, run power-01). Activity comes from simulation
 without cell delays, so glitch power is left out of every figure.
@@ -328,7 +332,7 @@ leaf by leaf of the tree, keeping its first and last flop, and at the top
 the leaves follow one another by clock gain (specification, section
 *Scan*). The lengths, in
 flops per chain, are those that the floorplan check traced on the final
-layouts of release 2.1 (run release-11, from commit 35e280b):
+layouts of release 2.2 (run release-12, from commit 7b324be):
 
 ======  ============  ========  =====  ================  ================
 chain   flops of      clock     flops  scan_in x um      scan_out x um
@@ -344,18 +348,19 @@ chain   flops of      clock     flops  scan_in x um      scan_out x um
 16      top           core_clk  703    31.020            26.508
 17      top           core_clk  703    148.524           161.772
 18      top           core_clk  701    202.284           219.372
-19      top           reg_clk   246    104.460           75.756
+19      top           reg_clk   253    104.460           75.756
 ======  ============  ========  =====  ================  ================
 
 The chains hold 20,305 flops, 2,244 in each tile and 2,353 at the top, the
 spare flops among them. Every scan flop is an SDFH, whose only output is QN,
 and the next flop's scan input takes it, so each flop inverts the bit it
 passes on. A bit that leaves a chain has been inverted once for every flop it
-passed, and the test program must expect it. In release 2.1 the tiles' chains
-and the top's chain 19, all of even length, pass a bit on unchanged, and the
-top's chains 16 to 18, of odd length, invert it. No chain has a lockup latch.
-A pattern shifted through every chain of the final netlists came out as
-expected (release 2.1, run release-11). The clock gates pass their clocks
+passed, and the test program must expect it. In release 2.2 the tiles'
+chains, of even length, pass a bit on unchanged, and the top's chains 16 to
+19, of odd length, invert it; chain 19 holds seven more flops than in
+release 2.1 (the AXI read decode), so it inverts where it did not. No chain
+has a lockup latch. A pattern shifted through every chain of the final
+netlists came out as expected (release 2.2, run release-12). The clock gates pass their clocks
 while ``test_mode`` is high, so the memories and every gated register are
 clocked in shift and capture.
 

@@ -286,8 +286,9 @@ Tile ports
 ----------
 
 The tile ``nlc_tile`` is hardened once and placed eight times. This section
-describes release 2.1 (commit 35e280b, signed off by run release-11), whose
-tile testbench is written from it. Its inputs
+describes the tile of releases 2.1 and 2.2, whose RTL is the same (signed
+off by runs release-11 and release-12), and the tile testbench is written
+from it. Its inputs
 are on its north edge with ``core_clk`` at the middle and its outputs on its
 south edge. Every input is registered in the tile and every output is driven
 from a register.

@@ -9,8 +9,11 @@ is the speed grade for links at 2.25 GBd: it runs on ``core_clk`` at
 registers is the same in both. Release 2.1 keeps that grade and every cycle,
 and gates the clocks of the memories and of the tile's holding registers to
 save power (sections *Memory clock gates* and *Register clock gates in the
-tile*). Release 2.1 is signed off by run release-11, from commit 35e280b,
-whose figures the README and the integration notes give. It takes two
+tile*). Release 2.2 keeps the grade, every cycle and the tile's RTL, and
+fixes the top's channel congestion and the tile's input hold at their
+causes (sections *AXI reads*, *Tile port budgets*, *Hold repair* and
+*Threshold recovery*). Release 2.2 is signed off by run release-12, from
+commit 7b324be, whose figures the README and the integration notes give. It takes two
 dual-polarization samples in every cycle, with no backpressure. A small
 complex network with two hidden neurons forms an X and a Y correction for
 every symbol, and the corrections are added with saturation to the delayed

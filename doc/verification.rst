@@ -91,17 +91,19 @@ Coverage and mutants
 --------------------
 
 ==================================  ==============  ==============  ==============
-figure (sign-off, run release-11)   nlc_tile, own   nlc_tile,       lancers_nlc
+figure (sign-off, run release-12)   nlc_tile, own   nlc_tile,       lancers_nlc
                                     bench           top's bench
 ==================================  ==============  ==============  ==============
 line coverage                       100%            100%            100%
 branch coverage                     100%            100%            100%
 mutants caught, all (bar 26/30)     30/30           28/30           29/30
-mutants caught, control (14/20)     20/20           12/20           19/20
+mutants caught, control (14/20)     20/20           12/20           20/20
 ==================================  ==============  ==============  ==============
 
-The figures are those of run release-11, from commit 35e280b, and the two
-tile columns are the same draw (default seed) on the same RTL.
+The figures are those of run release-12, from commit 7b324be, and the two
+tile columns are the same draw (default seed) on the same RTL. The tile's
+RTL is that of release 2.1, so its figures and survivors are as in run
+release-11. The top's draw changed with the AXI read path's RTL.
 From release 2.1 the tile's own bench is the tile's sign-off bench and
 judges its mutants at a release, while the configuration ``nlc_tile-in-top``
 keeps the top's bench through tile 0 and records its figures beside them.
@@ -136,13 +138,15 @@ C[0] real; emulated in the model, indices 11 to 13 of that mask show only
 with correction sums of 2^12 or more and one bit pattern, which no run
 reaches.
 
-The top keeps two survivors:
+The top's draw of release 2.2 leaves one survivor, 18 below. Release 2.1's
+draw left a second, which this draw does not hold and which stays a known
+weakness:
 
-* Top 111: ``marker_q[4]`` stuck at 1 as the load condition of a tile's
-  ``shift_hidden_q``. The active shift then follows the shadow shift in
-  every cycle instead of at a switch. No bench run writes ``SHIFT`` and
-  then computes a group before the next switch, so the bench does not see
-  it; the bench is locked in release 2.1, and the mutant stays a survivor.
+* Top 111 of release 2.1: ``marker_q[4]`` stuck at 1 as the load condition
+  of a tile's ``shift_hidden_q``. The active shift then follows the shadow
+  shift in every cycle instead of at a switch. No bench run writes
+  ``SHIFT`` and then computes a group before the next switch, so the bench
+  does not see it; the bench is locked, and the mutant stays a survivor.
 * Top 18: a constant of the activated rounding changed from 25 to 29. It
   matters only for an activation shift of 26 and a product of exactly
   -2^24, and the product of a 6-bit value and a 20-bit gain never reaches

@@ -61,3 +61,4 @@ overflow-02,lancers_nlc,global route,,,,0,0,,546f5d4,working copies from release
 hold-02,nlc_tile,signoff,23.1,0,4.5,,0,2115,f2dd368,working copies: tile hold budget from its input registers (36.6 ps needed at FF; 40 ps); earliest data from the top 53.0 ps flat so no copy padded; shift mode and scan inputs at 500 ps; core 1.35 um from the die edges for 57.9%; tile hold buffers 222 to 8; sign-off slack of the tile in the columns
 hold-03,lancers_nlc,signoff,18.1,0,1.5,0,0,1421,9a3662b,working copies: memory gates moved until every macro input meets hold; repair after the tree pads missed ends only (memory class 45 to 1); reg_clk chain never ends before core_clk (crossing class 91 to 0); flow's extraction gives long clock nets far less capacitance than sign-off's so the top keeps 8 ps of hold after routing; top 328 hold buffers (port 283); flat setup and hold in the columns
 slvt-01,both,signoff,,,,,,,27f0c52,class study of 2.0 and 2.1's tile SLVT cells over seeds (activation and lane multiply grew; 2.0 12.3 to 15.9% and 2.1 12.6 to 17.8% over ten seeds; two changes judged after the tree not kept); recovery after the tree at the top (5.5% to 2.2%) and LVT swap after routing at both levels (tile 17.1% to 4.4%; top 2.4% to 0.3%)
+release-12,both,signoff,18.1,0,1.5,0,0,,7b324be,make signoff --record on a clean clone of 7b324be with an empty build (38 minutes): SIGNOFF PASS nlc_tile (28) and lancers_nlc (30); nlc_tile-in-top open on control mutants (12 of 20) alone; power agreement -0.01%; own checks and bad inputs passed; views built; then make signoff --release on the same build at dfbb312 (36 minutes): no stage rebuilt; SIGNOFF PASS nlc_tile (29) and lancers_nlc (31); tile 4.961 mW and top 61.966 mW; overflow 0; hold buffers tile 8 and top 328; SLVT 5.0% and 0.3%; flat figures in the slack columns

@@ -19,88 +19,84 @@ are in [doc/interface.rst](doc/interface.rst), the review table in
 
 ## Status
 
-Release 2.1 is release 2.0 with less power: the same function, every port
-and register cycle, the 888 ps grade (`reg_clk` 1,776 ps), the outlines,
-names and testbench. `ID` stays 0x4E4C4302. Each memory now takes its clock
-through a gate of its own that runs only while the memory is to be accessed,
-and in the tile the ring entries and the stages loaded once in four cycles
-run on gated clocks instead of holding behind multiplexers (specification,
-sections *Memory clock gates* and *Register clock gates in the tile*). Each
-memory gate is moved up the clock tree until its memory is clocked ahead of
-the registers that drive it. The levers were chosen from a breakdown of
-release 2.0's power by kind and by unit (run power-01).
+Release 2.2 is release 2.1 with the top's channel congestion and the tile's
+input hold fixed at their causes: the same function, port and register
+cycles, the 888 ps grade (`reg_clk` 1,776 ps), outlines, names and locked
+testbenches. `ID` stays 0x4E4C4302. The AXI read decode and the capture
+word index are now registered at the edge that raises ARREADY, and the
+capture word is selected beside the staging registers (run overflow-02). The
+tile's hold budget is what its input registers need, 40 ps, so it pads none
+of its inputs (run hold-02). Each memory gate moves up the clock tree until
+every input of its macro meets hold, the repair after the tree pads only the
+ends that miss, and `reg_clk` never ends before `core_clk` (run hold-03).
+After routing, SLVT cells with 20 ps of setup slack to spare become LVT at
+both levels (run slvt-01). The specification and the interface describe
+each change.
 
-**Release 2.1 is signed off.** From a clean checkout of commit 35e280b with
+**Release 2.2 is signed off.** From a clean checkout of commit 7b324be with
 an empty `build/`, `make signoff SIGNOFF_FLAGS=--record` gave SIGNOFF PASS at
-both levels with both power goals met (run release-11), and `make signoff
-SIGNOFF_FLAGS=--release` on the same build at commit e80d775, which records
-the figures, then passed with the release bars at both levels (SIGNOFF
-PASS, tile 29 checks, top 31).
+both levels with every own check passing (run release-12), and `make
+signoff SIGNOFF_FLAGS=--release` on the same build at commit dfbb312,
+which records the figures, rebuilt no stage and passed with the release bars
+at both levels (SIGNOFF PASS, tile 29 checks, top 31). The release record is [runs/release-2.2.rst](runs/release-2.2.rst); runs/ has the
+table of runs and a record of each run that decided something.
 
-The judge of the tile's mutants changed in this release. Up to run
-release-09 the tile's release bars were judged where it stands, through the
-top's locked testbench, which catches 12 of the tile's 20 control mutants against
-a bar of 14: the reset terms of four ring gates and a phase gate, whose
-registers the top writes again before it reads them, the tile's
-`cor_valid`, which the top never reads, and a PWL entry loaded while idle
-change no output of the top. The tile now has a testbench of its own
-(`tests/nlc_tile_tb.sv`), written from the interface's tile timing apart
-from the RTL and compared with a tile model in every cycle, and that bench
-is the tile's sign-off bench. For the same draw it catches 30 of 30 and 20
-of 20, against 28 of 30 and 12 of 20 for the top's bench, which still runs
-in `make signoff` as the configuration `nlc_tile-in-top`. Its workload run
-replays what the top gives tile 0, so the tile's power (5.149 mW) agrees
-with tile 0's in the top's run (5.150 mW). The top's testbench is unchanged
-from the lock.
+The tile is judged by its own testbench (`tests/nlc_tile_tb.sv`), written
+from the interface's tile timing apart from the RTL, as in release 2.1; the
+top's locked testbench still runs through tile 0 as the configuration
+`nlc_tile-in-top`, whose control mutants stay open (12 of 20, pending).
 
-Since run release-09 the top's scan chains also take their clock leaves by
-clock gain, which cut the shift-path hold buffers from 47 to 18 (run
-hold-01). Three of the release's other targets are missed and stand in `signoff/pending` with
-their figures. The release record is
-[runs/release-2.1.rst](runs/release-2.1.rst); runs/ has the table of runs
-and a record of each run that decided something.
-
-| target | limit | 2.1 measured (release-11) | 2.0 (release-08) |
+| target | limit | 2.2 measured (release-12) | 2.1 (release-11) |
 |---|---|---|---|
-| sign-off, tile | SIGNOFF PASS | PASS, 29 checks with the release bars (28 in the record run) | PASS, 28 with the release bars |
-| sign-off, top | SIGNOFF PASS | PASS, 31 checks with the release bars (30 in the record run) | PASS, 31 with the release bars |
-| power at TT, workload, sign-off | tile 5.52 mW, top with tiles 71.0 mW | tile 5.149 mW (-14.2%), top 63.830 mW (-19.1%) | 6.004 and 78.899 mW |
-| tile power, own bench against tile 0 in the top's bench | within 1% | 5.149 and 5.150 mW (-0.01%) | .. |
-| memories' Liberty power, bypass and no valid input | 7.0 mW | 6.241 and 0.950 mW | 15.691 and 15.675 mW |
-| idle power (bypass, no valid input) | 15% of full load, TT and SS | TT 5.7% and 9.0%, SS 8.7% and 11.7% | TT 5.0% and 8.8%, SS 7.3% and 11.0% |
-| setup at SS, 5% OCV, flat, every mode | 0 at 888 ps | +35.1 ps (tile +13.4, top alone +41.4) | +34.6 ps |
-| hold at FF, flat, every mode | 0 | +5.1 ps (tile +0.5, top alone +5.0) | +1.1 ps |
-| hold buffers, by class | no more than 2.0's, memory class compared | tile 222 (pending); top 305: memory 15, crossing 86, port 159, rest 27, shift 18 | tile 139; top 551: memory 130, crossing 166, port 197, rest 37, shift 21 |
-| memories' clock against their drivers, FF | no later | 18.8 to 36.6 ps ahead | 4.6 ps ahead to 2.5 ps after |
-| SLVT share | no more than 2.0's | tile 17.7% (pending), top 2.0% | 12.8%, 9.0% |
-| clock insertion delay, flat | 595 ps | 439.8 ps (core_clk), 415.5 ps (reg_clk) | 410.2, 375.2 ps |
-| clock skew, flat | 100 ps | 43.4 ps (core_clk), 11.7 ps (reg_clk) | 42.2, 9.0 ps |
-| static IR drop | tile 0.3%, top 1.7%, sum 2% | tile 0.09%, top 1.17%, worst rails 1.25% | 0.10%, 1.54%, worst rails 1.64% |
-| tile utilization, outlines | 58% within a point, 2.0's | 57.5%; the same outlines | 58.8% |
+| sign-off, tile | SIGNOFF PASS | PASS, 28 checks in the record run; PASS, 29 with the release bars | PASS, 29 with the release bars |
+| sign-off, top | SIGNOFF PASS | PASS, 30 checks in the record run; PASS, 31 with the release bars | PASS, 31 with the release bars |
+| top global-route overflow | at most 26 edges, no marker after detailed routing | 0 edges, no marker | 246 edges, no marker |
+| tile hold buffers | at most 139 | 8, all on scan paths | 222 (215 on inputs) |
+| hold buffers in the block (8 x tile + top) | at most 1,664 | 392 (8 x 8 + 328) | 2,081 |
+| memory-class hold buffers, top | at most 15 | 0 | 15 |
+| SLVT share | tile at most 12.8%, top at most 2.0% | tile 5.0%, top 0.3% | 17.7%, 2.0% |
+| setup at SS, 5% OCV, flat, every mode | at least 0 at 888 ps | +18.1 ps (tile +23.1, top alone +18.0) | +35.1 ps |
+| hold at FF, flat, every mode | at least 0 | +1.5 ps (tile +4.5, top alone +1.5) | +5.1 ps |
+| power at TT, workload, sign-off | under 2.1's; tile 5.52 mW, top with tiles 71.0 mW | tile 4.961 mW (-3.7%), top 61.966 mW (-2.9%) | 5.149 and 63.830 mW |
+| standard-cell area, 8 x tile + top | under 2.1's | 18,342.2 um2 (8 x 2,115.2 + 1,420.8) | 18,554.1 um2 |
+| tile power, own bench against tile 0 in the top's bench | within 1% | 4.9614 and 4.9619 mW (-0.01%) | -0.01% |
+| idle power (bypass, no valid input) | 15% of full load, TT and SS | TT 5.6% and 8.9%, SS 7.6% and 10.6% | TT 5.7% and 9.0%, SS 8.7% and 11.7% |
+| clock insertion delay, flat | 595 ps | 436.7 ps (core_clk), 412.1 ps (reg_clk) | 439.8, 415.5 ps |
+| clock skew, flat | 100 ps | 59.3 ps (core_clk), 11.8 ps (reg_clk) | 43.4, 11.7 ps |
+| static IR drop | tile 0.3%, top 1.7%, sum 2% | tile 0.10%, top 1.16% | 0.09%, 1.17% |
+| memories' clock against their earliest direct driver, FF | no later | 10.0 to 30.5 ps ahead (20.3 to 41.5 ps against the mean) | 18.8 to 36.6 ps ahead of the mean |
+| tile utilization, outlines | 58% within a point, 2.1's | 57.9%; the same die, core 1.35 um from its edges | 57.5% |
 | latency, throughput | 28 cycles, 2 symbols per cycle | 28 in every run, 2,000 per 1,000 cycles, RTL and final netlist; the tile 250 corrections per 1,000 cycles | the same |
-| global route overflow, top | no worse than 26 edges | 246 edges (pending; 219 in release-09) | 26 |
-| `rf_read` group at SS | closes | +188.3 ps | +216.3 ps |
-| coverage | 90% lines and branches | 100% and 100% at both levels, each with its own bench | the same |
-| mutants | 26/30 and 14/20, no lower | tile 30/30 and 20/20 with its own bench (28/30 and 12/20 with the top's bench, same draw); top 29/30 and 19/20 | tile 29/30 and 17/20, top 29/30 and 20/20 |
-| planted faults | each caught | 15 of 15 at the top (10 capture, 5 memory gates), 3 of 3 in the tile | 10 of 10 |
+| coverage | 90% lines and branches, no lower | 100% and 100% at both levels, each with its own bench | the same |
+| mutants | 26/30 and 14/20, no lower | tile 30/30 and 20/20 with its own bench (28/30 and 12/20 with the top's bench); top 29/30 and 20/20 | tile 30/30 and 20/20; top 29/30 and 19/20 |
+
+Every figure is from run release-12 (record part, commit 7b324be) unless
+noted. Figures that got worse, with their causes: flat setup fell from
++35.1 to +18.1 ps (the top alone from +41.4 to +18.0 ps) because the
+threshold recovery swaps SLVT cells to LVT wherever 20 ps of setup slack
+stays in the flow (run slvt-01); flat hold fell from +5.1 to +1.5 ps, at
+a bank input that the bank words reach from `reg_clk`, where the flow's extraction reads
+hold up to 6.8 ps better than sign-off and the repair after routing keeps
+8 ps (run hold-03); the top's port-class hold buffers rose from 159 to 283,
+on `in_data` to `u_feeder.pair_data`, whose registers hang on a deep branch
+of the top's tree (run hold-03); and the skew of `core_clk` rose from 43.4 to
+59.3 ps with the top's new placement. The memory-class and crossing-class
+hold buffers fell (0 and 27 against 15 and 86), and with the port class the
+top's total rose from 305 to 328.
 
 Every figure that depends on the SRAM macros rests on their typical-only
 Liberty, derated by 10%, and is an estimate; memory power is the Liberty's
-fixed figures and an allowance per macro. The open items in
-`signoff/pending` are project targets that sign-off does not judge: the
-top's global route ends 246 gcell edges over the router's adjusted capacity
-(219 in release-09), though detailed routing ends with no marker. Its cause
-is the first level of the AXI read multiplexer, placed so that the capture
-buffer's 128 staging bits run the center channel; placements that cleared
-the channel reached 24 to 38 edges but cost the top up to 223 more hold
-buffers and 3 to 5 points of SLVT share, so none was kept (run
-overflow-01). The tile holds 222 hold buffers, 215 of them on its input
-ports, and its SLVT share is 17.7%, where three tries changed neither (run
-power-04). The top's control mutants are 19 of 20: survivor 111, a tile
-shift load that the locked top bench never reaches, is listed in the
-verification. The requirements name a 24-entry register file; the design
-has 17 entries, which the review table records as deviation D1.
-Release 2.0 stays buildable from its commit 87fdd4b.
+fixed figures and an allowance per macro. `signoff/pending` keeps one row:
+through the top's bench alone the tile catches 12 of its 20 control mutants,
+which its own bench judges (20 of 20). The top's control mutants are 20 of
+20 in this draw, which changed with the read path's RTL. Its one survivor
+is 18, a constant of the activated rounding that no product reaches, as in
+release 2.1. Release 2.1's survivor 111, a tile shift load that the locked
+top bench never reaches, is not in this draw, and it stays a known weakness
+beside the tile bench's survivor at seed 3 (verification).
+The requirements name a 24-entry register file; the design has 17 entries,
+which the review table records as deviation D1. Release 2.1 stays buildable
+from its commit e80d775.
 
 ## Running
 
