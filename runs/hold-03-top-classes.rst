@@ -33,9 +33,9 @@ With that rule the moves of this placement were the same (capture 2, delay
 line 1, banks 1 and 1), and the memory class still held 45 buffers. Just
 before the repair the capture buffer's inputs met hold by 5.7 ps or more, and
 its input ``wd_in[21]`` by 23.3 ps. While some end misses, the router's hold
-repair also keeps slack in hand at ends that meet its margin; with
-``-hold_missed_only`` after the tree (``tools/tree_repair.tcl``) the memory
-class holds 1 buffer.
+repair also keeps slack in hand at ends that meet its margin. With the
+repair after the tree padding only the ends that miss
+(``tools/tree_repair.tcl``) the memory class holds 1 buffer.
 
 The crossings
 -------------
