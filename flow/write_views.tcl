@@ -11,10 +11,8 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # port budgets count from the tree's mean arrival.
 set routed [expr {[info exists ::env(VIEW_ROUTED)] && $::env(VIEW_ROUTED)}]
 if {$routed} {
-  set spef $::env(RESULTS_DIR)/views_$corner.spef
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  read_spef $spef
+  source flow/route_rc.tcl
+  read_route_rc views_$corner
   set ::clock_tree_built 1
 }
 

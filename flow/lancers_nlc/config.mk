@@ -124,13 +124,13 @@ export HOLD_SLACK_MARGIN = 1
 # a margin of 5 ps the repair put 292 buffers where two endpoints failed.
 export SKIP_INCREMENTAL_REPAIR = 1
 export ROUTE_SETUP_MARGIN = 10
-# The hold margin covers the gap between the flow's extraction and sign-off's
-# at the bank inputs, which the bank words reach from reg_clk: the flow read
-# them 3.4 ps and 6.6 ps better than sign-off in two layouts (+1.2 against
-# -2.2 ps, and +4.3 against -2.3 ps; run hold-03).
-export ROUTE_HOLD_MARGIN = 8
+# The last rounds read sign-off's extraction (flow/route_rc.tcl), on which the
+# flow's timer gave hold at FF within 0.2 ps of sign-off's at sign-off's 50
+# worst endpoints, the bank inputs among them, with the memories' derate
+# applied alike (run agreement-01). The hold margin is 1 ps.
+export ROUTE_HOLD_MARGIN = 1
 # Each SLVT cell off the clock network is swapped to LVT after routing where
-# this much setup slack (ps) stays on the flow's extraction.
+# this much setup slack (ps) stays on sign-off's extraction.
 export VT_RECOVERY_MARGIN = 20
 
 # final report

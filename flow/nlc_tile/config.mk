@@ -105,7 +105,8 @@ export HOLD_SLACK_MARGIN = 1
 export SKIP_INCREMENTAL_REPAIR = 1
 export ROUTE_SETUP_MARGIN = 30
 export ROUTE_HOLD_MARGIN = 0
-# Each SLVT cell off the clock network is swapped to LVT after routing where
-# this much setup slack (ps) stays on the flow's extraction, which reads
-# setup 4.3 ps better than sign-off.
+# The last rounds read sign-off's extraction of the routes (flow/route_rc.tcl),
+# on which the flow's timer gave hold at FF within 1.5 ps of sign-off's at
+# the 50 worst ends (run agreement-01). Each SLVT cell off the clock network
+# is swapped to LVT after routing where this much setup slack (ps) stays.
 export VT_RECOVERY_MARGIN = 20
