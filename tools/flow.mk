@@ -3,7 +3,7 @@ FLOW_THREADS := 6
 FLOW_BUILD := build/flow
 GATESYN := gatesyn
 LAYPNR := /usr/local/bin/laypnr
-TOOL_VERSIONS = $(shell $(GATESYN) --version; $(LAYPNR) --version)
+TOOL_VERSIONS = $(shell $(GATESYN) --version; $(LAYPNR) --version; openroad -version)
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS)
 
 .DELETE_ON_ERROR:
@@ -84,7 +84,8 @@ $(TILE)/cts.def: $(TILE)/cts.stamp
 	$(TILE_ORFS) do-cts CTS_ARGS="$(TILE_CTS_ARGS)"
 	$(call write_def,$(TILE_RESULTS)/4_cts.odb,$@)
 
-$(TILE)/route.stamp: $(TILE)/cts.def $(TILE)/cts.stamp tools/route_eco.tcl flow/vt_recovery.tcl FORCE
+$(TILE)/route.stamp: $(TILE)/cts.def $(TILE)/cts.stamp tools/route_eco.tcl flow/vt_recovery.tcl \
+    flow/route_rc.tcl flow/signoff_rc.tcl FORCE
 	$(call stamp)
 
 $(TILE)/route.def: $(TILE)/route.stamp
@@ -102,7 +103,8 @@ $(TILE)/final/nlc_tile.def: $(TILE)/final.stamp
 	cp $(TILE_RESULTS)/6_final.gds $(@D)/nlc_tile.gds
 	cp $(TILE_RESULTS)/6_final.def $@
 
-$(TILE)/views.stamp: $(TILE)/final/nlc_tile.def $(TILE)/final.stamp flow/write_views.tcl FORCE
+$(TILE)/views.stamp: $(TILE)/final/nlc_tile.def $(TILE)/final.stamp flow/write_views.tcl \
+    flow/route_rc.tcl flow/signoff_rc.tcl FORCE
 	$(call stamp)
 
 # one session a corner, from the routed tile
@@ -205,7 +207,8 @@ $(TOP)/grt.def: $(TOP)/grt.stamp
 	LEVEL=lancers_nlc DEF=$@ TILE_LEF=$(TILE)/views/nlc_tile.lef IMAGE=$(TOP_REPORTS)/5_1_grt.png \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(FLOW_THREADS) flow/lancers_nlc/picture.tcl > $(@D)/picture.log 2>&1
 
-$(TOP)/route.stamp: $(TOP)/grt.def $(TOP)/grt.stamp tools/route_eco.tcl flow/vt_recovery.tcl flow/lancers_nlc/port_hold.tcl FORCE
+$(TOP)/route.stamp: $(TOP)/grt.def $(TOP)/grt.stamp tools/route_eco.tcl flow/vt_recovery.tcl flow/lancers_nlc/port_hold.tcl \
+    flow/route_rc.tcl flow/signoff_rc.tcl FORCE
 	$(call stamp)
 
 $(TOP)/route.def: $(TOP)/route.stamp
@@ -229,7 +232,7 @@ $(TOP)/final/lancers_nlc.def: $(TOP)/final.stamp
 views-top: $(TOP)/views/lancers_nlc.lef
 
 $(TOP)/views.stamp: $(TOP)/final/lancers_nlc.def $(TOP)/final.stamp flow/write_views.tcl \
-    flow/lancers_nlc/write_views.tcl FORCE
+    flow/lancers_nlc/write_views.tcl flow/route_rc.tcl flow/signoff_rc.tcl FORCE
 	$(call stamp)
 
 $(TOP)/views/lancers_nlc.lef: $(TOP)/views.stamp
