@@ -337,3 +337,75 @@ macro-clocks-bad:
 	  SDC=tests/cases/flat_timing/func.sdc TILE_LIB=$(TILE)/views/nlc_tile_fast.lib CORNER=FF \
 	  REPORT=$(CHECKS)/macro_clocks.case.txt $(CHECK_TOOL) checks/macro_clocks.tcl > $(CHECKS)/macro_clocks.case.log 2>&1
 	grep '^FAIL' $(CHECKS)/macro_clocks.case.log
+
+# the flow's extraction and timing of each routed level against sign-off's,
+# the flow's side read by laypnr on the parasitics of its last repair with
+# the level's constraints alone
+AGREEMENT := $(CHECKS)/signoff_agreement
+AGREEMENT_CASE := $(AGREEMENT)/case
+SIGNOFF_AGREEMENT = python3 checks/signoff_agreement.py
+AGREEMENT_DERIVE = python3 tests/cases/signoff_agreement/derive.py
+signoff_side = --signoff-spef $(1)/parasitics/SS.spef --hold $(1)/timing/func/FF/sta.tsv --setup $(1)/timing/func/SS/sta.tsv
+TOP_CLASSES := memory,tile,other
+.PHONY: signoff-agreement signoff-agreement-tile signoff-agreement-top signoff-agreement-bad
+
+$(AGREEMENT)/nlc_tile.flow.tsv: $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/5_2_route_rc.spef checks/signoff_agreement.tcl
+	@mkdir -p $(@D)
+	$(TILE_ORFS) run RUN_SCRIPT=checks/signoff_agreement.tcl RUN_LOG_NAME_STEM=signoff_agreement \
+	  FLOW_SPEF=$(abspath $(TILE_RESULTS)/5_2_route_rc.spef) FLOW_TIMING=$(abspath $@) > $(@:.tsv=.log) 2>&1 || { tail -5 $(@:.tsv=.log); exit 1; }
+
+$(AGREEMENT)/lancers_nlc.flow.tsv: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/5_2_route_rc.spef checks/signoff_agreement.tcl
+	@mkdir -p $(@D)
+	$(TOP_ORFS) run RUN_SCRIPT=checks/signoff_agreement.tcl RUN_LOG_NAME_STEM=signoff_agreement \
+	  FLOW_SPEF=$(abspath $(TOP_RESULTS)/5_2_route_rc.spef) FLOW_TIMING=$(abspath $@) > $(@:.tsv=.log) 2>&1 || { tail -5 $(@:.tsv=.log); exit 1; }
+
+signoff-agreement-tile: $(AGREEMENT)/nlc_tile.flow.tsv
+	$(SIGNOFF_AGREEMENT) --level nlc_tile --classes other --flow-timing $< --flow-spef $(TILE_RESULTS)/5_2_route_rc.spef \
+	  $(call signoff_side,$(TILE_SIGNOFF)) --report $(AGREEMENT)/nlc_tile.txt
+
+signoff-agreement-top: $(AGREEMENT)/lancers_nlc.flow.tsv
+	$(SIGNOFF_AGREEMENT) --level lancers_nlc --classes $(TOP_CLASSES) --flow-timing $< --flow-spef $(TOP_RESULTS)/5_2_route_rc.spef \
+	  $(call signoff_side,$(TOP_SIGNOFF)) --report $(AGREEMENT)/lancers_nlc.txt
+
+# both levels, the top even after the tile misses
+signoff-agreement:
+	@failed=0; \
+	$(MAKE) --no-print-directory signoff-agreement-tile || failed=1; \
+	$(MAKE) --no-print-directory signoff-agreement-top || failed=1; \
+	test $$failed = 0
+
+# The flow's side is made from sign-off's own files at the top, with the
+# clock nets and macros of the real flow side. Unchanged, it must pass. With
+# the clock nets at 80% of their capacitance, every slack 3 ps better and
+# sign-off's worst setup endpoint left out, both clock rows, the six hold rows
+# and the setup row that lost its endpoint must miss, while the other five
+# setup rows stay 2 ps inside their bound. A hold file with one slack line
+# cut short must stop the check.
+agreement_case = $(SIGNOFF_AGREEMENT) --level lancers_nlc --classes $(TOP_CLASSES) \
+  --flow-timing $(AGREEMENT_CASE)/$(1)/flow.tsv --flow-spef $(AGREEMENT_CASE)/$(1)/flow.spef \
+  --signoff-spef $(TOP_SIGNOFF)/parasitics/SS.spef --hold $(3) --setup $(TOP_SIGNOFF)/timing/func/SS/sta.tsv \
+  --report $(AGREEMENT_CASE)/$(2).txt > /dev/null
+
+signoff-agreement-bad: $(AGREEMENT)/lancers_nlc.flow.tsv
+	@rm -rf $(AGREEMENT_CASE); mkdir -p $(AGREEMENT_CASE)
+	@$(AGREEMENT_DERIVE) --flow-timing $< $(call signoff_side,$(TOP_SIGNOFF)) --out $(AGREEMENT_CASE)/same
+	@$(AGREEMENT_DERIVE) --flow-timing $< $(call signoff_side,$(TOP_SIGNOFF)) --out $(AGREEMENT_CASE)/planted \
+	  --scale 0.8 --shift 3 --drop --damage
+	@$(call agreement_case,same,same,$(TOP_SIGNOFF)/timing/func/FF/sta.tsv) \
+	  && echo "pass  sign-off against itself: $$(tail -1 $(AGREEMENT_CASE)/same.txt)" \
+	  || { echo "FAIL  sign-off against itself misses"; grep 'miss$$\|^FAIL' $(AGREEMENT_CASE)/same.txt; exit 1; }
+	@report=$(AGREEMENT_CASE)/planted.txt; \
+	  if $(call agreement_case,planted,planted,$(TOP_SIGNOFF)/timing/func/FF/sta.tsv); then \
+	    echo "FAIL  planted faults: the check passes"; exit 1; fi; \
+	  if grep -q '^clock nets of 5 fF or more, worst error  *-20\.0% .*miss$$' $$report && \
+	    grep -q '^clock-net total .* -20\.0%  .*miss$$' $$report && \
+	    [ "$$(grep -c '^hold FF.* +3\.0 ps (+3\.0 to +3\.0), 50 compared  .*miss$$' $$report)" = 6 ] && \
+	    [ "$$(grep -c '^setup SS.* +3\.0 ps (+3\.0 to +3\.0), 50 compared  .*pass$$' $$report)" = 5 ] && \
+	    [ "$$(grep -c '^setup SS.*, 1 absent  .*miss$$' $$report)" = 1 ] && [ "$$(grep -c 'miss$$' $$report)" = 9 ]; then \
+	    echo "fails planted faults: $$(tail -1 $$report)"; grep ': absent in the flow$$' $$report; \
+	  else echo "FAIL  planted faults: not the rows expected"; grep 'miss$$\|pass$$\|^FAIL' $$report; exit 1; fi
+	@report=$(AGREEMENT_CASE)/damaged.txt; \
+	  if $(call agreement_case,same,damaged,$(AGREEMENT_CASE)/planted/hold.tsv); then \
+	    echo "FAIL  damaged hold file: the check passes"; exit 1; \
+	  elif line=$$(grep -m1 '^FAIL .*cannot parse slack line' $$report); then echo "fails damaged hold file: $${line#FAIL }"; \
+	  else echo "FAIL  damaged hold file: the check fails, but not on the cut line"; cat $$report; exit 1; fi
