@@ -796,21 +796,33 @@ Hold repair
 Hold is repaired where the clock is as built: after the clock tree, on the
 placement estimate with clock wires on M5, whose arrivals stand within 6 ps
 of the routed tree's, with 1 ps in hand at both levels; and after detailed
-routing, on extracted wires, at the ends that fail, with 8 ps in hand at
-the top. Global routing repairs nothing, because its estimate puts the
-clock tree's arrivals up to 80 ps late. At FF the placement estimate's hold
-slack had a median gap of 0.2 ps to extraction's and came within 4.2 ps at
-95% of the endpoints under 60 ps (3.3 ps in the tile), so the repair after
-the tree aims at the median and the one after routing mends the rest. The
-flow's extraction read hold 1.0 ps worse than sign-off's in the tile (run
-nlc_tile-13). At the top it read within 0.1 ps of flat timing in release
-1.3 (run lancers_nlc-15), but in release 2.2 it gives the top's long clock
-nets far less capacitance than sign-off's, and the crossings into the banks
-read 3.4 and 6.8 ps better in the flow than in sign-off in two layouts (run
-hold-03), hence the 8 ps. At the top the repair after the tree pads only
-the ends that miss its margin: while some end misses, the repair otherwise
-keeps slack in hand at ends that meet it, and it padded 45 memory inputs
-that met hold by 5 ps or more before it began.
+routing, on extracted wires, at the ends that fail, with 1 ps in hand at
+the top and none in the tile. Global routing repairs nothing, because its
+estimate puts the clock tree's arrivals up to 80 ps late. At FF the
+placement estimate's hold slack had a median gap of 0.2 ps to extraction's
+and came within 4.2 ps at 95% of the endpoints under 60 ps (3.3 ps in the
+tile), so the repair after the tree aims at the median and the one after
+routing mends the rest.
+
+The repair after routing ends on the sign-off extraction of the routes: the
+kit's rules, one process corner and the platform's via resistances, from an
+open extractor (``flow/signoff_rc.tcl``), read at both corners. The router's
+own extraction gave the top's long ``core_clk`` trunks less wire delay than
+that, since it splits each wire into shorter resistors, and read the bank
+inputs 3.1 to 9.3 ps better for hold than sign-off in release 2.2's layout
+(run agreement-01). With sign-off's parasitics the flow's timer gave hold at
+FF within 0.2 ps of sign-off's at sign-off's 50 worst endpoints of either
+level, with the same uncertainty, OCV and memory derate, so the top keeps
+1 ps. Each round pads the ends that miss, routes them and extracts again.
+``make signoff-agreement`` compares the flow's reading of each routed level
+with sign-off's: every clock net of 5 fF or more in sign-off's SPEF within
+15% and their total within 5%, and sign-off's and the flow's 50 worst
+endpoints within 2 ps for hold at FF and 5 ps for setup at SS.
+
+At the top the repair after the tree pads only the ends that miss its
+margin: while some end misses, the repair otherwise keeps slack in hand at
+ends that meet it, and it padded 45 memory inputs that met hold by 5 ps or
+more before it began.
 
 Threshold recovery
 ~~~~~~~~~~~~~~~~~~
@@ -820,7 +832,7 @@ voltage, and the repairs at both levels choose thresholds on estimates that
 end with slack to spare on many paths. Once routed, each SLVT cell
 that is off the clock network is swapped to its LVT twin, which has the
 same footprint and pins, where the worst setup slack through it on the
-flow's extraction stays at 20 ps or more; the rest keep SLVT. The top's
+sign-off extraction stays at 20 ps or more; the rest keep SLVT. The top's
 repair after the tree is followed by a recovery of threshold and size on
 every path with slack to spare, since that repair resizes cells all over
 the level while it works on an end that misses.
