@@ -176,11 +176,15 @@ proc expect_chain {index length_least clock} {
 
 if {$level eq "nlc_tile"} {
   # outline and utilization
-  set ratio [expr {$die_height / $die_width}]
-  if {abs($ratio - 1.5) > 0.08} {
-    fail "tile outline [format %.1f $die_width] x [format %.1f $die_height] um is not 2:3"
+  # Two rows of tiles and the center channel must stay inside the weight
+  # banks' array at the top, so the tile may be no taller than a bank.
+  set bank_lef [read [open $platform/lef/fakeram_256x128.lef]]
+  if {![regexp {SIZE\s+[0-9.]+\s+BY\s+([0-9.]+)} $bank_lef -> bank_height]} {
+    fail "no size in the bank's LEF"
+  } elseif {$die_height > $bank_height} {
+    fail "tile outline [format %.3f $die_width] x [format %.3f $die_height] um is taller than a bank ($bank_height um)"
   } else {
-    pass "tile outline [format %.1f $die_width] x [format %.1f $die_height] um"
+    pass "tile outline [format %.3f $die_width] x [format %.3f $die_height] um, within a bank's $bank_height um"
   }
   # The routed tile must stand at 58% within a point, so the placed one,
   # which the tree and repairs only grow, may not stand above 59%.

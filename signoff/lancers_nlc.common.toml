@@ -8,7 +8,7 @@ macro_mw.fakeregfile_64x64 = 0.9
 # The bumps: VDD and VSS each on a 50 um pitch, fed at three points along
 # each M9 strap under a 16 um pad. Written by flow/lancers_nlc/bumps.tcl
 # (the floorplan's POST_PDN hook, into power_sources.toml beside the
-# floorplan) for the 314.496 x 209.520 um die, with VDD columns from x = 20 um.
+# floorplan) for the 300.672 x 200.880 um die, with VDD columns from x = 20 um.
 sources.VDD = [
   ["M9", 15.080, 19.000],
   ["M9", 15.080, 25.000],
@@ -174,12 +174,6 @@ sources.VSS = [
   ["M9", 51.080, 144.000],
   ["M9", 51.080, 150.000],
   ["M9", 51.080, 156.000],
-  ["M9", 43.080, 194.000],
-  ["M9", 43.080, 200.000],
-  ["M9", 43.080, 206.000],
-  ["M9", 51.080, 194.000],
-  ["M9", 51.080, 200.000],
-  ["M9", 51.080, 206.000],
   ["M9", 107.080, 44.000],
   ["M9", 107.080, 50.000],
   ["M9", 107.080, 56.000],
@@ -198,12 +192,6 @@ sources.VSS = [
   ["M9", 99.080, 144.000],
   ["M9", 99.080, 150.000],
   ["M9", 99.080, 156.000],
-  ["M9", 107.080, 194.000],
-  ["M9", 107.080, 200.000],
-  ["M9", 107.080, 206.000],
-  ["M9", 99.080, 194.000],
-  ["M9", 99.080, 200.000],
-  ["M9", 99.080, 206.000],
   ["M9", 147.080, 44.000],
   ["M9", 147.080, 50.000],
   ["M9", 147.080, 56.000],
@@ -222,12 +210,6 @@ sources.VSS = [
   ["M9", 155.080, 144.000],
   ["M9", 155.080, 150.000],
   ["M9", 155.080, 156.000],
-  ["M9", 147.080, 194.000],
-  ["M9", 147.080, 200.000],
-  ["M9", 147.080, 206.000],
-  ["M9", 155.080, 194.000],
-  ["M9", 155.080, 200.000],
-  ["M9", 155.080, 206.000],
   ["M9", 195.080, 44.000],
   ["M9", 195.080, 50.000],
   ["M9", 195.080, 56.000],
@@ -246,12 +228,6 @@ sources.VSS = [
   ["M9", 203.080, 144.000],
   ["M9", 203.080, 150.000],
   ["M9", 203.080, 156.000],
-  ["M9", 195.080, 194.000],
-  ["M9", 195.080, 200.000],
-  ["M9", 195.080, 206.000],
-  ["M9", 203.080, 194.000],
-  ["M9", 203.080, 200.000],
-  ["M9", 203.080, 206.000],
   ["M9", 243.080, 44.000],
   ["M9", 243.080, 50.000],
   ["M9", 243.080, 56.000],
@@ -270,36 +246,6 @@ sources.VSS = [
   ["M9", 251.080, 144.000],
   ["M9", 251.080, 150.000],
   ["M9", 251.080, 156.000],
-  ["M9", 243.080, 194.000],
-  ["M9", 243.080, 200.000],
-  ["M9", 243.080, 206.000],
-  ["M9", 251.080, 194.000],
-  ["M9", 251.080, 200.000],
-  ["M9", 251.080, 206.000],
-  ["M9", 299.080, 44.000],
-  ["M9", 299.080, 50.000],
-  ["M9", 299.080, 56.000],
-  ["M9", 307.080, 44.000],
-  ["M9", 307.080, 50.000],
-  ["M9", 307.080, 56.000],
-  ["M9", 299.080, 94.000],
-  ["M9", 299.080, 100.000],
-  ["M9", 299.080, 106.000],
-  ["M9", 307.080, 94.000],
-  ["M9", 307.080, 100.000],
-  ["M9", 307.080, 106.000],
-  ["M9", 299.080, 144.000],
-  ["M9", 299.080, 150.000],
-  ["M9", 299.080, 156.000],
-  ["M9", 307.080, 144.000],
-  ["M9", 307.080, 150.000],
-  ["M9", 307.080, 156.000],
-  ["M9", 299.080, 194.000],
-  ["M9", 299.080, 200.000],
-  ["M9", 299.080, 206.000],
-  ["M9", 307.080, 194.000],
-  ["M9", 307.080, 200.000],
-  ["M9", 307.080, 206.000],
 ]
 
 

@@ -32,9 +32,14 @@ export GDS_ALLOW_EMPTY = fake.*
 
 # floorplan
 # outline.tcl writes the outline from the tile's abstract and these gaps,
-# which macros.tcl places the tiles by.
+# which macros.tcl places the tiles by. The north strip carries the four
+# tiles' corrections east (4 x 33 bits) beside the register port's 106 bits
+# between u_regs and the north edge. These 238 bits take under half of the
+# 62.1 horizontal tracks per um of M2, M4 and M6 in a strip of 7.67 um or
+# more, 8.64 um on the row grid, and the outline stops on a narrower strip.
 export TILE_GAP = 10.368
 export CENTER_CHANNEL = 11.88
+export STRIP_HEIGHT = 8.64
 export OUTLINE_FILE = $(WORK_HOME)/outline.mk
 -include $(OUTLINE_FILE)
 export IO_CONSTRAINTS = flow/lancers_nlc/pins.tcl

@@ -27,19 +27,16 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
   DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL*
 
 # floorplan
-# outline.tcl writes the outline, frozen with the RTL and set again for
-# release 1.1: with hold repaired at its causes the routed tile holds
-# 2,190 um2 of cells and taps, which at 58% asks for 3,776 um2 of core. On the
-# 1.728 um and 4.32 um grids that is a die of 51.840 x 77.760 um (3,756 um2
-# of core). Release 1.0 held 2,259 um2 on 53.568 x 77.760 um.
-export TILE_FROZEN_OUTLINE = 51.840 77.760
-# Release 2.2's tile takes its hold budget from its input registers and pads
-# none of its inputs: its first layout held 2,139.5 um2 of cells and taps,
-# 57.0% of that core. No outline on the grids gives 58% within a point at
-# 2:3 (one step less across gives 59.0%, one less up 60.5%), so the die stays
-# and the core keeps 1.35 um from its edges (5 rows, 25 sites) where it kept
-# 1.08 um: 3,688 um2 of core, 58.0%.
-export TILE_CORE_MARGIN = 1.35
+# outline.tcl writes the outline, frozen with the RTL and set again from the
+# routed area for releases 1.1 and 2.3. Release 2.2's tile pads none of its
+# inputs and held 2,139.5 um2 of cells and taps, which at 58% asks for
+# 3,689 um2 of core. With the core 1.08 um inside the die, 28 x 19 steps of
+# the 1.728 um and 4.32 um grids (48.384 x 82.080 um) give 3,694 um2 of core,
+# which the routed tile fills to 58.00% with 2,142.8 um2. The tile is 1:1.70
+# rather than 2:3: 82.08 um is the tallest grid height within a bank's 84 um,
+# so two rows and the center channel stay inside the banks, and the top keeps
+# 3:2 by its strips.
+export TILE_FROZEN_OUTLINE = 48.384 82.080
 export OUTLINE_FILE = $(WORK_HOME)/outline.mk
 -include $(OUTLINE_FILE)
 export IO_CONSTRAINTS = flow/nlc_tile/pins.tcl

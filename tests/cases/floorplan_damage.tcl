@@ -1,7 +1,7 @@
-# A tile with four faults that check_floorplan must find: an input pin on the
+# A tile with five faults that check_floorplan must find: an input pin on the
 # south edge, a chain cut at the first scan flop, which takes scan_en on its
-# scan input, a cell moved off its row, and a cell whose VDD pin is left
-# unconnected.
+# scan input, a cell moved off its row, a cell whose VDD pin is left
+# unconnected, and a die taller than a weight bank.
 set block [ord::get_db_block]
 set die [$block getDieArea]
 place_pin -pin_name smp_valid -layer M5 -pin_size {0.024 0.192} \
@@ -23,3 +23,7 @@ foreach inst [$block getInsts] {
     break
   }
 }
+
+# The die grows by 4.32 um at its north edge, which also leaves the inputs
+# inside it.
+$block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMax] + int([ord::microns_to_dbu 4.32])}]]
