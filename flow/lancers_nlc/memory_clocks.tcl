@@ -6,8 +6,10 @@
 # repair. The binding inputs are those of the direct drivers, the registers
 # that reach the macro through repeaters alone: a lead over the mean of all
 # drivers hid them and left the capture buffer's 64 input registers 78 hold
-# buffers (run overflow-01). The lead over the earliest direct driver is
-# logged as well.
+# buffers (run overflow-01). A gate whose macro meets hold but is clocked
+# after its earliest direct driver moves on as well, since bank 1 stood
+# 0.1 ps after its driver on this estimate and 4.5 ps after it once routed
+# (run outline-02).
 if {[info commands all_fanin] eq ""} {
   interp alias {} all_fanin {} get_fanin
 }
@@ -128,7 +130,7 @@ foreach macro [get_cells -hierarchical -filter "ref_name =~ fake*"] {
   set hold $start_hold
   set moves 0
   set net [$clock_input getNet]
-  while {$hold < $target} {
+  while {$hold < $target || [memory_offset $clock_pin $drivers] > 0} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
       break
