@@ -267,9 +267,17 @@ check-floorplan-top: $(TOP)/place.def
 	  openroad -exit -no_splash -threads $(FLOW_THREADS) flow/check_floorplan.tcl
 
 # the check must fail on a damaged tile
+# A crash would also exit non-zero, so the check's summary and each of the
+# five faults must be in the log.
 check-floorplan-damage: $(TILE)/place.def
-	! LEVEL=nlc_tile DEF=$(TILE)/place.def DAMAGE=tests/cases/floorplan_damage.tcl \
-	  openroad -exit -no_splash -threads $(FLOW_THREADS) flow/check_floorplan.tcl
+	@LEVEL=nlc_tile DEF=$(TILE)/place.def DAMAGE=tests/cases/floorplan_damage.tcl \
+	  openroad -exit -no_splash -threads $(FLOW_THREADS) flow/check_floorplan.tcl > $(TILE)/floorplan_damage.log 2>&1; \
+	  status=$$?; grep '^FAIL' $(TILE)/floorplan_damage.log | sort | uniq -c | sort -rn | head -12; \
+	  test $$status -ne 0 && grep '^check_floorplan: [0-9]* failed' $(TILE)/floorplan_damage.log && \
+	  for fault in 'taller than a bank' 'pin smp_valid on the south side' 'chain 0 does not start at scan_in' \
+	      'illegal placement' 'supply pins not on a supply net'; do \
+	    grep -q "^FAIL .*$$fault" $(TILE)/floorplan_damage.log || { echo "fault not found: $$fault"; exit 1; }; \
+	  done
 
 # hold slack at FF of a routed level on the placement estimate against
 # extraction, for the hold margins (flow/estimate_gap.tcl)

@@ -26,6 +26,9 @@ repair_routed_timing -setup_margin $::env(ROUTE_SETUP_MARGIN) -hold_margin $::en
 # it shows and routes them with follow_edits, until the ends meet the margin.
 source flow/route_rc.tcl
 read_route_rc 5_2_route_rc_0
+if {[info exists ::env(REPAIR_CONSTRAINTS)] && $::env(REPAIR_CONSTRAINTS) ne ""} {
+  source $::env(REPAIR_CONSTRAINTS)
+}
 if {[info exists ::env(VT_RECOVERY_MARGIN)] && $::env(VT_RECOVERY_MARGIN) ne ""} {
   source flow/vt_recovery.tcl
 }
