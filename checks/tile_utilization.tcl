@@ -49,7 +49,7 @@ if {!$cells} {
 set utilization [expr {100.0 * $area / $core_area}]
 puts "[$block getName]: $cells cells and $taps taps, [format %.1f $area] um2 on a core of [format %.1f $core_area] um2"
 if {abs($utilization - $target) > $band} {
-  puts "FAIL tile_utilization [$block getName]: [format %.1f $utilization]%, more than $band point from the target of $target%"
+  puts "FAIL tile_utilization [$block getName]: [format %.2f $utilization]%, outside [format %.2f [expr {$target - $band}]] to [format %.2f [expr {$target + $band}]]%"
   exit 1
 }
-puts "tile_utilization [$block getName]: [format %.1f $utilization]%, within $band point of the target of $target%"
+puts "tile_utilization [$block getName]: [format %.2f $utilization]%, within [format %.2f [expr {$target - $band}]] to [format %.2f [expr {$target + $band}]]%"
