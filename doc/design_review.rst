@@ -453,6 +453,95 @@ release 2.1. Its four findings are C1 to C4.
      - ``make macro-clocks`` at FF and SS; hold classes, memory class
        (run hold-03)
 
+Area, correlation and the input branch 2.3
+------------------------------------------
+
+The plan of release 2.3 sets the tile's outline again from its routed area,
+brings the flow's timing after routing into agreement with sign-off's and
+moves the top's input registers to a branch at the mean arrival. Its three
+levers are R1 to R3, and the review of the plan found A1 to A5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - medium
+     - Release 2.2 kept its die and moved the core 1.35 um in, so the tile
+       read 57.9% while its cells and taps filled 53.1% of the die, and a
+       trial outline was reverted with no record.
+     - The tile is 48.384 x 82.080 um on a 1.08 um core (58.00%), and the
+       top follows at 300.672 x 200.880 um (60,399 um2). The trial is
+       recorded.
+     - runs outline-01 and outline-02; ``make check-utilization``,
+       ``check-floorplan``; top ``die_area_um2`` (run release-13)
+   * - R2
+     - high
+     - The flow read the bank inputs 3.4 to 6.6 ps better for hold than
+       sign-off, and an 8 ps margin stood in for an unknown cause.
+     - The cause is the router's extraction of two ``core_clk`` trunks.
+       The last repair reads an open extractor's SPEF made by sign-off's
+       rules, and the top keeps 1 ps.
+     - run agreement-01; ``make signoff-agreement``; top sign-off hold at
+       FF; flat hold (run release-13)
+   * - R3
+     - medium
+     - The port class rose from 159 to 283 buffers, the feeder's input
+       registers hanging 45 ps after the reference at FF.
+     - The input registers take a branch within 5 ps of the mean at FF and
+       SS, and the repairs hold the ports against sign-off's FF reference.
+     - run branch-01; ``make hold-classes`` (run release-13); the port
+       class stays above 159 (pending)
+   * - A1
+     - high
+     - The gap was put down to clock-net capacitance, though a heavier
+       ``reg_clk`` net helps hold at the banks, and the flow may not apply
+       the memories' 10% derate.
+     - Every term was searched: with sign-off's SPEF the flow's timer gave
+       hold within 0.2 ps of sign-off's at its 50 worst ends (all bank
+       inputs), so derates, OCV and uncertainty agree and the parasitics
+       differ. The derate is matched, so the 3 ps cap applies.
+     - run agreement-01; ``make signoff-agreement``, memory class
+   * - A2
+     - medium
+     - A branch "at or before the mean" may run early and move the hold need
+       onto the paths from ``pair_data`` and spend the skew cap.
+     - The branch ends within 5 ps of the mean at FF and SS; the paths from
+       ``pair_data`` keep 20 ps of hold or more.
+     - the log line FLW-0968; hold classes by level; flat skew (run
+       release-13)
+   * - A3
+     - medium
+     - Whose 5 fF and whose worst 50 was not said, so a 2.0 fF flow figure
+       would hide a heavy net and the flow's list would miss sign-off's
+       failures.
+     - Nets of 5 fF or more in sign-off's SPEF, error against sign-off's
+       value; sign-off's and the flow's 50 worst ends both ways, hold at FF
+       and setup at SS, with memory inputs and tile pins as classes.
+     - ``make signoff-agreement`` and ``make signoff-agreement-bad``
+   * - A4
+     - medium
+     - "Strips take what the banks leave" fails for a tall tile, and the
+       strips over the tiles shrink by 41%.
+     - Strips are half of what the taller of the banks' array and the tile
+       rows leave; the tile is at most 82.08 um tall; the least strip,
+       8.64 um, is derived from the 238 east-west bits at under half the
+       tracks; the strips were checked at global route.
+     - run outline-02 (global route, strip census); outline script's
+       ``STRIP_HEIGHT`` stop; ``make check-floorplan``
+   * - A5
+     - low
+     - Three figures were wrong (56.96% stated as 57.0%, 58.0% on the
+       1.35 um core, 62,600 for 62,598 um2).
+     - Utilization is stated to two decimals against 57.00 to 59.00%, and
+       the area target is 62,598 um2.
+     - ``make check-utilization``; top ``die_area_um2`` (run release-13)
+
 Deviation
 ---------
 

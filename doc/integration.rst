@@ -114,9 +114,10 @@ pads none of its inputs.
 Outline and pins
 ----------------
 
-``lancers_nlc`` is 314.496 x 209.520 um and ``nlc_tile`` is 51.840 x 77.760
-um in releases 1.1 to 2.2, as the SIZE of their abstracts states (release
-1.0: 321.408 x 213.840 um and 53.568 x 77.760 um). The top's abstract blocks
+``lancers_nlc`` is 300.672 x 200.880 um and ``nlc_tile`` is 48.384 x 82.080
+um from release 2.3, as the SIZE of their abstracts states (releases 1.1 to
+2.2: 314.496 x 209.520 um and 51.840 x 77.760 um; release 1.0: 321.408 x
+213.840 um and 53.568 x 77.760 um). The top's abstract blocks
 M1 to M9 over the whole die, so no chip wiring may cross it, and its only
 pins above M5 are the supply straps on M9. The tile's abstract blocks M1 to M6 and
 leaves M7 and above to the level that places it, where the top runs its M7
@@ -126,7 +127,7 @@ Signal pins are 0.024 um wide and reach 0.084 um in from the edge, and the
 clock pins 0.192 um. Every pin center lies on a routing track of its layer
 (0.012 + k x 0.048 um from the origin), and no two pins are closer than two
 tracks (0.096 um). Positions in the tables are the pin centers of the release
-2.0 layouts (run release-08), measured from the west edge along the north and
+2.3 layouts (run release-13), measured from the west edge along the north and
 south edges and from the south edge along the west and east edges. The pin
 placer mixes the groups of one edge, so their spans overlap. The pitch given
 is the smallest spacing within a group, and it is exact where the group fills
@@ -137,22 +138,22 @@ Pins of ``lancers_nlc``:
 ===================================  =====  =====  ========  ========  ==========  =====
 ports                                edge   layer  from um   to um     pitch um    count
 ===================================  =====  =====  ========  ========  ==========  =====
-``in_data``, ``in_train``,           west   M4     98.892    106.764   0.096 min   67
+``in_data``, ``in_train``,           west   M4     94.572    104.172   0.096 min   67
 ``in_valid``
-``out_data``, ``out_train``,         east   M4     104.268   110.604   0.096       67
+``out_data``, ``out_train``,         east   M4     99.948    106.284   0.096       67
 ``out_valid``
-``s_axi_*``                          north  M5     97.260    151.020   0.096 min   106
-``core_clk``                         north  M5     156.300                         1
-``reg_clk``                          north  M5     158.220                         1
-``core_rst_n``                       north  M5     148.428                         1
-``reg_rst_n``                        north  M5     97.164                          1
-``scan_en``                          north  M5     20.652                          1
-``test_mode``                        north  M5     235.980                         1
-``scan_in``                          north  M5     31.020    272.364   by chain    20
-``scan_out``                         north  M5     26.508    263.532   by chain    20
+``s_axi_*``                          north  M5     90.348    140.364   0.096 min   106
+``core_clk``                         north  M5     149.388                         1
+``reg_clk``                          north  M5     151.308                         1
+``core_rst_n``                       north  M5     31.596                          1
+``reg_rst_n``                        north  M5     86.412                          1
+``scan_en``                          north  M5     137.484                         1
+``test_mode``                        north  M5     229.836                         1
+``scan_in``                          north  M5     31.692    271.596   by chain    20
+``scan_out``                         north  M5     32.940    244.908   by chain    20
 ===================================  =====  =====  ========  ========  ==========  =====
 
-The input ports lie within the center channel (98.28 to 110.16 um), and the
+The input ports lie within the center channel (93.96 to 105.84 um), and the
 output ports within it but for their last 0.44 um. The
 scan ports of chains 0 to 15 stand in line with the scan pins of their tiles
 (see *Scan*).
@@ -162,27 +163,29 @@ Pins of ``nlc_tile``, as placed R0 (the north row of the top places it MX):
 ===================================  =====  =====  ========  ========  ==========  =====
 ports                                edge   layer  from um   to um     pitch um    count
 ===================================  =====  =====  ========  ========  ==========  =====
-``wgt_word``                         north  M5     0.972     33.420    0.096 min   128
-``smp_data``                         north  M5     28.428    49.356    0.096 min   64
-``smp_valid``                        north  M5     46.956                          1
-``tile_id``                          north  M5     34.476    36.876    0.672 min   3
-``wgt_slot``                         north  M5     33.708    34.284    0.192 min   3
-``cfg_*``                            north  M5     2.124     39.948    0.096 min   43
-``core_clk``                         north  M5     25.932                          1
-``core_rst_n``                       north  M5     24.876                          1
-``scan_en``                          north  M5     25.260                          1
-``test_mode``                        north  M5     19.980                          1
-``scan_in[0]``, ``scan_in[1]``       north  M5     26.316    49.452                2
-``cor_data``                         south  M5     4.812     14.892    0.096 min   32
-``cor_valid``                        south  M5     44.268                          1
-``scan_out[0]``, ``scan_out[1]``     south  M5     27.180    40.620                2
+``wgt_word``                         north  M5     1.260     46.092    0.096 min   128
+``smp_data``                         north  M5     15.372    43.020    0.096 min   64
+``smp_valid``                        north  M5     31.596                          1
+``tile_id``                          north  M5     30.540    31.116    0.192 min   3
+``wgt_slot``                         north  M5     30.156    30.444    0.096 min   3
+``cfg_*``                            north  M5     3.756     37.740    0.096 min   43
+``core_clk``                         north  M5     24.204                          1
+``core_rst_n``                       north  M5     31.404                          1
+``scan_en``                          north  M5     22.380                          1
+``test_mode``                        north  M5     22.284                          1
+``scan_in[0]``, ``scan_in[1]``       north  M5     3.564     21.228                2
+``cor_data``                         south  M5     9.228     18.732    0.096 min   32
+``cor_valid``                        south  M5     26.796                          1
+``scan_out[0]``, ``scan_out[1]``     south  M5     21.804    30.636                2
 ===================================  =====  =====  ========  ========  ==========  =====
 
 Power grid and bumps
 --------------------
 
 The block has one supply, VDD and VSS, with no power domains. Its supply
-pins are the straps of its top grid layer:
+pins are the straps of its top grid layer (figures of release 2.2's
+outline, run release-12; the 2.3 top has 37 VDD and 38 VSS straps from
+x 7.08 and 3.08 um):
 
 ============  =====  =====  ======  ========  ==========  ==================  ========  ===============
 level         net    layer  straps  width um  direction   extent um           pitch um  first center um

@@ -625,9 +625,13 @@ Floorplan
 The tile's utilization target of 58% is of its routed area (cells, taps,
 scan, clock tree and repair buffers). The first floorplan takes the
 synthesized cell area times 1.25 over 0.58; after the first full pass the
-outline is recomputed from the routed area and frozen with the RTL. The tile
-is 2:3 (width to height), so that the two banks stack along the west edge
-while the die keeps 3:2. The register file is a central column with lanes 0
+outline is recomputed from the routed area and frozen with the RTL, and the
+utilization is stated to two decimals against 57.00 to 59.00% of a core that
+stands 1.08 um inside the die, as the pins and rails need. The tile is at
+most 82.08 um tall, the tallest height on its grid within a weight bank's
+84 um, so that two tile rows and the center channel stay inside the banks'
+array; any aspect that keeps the top at 3:2 with two rows of four will do.
+The register file is a central column with lanes 0
 to 3 on its west side and 4 to 7 on its east side, the activation unit at
 the south center, and the weight word enters from the north.
 
@@ -663,16 +667,33 @@ of cells and taps (run release-08). Release 2.2's tile pads none of its
 inputs and held 2,139.5 um2, 57.0% of that core. No outline on the grids
 gives 58% within a point at 2:3, so the die stays and the core stands
 1.35 um from the die's edges instead of 1.08 um: 3,688 um2 of core, which
-the routed tile fills to 57.9% (run hold-02). The top is unchanged.
+the routed tile fills to 57.9% (run hold-02). Release 2.3 sets the outline
+again from that area on the 1.08 um core: 3,689 um2 of core at 58% is 28 x 19
+steps of the 1.728 um and 4.32 um grids, 48.384 x 82.080 um (1:1.70, 3,971 um2
+with 3,694 um2 of core), which the routed tile fills to 58.00% with
+2,142.8 um2 (run outline-02). The trial of this outline in release 2.2 went
+back because the floorplan check then held the tile to 2:3 (run
+outline-01).
 
 The top takes its width from the tiles and the side strips, each of which
 holds a bank or the delay line and the capture buffer, their 2 um halos and
-16 um of rows: 314.496 um on the site grid (321.408 um in release 1.0). The
-height is the 2.16 um row multiple nearest 3:2, 209.520 um (ratio 1.501).
-The banks, 84 um tall, set the height of the array at 179.9 um, so the tile
-rows, 77.76 um tall, leave a north strip of 21.6 um and a south strip of
-20.5 um to the die edges. The channel between the rows is 11.88 um and the
-gaps in a row 10.37 um.
+16 um of rows: 300.672 um on the site grid (314.496 um in release 2.2). The
+height is the 2.16 um row multiple nearest 3:2, 200.880 um (ratio 1.497;
+60,399 um2 against 65,893 um2). The array is the taller of the banks' pair
+(179.88 um) and the tile rows (176.04 um), and each of the north and south
+strips is half of what it leaves, 10.50 um centered on the array, 12.96 um
+and 11.88 um from the tile rows to the die edges. The channel between the
+rows is 11.88 um and the gaps in a row 10.37 um.
+
+The north strip carries the four tiles' corrections east (4 x 33 bits)
+beside the register port's 106 bits between ``u_regs`` and the north edge,
+238 bits. M2, M4 and M6 give 62.1 horizontal tracks per um, so these bits
+take under half the tracks in 7.67 um, 8.64 um on the row grid, which is the
+least strip that the outline script accepts (``STRIP_HEIGHT``). The south
+strip carries 132 bits and needs 4.32 um. At global route the north strip's
+densest cut held 182 wires, 24.7% of its 738 tracks, with at most 63
+corrections across any cut, and no edge over capacity stood in a strip or at
+the channel's west end (run outline-02).
 
 The tiles route signals on M1 to M6, the top on M1 to M7; M8 and M9 carry
 power only.
@@ -837,8 +858,31 @@ repair after the tree is followed by a recovery of threshold and size on
 every path with slack to spare, since that repair resizes cells all over
 the level while it works on an end that misses.
 
-At the top the ``core_clk`` inputs are repaired as if their data came 12 ps
-earlier than the constraints say. The tiles' registers bring the mean clock
-arrival of the whole block, from which flat timing counts the port budgets,
-11.3 ps before that of the top's own registers at FF, so an input that the
-top alone held by 5 ps missed by 1.0 ps flat.
+The constraints count each port budget from the register nearest the mean
+clock arrival at every corner loaded. Sign-off loads one corner a run, and
+the flow's repairs load two, so the repairs hold the ports of both clocks
+against the register nearest the mean at FF, as sign-off does: on release
+2.3's first layout the flow's two-corner reference stood 13 ps later at FF
+than sign-off's, and ``scan_in[17]`` met hold in the flow and missed by
+5.6 ps in sign-off (run branch-01). The ``core_clk`` inputs are repaired as if
+their data came 6 ps earlier than the constraints say. The tiles' registers
+bring the mean clock arrival of the whole block, from which flat timing
+counts the port budgets, before that of the top's own registers at FF, and
+``in_data`` and ``core_rst_n`` held 5.4 ps less flat than in the top alone
+(11.3 ps in release 1.3).
+
+The feeder's input registers (``u_feeder.pair_data``, ``pair_valid`` and
+``pair_train``) hang on a branch of their own that ends within 5 ps of the
+mean clock arrival at FF and SS. After the memory gates have moved, each of
+their leaves is cloned for them alone under a head buffer beside them, fed
+from a tap of the tree through a buffer halfway to it or straight from the
+tap. The tap climbs the tree from the old depth and passes over nets that
+clock a memory gate, so that the branch's load does not delay the banks
+against the bank words. Every choice of sizes is timed at both corners on
+the placement estimate, and the one nearest the mean at the worse corner is
+kept. The paths from these registers into the tiles' branch and the delay
+line keep 20 ps of hold or more, so a branch at the mean asks for no repair
+behind them. Earlier than the mean the branch would save ``in_data`` more
+buffers, but the constraints' 5% OCV on both clock paths, with no common
+path credit to a reference pin, the 8 ps uncertainty and the flat offset
+still ask about 3 buffers a bit at the mean (run branch-01).

@@ -62,3 +62,8 @@ hold-02,nlc_tile,signoff,23.1,0,4.5,,0,2115,f2dd368,working copies: tile hold bu
 hold-03,lancers_nlc,signoff,18.1,0,1.5,0,0,1421,9a3662b,working copies: memory gates moved until every macro input meets hold; repair after the tree pads missed ends only (memory class 45 to 1); reg_clk chain never ends before core_clk (crossing class 91 to 0); flow's extraction gives long clock nets far less capacitance than sign-off's so the top keeps 8 ps of hold after routing; top 328 hold buffers (port 283); flat setup and hold in the columns
 slvt-01,both,signoff,,,,,,,27f0c52,class study of 2.0 and 2.1's tile SLVT cells over seeds (activation and lane multiply grew; 2.0 12.3 to 15.9% and 2.1 12.6 to 17.8% over ten seeds; two changes judged after the tree not kept); recovery after the tree at the top (5.5% to 2.2%) and LVT swap after routing at both levels (tile 17.1% to 4.4%; top 2.4% to 0.3%)
 release-12,both,signoff,18.1,0,1.5,0,0,,7b324be,make signoff --record on a clean clone of 7b324be with an empty build (38 minutes): SIGNOFF PASS nlc_tile (28) and lancers_nlc (30); nlc_tile-in-top open on control mutants (12 of 20) alone; power agreement -0.01%; own checks and bad inputs passed; views built; then make signoff --release on the same build at dfbb312 (36 minutes): no stage rebuilt; SIGNOFF PASS nlc_tile (29) and lancers_nlc (31); tile 4.961 mW and top 61.966 mW; overflow 0; hold buffers tile 8 and top 328; SLVT 5.0% and 0.3%; flat figures in the slack columns
+agreement-01,both,signoff,,,,,,,1a71096,release-12's routed layouts timed in the flow's session: on sign-off's SPEF hold at FF within 0.2 ps of sign-off's at its 50 worst ends (derates alike); on the router's extraction the bank inputs read 3.1 to 9.3 ps better (two core_clk trunks with fewer larger resistors in sign-off's extraction); an open extractor with sign-off's rules stands in for the last repair (SPEF equal to sign-off's); timer differences on complex-cell arcs stay
+outline-01,both,global route,,,,0,0,,9a56d35,release 2.2's trial of 48.384 x 82.080 um recorded: top 309.312 x 207.360 um under the old 12 um strip floor; routed clean; reverted because the floorplan check held the tile to 2:3
+outline-02,both,signoff,24.5,0,2.7,0,0,2143,f0b8ef6,working copies: tile 48.384 x 82.080 um on the 1.08 um core (58.00%); top 300.672 x 200.880 um with strips of half the array's remainder (least 8.64 um from 238 bits at under half the tracks); 0 edges; strips' densest cut 24.7% of tracks; bank 1's gate moves while clocked after its earliest driver; top hold buffers 463 (port 408)
+branch-01,lancers_nlc,signoff,27.9,0,2.8,1,0,,e63f0e4,working copies: feeder input registers on a branch within 5 ps of the mean at FF and SS (passes over memory-gate nets; head straight from the tap allowed); flat offset 12 to 6 ps from the measured 5.4 ps gap; ports held against the FF reference (flow's two-corner reference stood 13 ps late; scan_in[17] -5.6 ps at sign-off before); port class 283 to 183
+release-13,both,signoff,20.1,0,2.7,1,0,,f86a6c5,make signoff --record on a clean clone of f86a6c5 with an empty build (30 minutes): SIGNOFF PASS nlc_tile (28) and lancers_nlc (30); nlc_tile-in-top open on control mutants (12 of 20) alone; own checks and bad inputs passed; views built; top die 60399 um2; tile 58.00%; hold buffers tile 10 and top 284 (port 183); power 4.978 and 62.021 mW; agreement: clock nets exact, single ends off on complex-cell arcs
