@@ -91,7 +91,7 @@ Coverage and mutants
 --------------------
 
 ==================================  ==============  ==============  ==============
-figure (sign-off, run release-12)   nlc_tile, own   nlc_tile,       lancers_nlc
+figure (sign-off, run release-13)   nlc_tile, own   nlc_tile,       lancers_nlc
                                     bench           top's bench
 ==================================  ==============  ==============  ==============
 line coverage                       100%            100%            100%
@@ -100,10 +100,10 @@ mutants caught, all (bar 26/30)     30/30           28/30           29/30
 mutants caught, control (14/20)     20/20           12/20           20/20
 ==================================  ==============  ==============  ==============
 
-The figures are those of run release-12, from commit 7b324be, and the two
-tile columns are the same draw (default seed) on the same RTL. The tile's
-RTL is that of release 2.1, so its figures and survivors are as in run
-release-11. The top's draw changed with the AXI read path's RTL.
+The figures are those of run release-13, from commit f86a6c5, and the two
+tile columns are the same draw (default seed) on the same RTL. The RTL is
+that of release 2.2, so the figures and survivors are as in run release-12;
+the top's draw changed in release 2.2 with the AXI read path's RTL.
 From release 2.1 the tile's own bench is the tile's sign-off bench and
 judges its mutants at a release, while the configuration ``nlc_tile-in-top``
 keeps the top's bench through tile 0 and records its figures beside them.
@@ -138,7 +138,7 @@ C[0] real; emulated in the model, indices 11 to 13 of that mask show only
 with correction sums of 2^12 or more and one bit pattern, which no run
 reaches.
 
-The top's draw of release 2.2 leaves one survivor, 18 below. Release 2.1's
+The top's draw of releases 2.2 and 2.3 leaves one survivor, 18 below. Release 2.1's
 draw left a second, which this draw does not hold and which stays a known
 weakness:
 

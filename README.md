@@ -19,84 +19,87 @@ are in [doc/interface.rst](doc/interface.rst), the review table in
 
 ## Status
 
-Release 2.2 is release 2.1 with the top's channel congestion and the tile's
-input hold fixed at their causes: the same function, port and register
-cycles, the 888 ps grade (`reg_clk` 1,776 ps), outlines, names and locked
-testbenches. `ID` stays 0x4E4C4302. The AXI read decode and the capture
-word index are now registered at the edge that raises ARREADY, and the
-capture word is selected beside the staging registers (run overflow-02). The
-tile's hold budget is what its input registers need, 40 ps, so it pads none
-of its inputs (run hold-02). Each memory gate moves up the clock tree until
-every input of its macro meets hold, the repair after the tree pads only the
-ends that miss, and `reg_clk` never ends before `core_clk` (run hold-03).
-After routing, SLVT cells with 20 ps of setup slack to spare become LVT at
-both levels (run slvt-01). The specification and the interface describe
-each change.
+Release 2.3 is release 2.2 on a smaller outline, with the flow's timing after
+routing brought to sign-off's parasitics and the top's input registers on a
+clock branch at the mean arrival: the same function, port and register
+cycles, the 888 ps grade (`reg_clk` 1,776 ps), names and locked testbenches.
+`ID` stays 0x4E4C4302. The tile is 48.384 x 82.080 um on a 1.08 um core and
+the top 300.672 x 200.880 um (runs outline-01 and outline-02). The repair
+after routing ends on an open extractor's SPEF made by sign-off's rules,
+since the router's own extraction read the bank inputs up to 9.3 ps better
+for hold than sign-off, and the top's hold margin after routing is 1 ps (run
+agreement-01). The feeder's input registers hang on a branch of their own
+within 5 ps of the mean at FF and SS, and the repairs hold the ports against
+the register that sign-off takes at FF (run branch-01). The specification
+describes each change, and [tools/README.rst](tools/README.rst) which tool
+runs each step.
 
-**Release 2.2 is signed off.** From a clean checkout of commit 7b324be with
+**Release 2.3 is signed off.** From a clean checkout of commit f86a6c5 with
 an empty `build/`, `make signoff SIGNOFF_FLAGS=--record` gave SIGNOFF PASS at
-both levels with every own check passing (run release-12), and `make
-signoff SIGNOFF_FLAGS=--release` on the same build at commit dfbb312,
-which records the figures, rebuilt no stage and passed with the release bars
-at both levels (SIGNOFF PASS, tile 29 checks, top 31). The release record is [runs/release-2.2.rst](runs/release-2.2.rst); runs/ has the
-table of runs and a record of each run that decided something.
+both levels with every own check passing (run release-13, 30 minutes), and
+`make signoff SIGNOFF_FLAGS=--release` on the same build at commit b27cf71,
+which records the figures, rebuilt no stage and passed with the release bars at both levels (SIGNOFF PASS, tile 29 checks, top 31). The release record is
+[runs/release-2.3.rst](runs/release-2.3.rst); runs/ has the table of runs
+and a record of each run that decided something. Release 2.2 stays
+buildable from its commit dfbb312.
 
-The tile is judged by its own testbench (`tests/nlc_tile_tb.sv`), written
-from the interface's tile timing apart from the RTL, as in release 2.1; the
-top's locked testbench still runs through tile 0 as the configuration
+The tile is judged by its own testbench (`tests/nlc_tile_tb.sv`); the top's
+locked testbench still runs through tile 0 as the configuration
 `nlc_tile-in-top`, whose control mutants stay open (12 of 20, pending).
 
-| target | limit | 2.2 measured (release-12) | 2.1 (release-11) |
+| target of release 2.3 | limit | 2.3 measured (release-13) | met | 2.2 (release-12) |
+|---|---|---|---|---|
+| sign-off, tile and top | SIGNOFF PASS | PASS, 28 and 30 checks in the record run; PASS, 29 and 31 with the release bars | yes | PASS |
+| top die area | at most 62,598 um2 | 60,399 um2 (300.672 x 200.880 um) | yes | 65,893 um2 |
+| tile utilization | 57.00 to 59.00% of a core set by pins and rails | 58.00% on the 1.08 um core | yes | 57.9% on 1.35 um |
+| flow against sign-off, clock nets | each net of 5 fF or more in sign-off's SPEF within 15%, total within 5% | 0.0% on every net and in total, both levels (52 and 57 nets) | yes | up to +34%, total +3.8% (top) |
+| flow against sign-off, endpoints | worst 50 each way within 2 ps (hold, FF) and 5 ps (setup, SS) | hold of sign-off's 50 worst within 0.8 ps, but single ends miss on the flow's pessimistic side: top bank 1 `addr_in[5]` hold 3.4 ps, three register ends' hold 9.6 ps, setup up to 11.6 ps; tile setup 7.2 ps (router's timer on complex-cell arcs) | no, pending | bank inputs 4.9 to 9.3 ps optimistic |
+| top's hold margin after routing | from the measured error, at most 3 ps with the derate matched | 1 ps (timer within 0.2 ps on sign-off's SPEF, derates matched) | yes | 8 ps |
+| top port-class hold buffers | at most 159 | 183 | no, pending | 283 |
+| hold buffers in the block (8 x tile + top) | at most 268 | 364 (8 x 10 + 284) | no, pending | 392 |
+| flat setup at SS and hold at FF, every mode | at least 0 | +20.1 and +2.7 ps (top alone +27.9 and +2.8, tile +20.1 and +2.7) | yes | +18.1, +1.5 ps |
+| power at TT, workload | at most 2.2's plus 1% | tile 4.978 mW (+0.33%), top 62.021 mW (+0.09%) | yes | 4.961, 61.966 mW |
+
+| bar kept from release 2.2 | limit | 2.3 measured (release-13) | 2.2 |
 |---|---|---|---|
-| sign-off, tile | SIGNOFF PASS | PASS, 28 checks in the record run; PASS, 29 with the release bars | PASS, 29 with the release bars |
-| sign-off, top | SIGNOFF PASS | PASS, 30 checks in the record run; PASS, 31 with the release bars | PASS, 31 with the release bars |
-| top global-route overflow | at most 26 edges, no marker after detailed routing | 0 edges, no marker | 246 edges, no marker |
-| tile hold buffers | at most 139 | 8, all on scan paths | 222 (215 on inputs) |
-| hold buffers in the block (8 x tile + top) | at most 1,664 | 392 (8 x 8 + 328) | 2,081 |
-| memory-class hold buffers, top | at most 15 | 0 | 15 |
-| SLVT share | tile at most 12.8%, top at most 2.0% | tile 5.0%, top 0.3% | 17.7%, 2.0% |
-| setup at SS, 5% OCV, flat, every mode | at least 0 at 888 ps | +18.1 ps (tile +23.1, top alone +18.0) | +35.1 ps |
-| hold at FF, flat, every mode | at least 0 | +1.5 ps (tile +4.5, top alone +1.5) | +5.1 ps |
-| power at TT, workload, sign-off | under 2.1's; tile 5.52 mW, top with tiles 71.0 mW | tile 4.961 mW (-3.7%), top 61.966 mW (-2.9%) | 5.149 and 63.830 mW |
-| standard-cell area, 8 x tile + top | under 2.1's | 18,342.2 um2 (8 x 2,115.2 + 1,420.8) | 18,554.1 um2 |
-| tile power, own bench against tile 0 in the top's bench | within 1% | 4.9614 and 4.9619 mW (-0.01%) | -0.01% |
-| idle power (bypass, no valid input) | 15% of full load, TT and SS | TT 5.6% and 8.9%, SS 7.6% and 10.6% | TT 5.7% and 9.0%, SS 8.7% and 11.7% |
-| clock insertion delay, flat | 595 ps | 436.7 ps (core_clk), 412.1 ps (reg_clk) | 439.8, 415.5 ps |
-| clock skew, flat | 100 ps | 59.3 ps (core_clk), 11.8 ps (reg_clk) | 43.4, 11.7 ps |
-| static IR drop | tile 0.3%, top 1.7%, sum 2% | tile 0.10%, top 1.16% | 0.09%, 1.17% |
-| memories' clock against their earliest direct driver, FF | no later | 10.0 to 30.5 ps ahead (20.3 to 41.5 ps against the mean) | 18.8 to 36.6 ps ahead of the mean |
-| tile utilization, outlines | 58% within a point, 2.1's | 57.9%; the same die, core 1.35 um from its edges | 57.5% |
-| latency, throughput | 28 cycles, 2 symbols per cycle | 28 in every run, 2,000 per 1,000 cycles, RTL and final netlist; the tile 250 corrections per 1,000 cycles | the same |
-| coverage | 90% lines and branches, no lower | 100% and 100% at both levels, each with its own bench | the same |
-| mutants | 26/30 and 14/20, no lower | tile 30/30 and 20/20 with its own bench (28/30 and 12/20 with the top's bench); top 29/30 and 20/20 | tile 30/30 and 20/20; top 29/30 and 19/20 |
+| top global-route overflow | at most 26 edges, no marker after detailed routing | 1 edge, no marker | 0 edges |
+| tile hold buffers | at most 139 | 10 (4 scan, 6 port) | 8 |
+| memory-class hold buffers, top | at most 15 | 1 | 0 |
+| SLVT share | tile at most 12.8%, top at most 2.0% | tile 3.5%, top 0.1% | 5.0%, 0.3% |
+| standard-cell area, 8 x tile + top | within 1% of 18,342.2 um2 | 18,386.5 um2 (8 x 2,121.2 + 1,416.9), +0.24% | 18,342.2 um2 |
+| clock insertion delay, flat | 595 ps | 425.6 ps (core_clk), 436.1 ps (reg_clk) | 436.7, 412.1 ps |
+| clock skew, flat | 100 ps | 42.0 ps (core_clk), 7.4 ps (reg_clk) | 59.3, 11.8 ps |
+| static IR drop | tile 0.3%, top 1.7%, sum 2% | tile 0.09%, top 1.19% (VSS at the delay line) | 0.10%, 1.16% |
+| idle power (bypass, no valid input) | 15% of full load, TT and SS | TT 5.5% and 8.9%, SS 7.2% and 10.4% | TT 5.6/8.9%, SS 7.6/10.6% |
+| tile power, own bench against tile 0 in the top's bench | within 1% | 4.9777 and 4.9782 mW (-0.01%) | -0.01% |
+| latency, throughput | 28 cycles, 2 symbols per cycle | 28 in every run, 2,000 per 1,000 cycles, RTL and final netlist | the same |
+| coverage | 90% lines and branches, no lower | 100% and 100% at both levels, each with its own bench | 100%, both levels |
+| mutants | 26/30 and 14/20, no lower | tile 30/30 and 20/20 with its own bench (28/30 and 12/20 with the top's bench); top 29/30 and 20/20 (survivor 18) | tile 30/30 and 20/20 (own bench); top 29/30 and 20/20 |
 
-Every figure is from run release-12 (record part, commit 7b324be) unless
-noted. Figures that got worse, with their causes: flat setup fell from
-+35.1 to +18.1 ps (the top alone from +41.4 to +18.0 ps) because the
-threshold recovery swaps SLVT cells to LVT wherever 20 ps of setup slack
-stays in the flow (run slvt-01); flat hold fell from +5.1 to +1.5 ps, at
-a bank input that the bank words reach from `reg_clk`, where the flow's extraction reads
-hold up to 6.8 ps better than sign-off and the repair after routing keeps
-8 ps (run hold-03); the top's port-class hold buffers rose from 159 to 283,
-on `in_data` to `u_feeder.pair_data`, whose registers hang on a deep branch
-of the top's tree (run hold-03); and the skew of `core_clk` rose from 43.4 to
-59.3 ps with the top's new placement. The memory-class and crossing-class
-hold buffers fell (0 and 27 against 15 and 86), and with the port class the
-top's total rose from 305 to 328.
+Every figure is from run release-13 (record part, commit f86a6c5) unless
+noted; the agreement rows are from `make signoff-agreement` on that build.
+Figures that got worse, with their causes: the tile's hold buffers rose from
+8 to 10 (6 on ports of the new outline); the memory class from 0 to 1; the
+top's total rose in the rest class to 87, on the delay line's first stage
+into its second, which the tree builder put 11 ps apart on the new outline
+(run branch-01); the top's wire is 239,678 um against 246,606 um, and the
+tile's cell area grew 6 um2 (0.3%) with the new aspect. The power rose by
+0.33% in the tile and 0.09% at the top, within the 1% allowed.
 
-Every figure that depends on the SRAM macros rests on their typical-only
-Liberty, derated by 10%, and is an estimate; memory power is the Liberty's
-fixed figures and an allowance per macro. `signoff/pending` keeps one row:
-through the top's bench alone the tile catches 12 of its 20 control mutants,
-which its own bench judges (20 of 20). The top's control mutants are 20 of
-20 in this draw, which changed with the read path's RTL. Its one survivor
-is 18, a constant of the activated rounding that no product reaches, as in
-release 2.1. Release 2.1's survivor 111, a tile shift load that the locked
-top bench never reaches, is not in this draw, and it stays a known weakness
-beside the tile bench's survivor at seed 3 (verification).
-The requirements name a 24-entry register file; the design has 17 entries,
-which the review table records as deviation D1. Release 2.1 stays buildable
-from its commit e80d775.
+`signoff/pending` lists what is open: the port class (183 against 159) and
+the block's hold buffers (364 against 268), each after three levers, the
+endpoint rows of the agreement check, and the tile's control mutants through
+the top's bench alone (12 of 20), which its own bench judges (20 of 20).
+The agreement check (`make signoff-agreement`) is not among `make checks`
+because of those rows; its bad inputs are (`make checks-bad`). Every figure
+that depends on the SRAM macros rests on their typical-only Liberty, derated
+by 10%, and is an estimate; memory power is the Liberty's fixed figures and
+an allowance per macro. Known weaknesses kept from release 2.2: the top's
+survivor 18, a constant of the activated rounding that no product reaches;
+release 2.1's survivor 111, not in this draw; the tile bench's survivor at
+seed 3 (verification); glitch power is not checked. The requirements name a
+24-entry register file; the design has 17 entries, which the review table
+records as deviation D1.
 
 ## Running
 
@@ -122,6 +125,7 @@ them: Verilator, OpenROAD and Python 3.
 | `make views` (or `make`) | the hand-off views in `build/handoff`: GDS, LEF, Liberty per corner, netlist, SPEF per corner and SDC of both levels |
 | `make checks`, `make checks-bad` | the own checks on the signed-off layouts, and each on its bad input |
 | `make hold-classes` | the hold buffers of each signed-off level by the class of path that asked for them (part of `make checks`) |
+| `make signoff-agreement` | the flow's extraction and timing of each routed level against sign-off's: clock nets of 5 fF or more and the worst 50 endpoints each way by class (`make signoff-agreement-bad` for its bad inputs) |
 | `make check-power-agreement` | the tile's power on its own bench against tile 0's through the top's bench, within 1% (part of `make checks`) |
 | `make scan-links`, `make channel-census` | the top's scan links with their shift-class hold buffers, and the nets that cross the center channel at global route by kind |
 | `make estimate-gap-tile estimate-gap-top` | hold slack at FF of each routed level on the flow's placement estimate against extraction, from which the hold margins are set |
