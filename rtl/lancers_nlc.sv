@@ -136,6 +136,7 @@ module lancers_nlc (
 
   nlc_regs u_regs (
     .reg_clk            (reg_clk),
+    .reg_rst_n          (reg_rst_n),
     .reg_reset_n        (reg_reset_n),
     .reg_in_reset       (reg_in_reset),
     .s_axi_awvalid      (s_axi_awvalid),
@@ -155,6 +156,7 @@ module lancers_nlc (
     .s_axi_rready       (s_axi_rready),
     .s_axi_rdata        (s_axi_rdata),
     .s_axi_rresp        (s_axi_rresp),
+    .core_rst_n         (core_rst_n),
     .core_in_reset      (core_in_reset),
     .switch_busy        (switch_busy),
     .active_bank        (active_bank),

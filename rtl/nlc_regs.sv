@@ -1,5 +1,6 @@
 module nlc_regs (
   input  logic         reg_clk,
+  input  logic         reg_rst_n,
   input  logic         reg_reset_n,
   input  logic         reg_in_reset,
 
@@ -21,6 +22,7 @@ module nlc_regs (
   output logic [31:0]  s_axi_rdata,
   output logic [1:0]   s_axi_rresp,
 
+  input  logic         core_rst_n,
   input  logic         core_in_reset,
   input  logic         switch_busy,
   input  logic         active_bank,
@@ -106,6 +108,9 @@ module nlc_regs (
   logic        read_start;
   logic        write_request;
   logic        write_held;
+  logic        core_held;
+  logic        port_reset;
+  logic        write_handshake;
   logic        idle;
   logic        write_waiting;
   logic        write_error;
@@ -121,14 +126,18 @@ module nlc_regs (
   assign write_register = decode(s_axi_awaddr);
 
   // hold-offs while a switch runs or the core domain is in reset
+  // A core_rst_n presented in the judging cycle puts the core domain in reset
+  // by the handshake edge, so the port itself joins the two reset stages.
+  assign core_held = core_in_reset || !core_rst_n;
+
   always_comb
     case (write_register)
       REG_WDATA3,
-      REG_PWL:       write_held = switch_busy || core_in_reset;
+      REG_PWL:       write_held = switch_busy || core_held;
       REG_SHIFT,
       REG_SWITCH:    write_held = switch_busy;
       REG_CAP_CTRL,
-      REG_CAP_INDEX: write_held = core_in_reset;
+      REG_CAP_INDEX: write_held = core_held;
       default:       write_held = 1'b0;
     endcase
 
@@ -153,12 +162,17 @@ module nlc_regs (
       default:       write_error = 1'b1;
     endcase
 
-  assign write_ok = s_axi_awready && !write_error;
+  // The registers take a register reset two edges after the port, so a
+  // handshake edge that samples reg_rst_n low writes nothing.
+  assign write_handshake = s_axi_awready && s_axi_awvalid && s_axi_wvalid;
+  assign write_ok = write_handshake && reg_rst_n && !write_error;
 
-  // The handshake signals fall one cycle ahead of the registers, so they are
-  // low in every cycle in which the register domain is in reset.
+  // The handshake signals clear at the first edge that samples reg_rst_n low,
+  // so they are low from the cycle after it until the registers leave reset.
+  assign port_reset = !reg_rst_n || reg_in_reset;
+
   always_ff @(posedge reg_clk)
-    if (reg_in_reset) begin
+    if (port_reset) begin
       s_axi_awready <= 1'b0;
       s_axi_wready <= 1'b0;
       write_waiting <= 1'b0;
@@ -171,7 +185,7 @@ module nlc_regs (
       s_axi_wready <= idle && write_request;
       s_axi_arready <= read_start;
 
-      if (s_axi_awready) begin
+      if (write_handshake) begin
         s_axi_bresp <= write_error ? SLVERR : OKAY;
         if (write_ok && (write_register == REG_PWL || write_register == REG_CAP_INDEX))
           write_waiting <= 1'b1;
