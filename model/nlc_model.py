@@ -422,9 +422,6 @@ class Block:
         self.cap_index = 0
         self.cap_index_known = True
         self.cap_data = [0] * 4
-        # the documents keep the shadow table through a register reset only
-        # implicitly, so it is treated as lost and must be loaded again
-        self.shadow_table = [None] * 16
         self.switch_pending = False
         self.recopy_pending = False
         self.switch_busy = False
@@ -647,9 +644,6 @@ class Block:
                 self.capture_index = 0
                 self.capture_start = cycle + 2
         elif address == CAP_INDEX:
-            # A core reset from the AWREADY cycle on only repeats the buffer
-            # read, so just one that starts next to the hold decision is refused.
-            self.check_core_reset_clear(cycle, -3)
             seen = [self.status[c][1] for c in range(cycle - 3, cycle)]
             if None in seen or len(set(seen + [int(self.capture_active)])) > 1:
                 raise ModelError("CAP_INDEX written at cycle %d as a capture starts or ends" % cycle)
@@ -685,7 +679,7 @@ class Block:
                 raise ModelError("%r meets an unsettled switch_busy at cycle %d" % (operation, cycle))
             held = held or bool(busy)
         if address in (WDATA[3], CAP_CTRL, CAP_INDEX) or address in PWL:
-            held = held or self.stage1(cycle) or self.stage2(cycle)
+            held = held or self.core_low(cycle) or self.stage1(cycle) or self.stage2(cycle)
         if held and operation.strobe != 0xF:
             raise ModelError("%r has a partial strobe while held off" % operation)
         return held

@@ -5,8 +5,8 @@ import unittest
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from nlc_model import (CAP_CTRL, CAP_DATA, CAP_INDEX, ID, OKAY, READ, SLVERR, STATUS,  # noqa: E402
-                       SWITCH, WRITE, Block, Cycle, ModelError, Operation, gain, join_sample,
+from nlc_model import (CAP_CTRL, CAP_DATA, CAP_INDEX, CTRL, ID, OKAY, PWL, READ, SLVERR,  # noqa: E402
+                       STATUS, SWITCH, WDATA, WRITE, Block, Cycle, ModelError, Operation, gain, join_sample,
                        lane_weight, pack_weights, rnd, round_shift, sat, split_sample,
                        symbol_output, unpack_weights)
 
@@ -135,6 +135,11 @@ class RegisterReset(unittest.TestCase):
         self.assertEqual([op.rdata for op in operations[1:]], [0, 0, 0])
         self.assertTrue(all(op.compare for op in operations[1:]))
 
+    def test_shadow_table_kept(self):
+        operations = [Operation(100, WRITE, PWL[3], 0x0F00_0123)]
+        block = self.block(operations, register_reset=240)
+        self.assertEqual(block.shadow_table[3], (0x123, -0x100))
+
     def test_status_from_second_core_cycle(self):
         # the ARREADY cycle spans cycles 200 and 201, and the first reset stage rises in 201
         operations = [Operation(198, READ, STATUS)]
@@ -142,6 +147,43 @@ class RegisterReset(unittest.TestCase):
         self.assertEqual(operations[0].handshake, 100)
         self.assertTrue(operations[0].compare)
         self.assertEqual(operations[0].rdata, 0x8)
+
+
+class CoreResetHold(unittest.TestCase):
+    # the write is presented in reg_clk cycle 100 and core_rst_n falls in
+    # cycle 201, the second core cycle of it
+    def block(self, address, data, cycles):
+        stimulus = [Cycle(int(cycle >= 8 and not 201 <= cycle < 201 + cycles), int(cycle >= 8),
+                          int(cycle >= 100), 0, 0x1000 + cycle) for cycle in range(800)]
+        write = Operation(200, WRITE, address, data)
+        block = Block(stimulus, [write])
+        block.run()
+        return block, write
+
+    def test_held_until_the_core_domain_leaves_reset(self):
+        for address in (WDATA[3], PWL[6], CAP_CTRL, CAP_INDEX):
+            for cycles, handshake in ((1, 103), (2, 103), (3, 104)):
+                _, write = self.block(address, 1, cycles)
+                self.assertEqual(write.handshake, handshake, (hex(address), cycles))
+                self.assertEqual(write.response, OKAY)
+
+    def test_taken_after_the_hold(self):
+        block, _ = self.block(WDATA[3], 0x89ABCDEF, 3)
+        self.assertEqual(block.banks[1][0], 0x89ABCDEF << 96)
+        block, _ = self.block(PWL[6], 0x0123_0456, 1)
+        self.assertEqual(block.shadow_table[6], (0x456, 0x123))
+        block, write = self.block(CAP_CTRL, 1, 2)
+        self.assertEqual(block.capture_start, 2 * write.handshake + 4)
+        self.assertTrue(block.capture_done)
+        # outputs are flushed until the pair of cycle 205, the first after the reset
+        self.assertEqual(block.capture_buffer[0] & 0xFFFFFFFFFFFFFFFF, 0x1000 + 205)
+        block, _ = self.block(CAP_INDEX, 0x42, 3)
+        self.assertEqual(block.cap_index, 0x42)
+
+    def test_register_writes_not_held(self):
+        for address in (WDATA[0], CTRL, SWITCH):
+            _, write = self.block(address, 1, 3)
+            self.assertEqual(write.handshake, 101)
 
 
 class Staging(unittest.TestCase):
@@ -164,9 +206,11 @@ class Staging(unittest.TestCase):
         write, _ = self.block(202, 20)
         self.assertEqual(write.completed, (224 // 2) + 4)
 
-    def test_reset_near_hold_decision(self):
-        with self.assertRaises(ModelError):
-            self.block(201, 2)
+    def test_reset_in_hold_decision(self):
+        # core_rst_n falls in cycle 201, where the hold is judged, so the read goes first
+        write, read = self.block(201, 2)
+        self.assertEqual(read.handshake, 101)
+        self.assertEqual((write.handshake, write.response, write.completed), (104, OKAY, 108))
 
     def test_bound_without_reset(self):
         write, _ = self.block(380, 2)
