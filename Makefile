@@ -135,7 +135,7 @@ bench-bad: $(BENCH_BAD)/obj/Vnlc_tb
 	  'late_rvalid axi RVALID 0, expected 1' \
 	  'slow_staging axi expected 1 by this cycle' \
 	  'late_staging axi expected 1 by this cycle' \
-	  'reset_arready reg_reset register domain in reset' \
+	  'reset_arready reg_reset register port in reset' \
 	  'abandoned_response reg_reset abandoned by the register reset' \
 	  'core_late_start core_reset while a core reset flushes them' \
 	  'core_late_end core_reset first pair after the core reset' | \

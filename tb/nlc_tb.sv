@@ -343,10 +343,36 @@ module nlc_tb;
     return operations[index][7:6];
   endfunction
 
+  function automatic bit response_held(input int index);
+    return operations[index][1];
+  endfunction
+
+  function automatic bit master_reset(input int index);
+    return operations[index][2];
+  endfunction
+
+  // a response that the master leaves waiting is seen up to the first cycle
+  // of the register reset that ends it
+  function automatic int held_until(input int index);
+    int reg_cycle;
+
+    reg_cycle = ready_cycle(index) + 1;
+    while (2 * reg_cycle < cycle_count && !reg_low(reg_cycle)) reg_cycle++;
+    return reg_cycle;
+  endfunction
+
   function automatic string describe(input int index);
     if (operations[index][95:92] == KindWrite)
       return $sformatf("write %0d to 0x%03h", index, operations[index][91:80]);
     return $sformatf("read %0d of 0x%03h", index, operations[index][91:80]);
+  endfunction
+
+  function automatic string response_note(input int index);
+    if (timing(index) != TimingAbandoned)
+      return $sformatf("response due in reg cycle %0d", due_cycle(index));
+    if (response_held(index))
+      return $sformatf("response held until the register reset of reg cycle %0d", held_until(index));
+    return "abandoned by the register reset";
   endfunction
 
   // A read presented behind a staging write is served once that write has
@@ -440,9 +466,21 @@ module nlc_tb;
     s_axi_awaddr = write_state == Address ? operation[91:80] : 12'd0;
     s_axi_wdata = write_state == Address ? operation[79:48] : 32'd0;
     s_axi_wstrb = write_state == Address ? operation[47:44] : 4'd0;
+    s_axi_bready = !(write_state != Free && response_held(write_index));
+
+    // a master in reset drops its valids and leaves another address on the bus
+    if (write_state != Free && master_reset(write_index) && reg_low(n)) begin
+      s_axi_awvalid = 1'b0;
+      s_axi_wvalid = 1'b0;
+      s_axi_awaddr = operation[19:8];
+      s_axi_wdata = operation[79:48];
+      s_axi_wstrb = operation[47:44];
+    end
+
     operation = operations[read_index][127:0];
     s_axi_arvalid = read_state == Address;
     s_axi_araddr = read_state == Address ? operation[91:80] : 12'd0;
+    s_axi_rready = !(read_state != Free && response_held(read_index));
 
     // reg cycles before 4 are not judged, because a netlist holds its random
     // start state until the register reset has acted
@@ -452,21 +490,25 @@ module nlc_tb;
       axi_error(n, $sformatf("unknown handshake outputs awready %b wready %b bvalid %b arready %b rvalid %b",
                              awready, wready, bvalid, arready, rvalid));
 
-    // resets: the register domain is in reset in cycles a+2 to b+2 of a
-    // register reset presented in cycles a to b, and the core domain holds
-    // a transfer off while either stage of its reset is asserted
+    // resets: the port is in reset in cycles a+1 to b+2 of a register reset
+    // presented in cycles a to b and sees requests again from b+3, and the
+    // core domain holds a transfer off while core_rst_n in the second core
+    // cycle or either stage of its reset is low
     requests = int'(write_state == Address) + int'(read_state == Address);
-    if (reg_low(n - 2)) begin
+    if (reg_low(n - 1) || reg_low(n - 2)) begin
       if (write_state == Address && !write_in_reset) reg_reset_requests++;
       if (read_state == Address && !read_in_reset) reg_reset_requests++;
       write_in_reset = write_state == Address;
       read_in_reset = read_state == Address;
       if ({awready, wready, bvalid, arready, rvalid} !== 5'd0)
-        axi_error(n, $sformatf("register domain in reset, but awready %b wready %b bvalid %b arready %b rvalid %b",
+        axi_error(n, $sformatf("register port in reset, but awready %b wready %b bvalid %b arready %b rvalid %b",
                                awready, wready, bvalid, arready, rvalid));
     end else if (reg_low(n - 3)) begin
       reg_first_requests += requests;
-    end else if (core_low(2 * n) || core_low(2 * n - 1)) begin
+      if ({awready, wready, bvalid, arready, rvalid} !== 5'd0)
+        axi_error(n, $sformatf("first cycle after a register reset, but awready %b wready %b bvalid %b arready %b rvalid %b",
+                               awready, wready, bvalid, arready, rvalid));
+    end else if (core_low(2 * n + 1) || core_low(2 * n) || core_low(2 * n - 1)) begin
       if (write_state == Address && !write_in_reset) core_reset_requests++;
       if (read_state == Address && !read_in_reset) core_reset_requests++;
       write_in_reset = write_state == Address;
@@ -484,6 +526,8 @@ module nlc_tb;
         TimingExact: want_bvalid = n == due_cycle(write_index);
         TimingBound: bvalid_open = write_state == Response && n > ready_cycle(write_index) &&
                                    n <= due_cycle(write_index);
+        TimingAbandoned: want_bvalid = response_held(write_index) && write_state == Response &&
+                                       n > ready_cycle(write_index) && n <= held_until(write_index);
         default: ;
       endcase
     read_ready = read_state == Address ? read_ready_cycle() : -1;
@@ -493,6 +537,8 @@ module nlc_tb;
       want_rvalid = n == read_handshake + 1;
     else if (read_state != Free && timing(read_index) != TimingAbandoned)
       want_rvalid = n == due_cycle(read_index);
+    else if (read_state == Response && response_held(read_index))
+      want_rvalid = n > read_handshake && n <= held_until(read_index);
 
     check_signal(n, "AWREADY", awready, want_awready, write_state != Free, write_index,
                  $sformatf("READY due in reg cycle %0d", ready_cycle(write_index)));
@@ -500,40 +546,43 @@ module nlc_tb;
                  $sformatf("READY due in reg cycle %0d", ready_cycle(write_index)));
     if (!bvalid_open)
       check_signal(n, "BVALID", bvalid, want_bvalid, write_state != Free, write_index,
-                   timing(write_index) == TimingAbandoned ? "abandoned by the register reset" :
-                   $sformatf("response due in reg cycle %0d", due_cycle(write_index)));
+                   response_note(write_index));
     else if (n == due_cycle(write_index) && bvalid !== 1'b1)
       axi_error(n, $sformatf("BVALID %b, expected 1 by this cycle (%s, READY in reg cycle %0d)",
                              bvalid, describe(write_index), ready_cycle(write_index)));
     check_signal(n, "ARREADY", arready, want_arready, read_state != Free, read_index,
                  $sformatf("READY due in reg cycle %0d", read_ready));
     check_signal(n, "RVALID", rvalid, want_rvalid, read_state != Free, read_index,
-                 timing(read_index) == TimingAbandoned ? "abandoned by the register reset" :
+                 timing(read_index) == TimingAbandoned ? response_note(read_index) :
                  $sformatf("response due in reg cycle %0d", read_state == Response &&
                            timing(read_index) == TimingBehind ? read_handshake + 1 : due_cycle(read_index)));
 
     // write channel
     operation = operations[write_index][127:0];
-    if (bvalid === 1'b1 && write_state == Response) begin
+    if (bvalid === 1'b1 && write_state == Response && response_seen[write_index] < 0) begin
       if (bresp !== operation[43:42])
         axi_error(n, $sformatf("%s: BRESP expected %0d got %0d", describe(write_index), operation[43:42], bresp));
       response_seen[write_index] = n;
-      write_state = Free;
-      responses++;
+      if (!response_held(write_index)) begin
+        write_state = Free;
+        responses++;
+      end
     end
     if (write_state == Address && awready === 1'b1 && wready === 1'b1)
       write_state = Response;
 
     // read channel
     operation = operations[read_index][127:0];
-    if (rvalid === 1'b1 && read_state == Response) begin
+    if (rvalid === 1'b1 && read_state == Response && response_seen[read_index] < 0) begin
       if (rresp !== operation[41:40])
         axi_error(n, $sformatf("%s: RRESP expected %0d got %0d", describe(read_index), operation[41:40], rresp));
       if (operation[0] && rdata !== operation[39:8])
         axi_error(n, $sformatf("%s: RDATA expected %h got %h", describe(read_index), operation[39:8], rdata));
       response_seen[read_index] = n;
-      read_state = Free;
-      responses++;
+      if (!response_held(read_index)) begin
+        read_state = Free;
+        responses++;
+      end
     end
     if (read_state == Address && arready === 1'b1) begin
       read_state = Response;

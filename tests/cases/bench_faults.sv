@@ -181,7 +181,7 @@ module lancers_nlc (
       LateRvalid:        s_axi_rvalid = (rvalid && !hit) || moved;
       LateStaging:       s_axi_bvalid = (bvalid && countdown == 0) || moved;
       ResetArready:      s_axi_arready = arready || (s_axi_arvalid && !reg_rst_n_second);
-      AbandonedResponse: s_axi_bvalid = bvalid || (awready_before && !reg_rst_n_second);
+      AbandonedResponse: s_axi_bvalid = bvalid || (awready_before && !reg_rst_n_first);
       default: ;
     endcase
   end

@@ -60,12 +60,15 @@ class Run:
         operation = nlc.Operation(issue, kind, address, data, strobe)
         operation.bench_issue = issue
         operation.abandoned = False
+        operation.held = False
+        operation.bus = None
         self.operations.append(operation)
         return operation
 
     # The model keeps no transaction across a register reset. A request
     # presented during one is given to it from cycle b+3, when the slave
-    # first sees it, and one with its handshake in cycle a+1 is left out.
+    # first sees it. One whose READY cycle is cycle a, or whose response the
+    # master leaves waiting until the reset, is left out.
 
     def reg_low(self, reg_cycle):
         return reg_cycle >= 0 and self.reg_rst_n[2 * reg_cycle] == 0
@@ -81,19 +84,47 @@ class Run:
 
     def held_by_reset(self, issue, kind, address, data=0):
         first, last = self.reg_reset_around(issue // 2)
-        assert first < issue // 2 <= last + 2, "presented while the register domain is in reset"
+        assert first <= issue // 2 <= last + 2, "presented while the register port is in reset"
         operation = self.operation(issue, kind, address, data)
         operation.issue = 2 * (last + 3)
         return operation
 
-    def abandoned(self, issue, kind, address, data=0):
-        first, last = self.reg_reset_around(issue // 2)
-        assert issue // 2 == first, "presented in the first cycle of the register reset"
+    def reg_reset_after(self, reg_cycle):
+        first = next(cycle for cycle in range(reg_cycle, self.length // 2) if self.reg_low(cycle))
+        last = first
+        while self.reg_low(last + 1):
+            last += 1
+        return first, last
+
+    # bus: the address that the master, in reset from cycle a, drives with
+    # AWVALID and WVALID low
+    def abandoned(self, issue, kind, address, data=0, bus=None):
+        first, last = self.reg_reset_after(issue // 2)
+        assert issue // 2 == first - 1, "presented in the cycle before the register reset"
+        assert bus is None or kind == nlc.WRITE
         operation = self.operation(issue, kind, address, data)
         operation.abandoned = True
-        operation.handshake = first + 1
+        operation.handshake = first
         operation.release = last + 3
         operation.response = nlc.OKAY
+        operation.bus = bus
+        return operation
+
+    # The response is left waiting, with BREADY or RREADY low, until the next
+    # register reset. The model leaves the operation out, so a write goes
+    # only to a register that the reset returns to its default, and a read
+    # only to ID.
+    def held_response(self, issue, kind, address, data=0):
+        first, last = self.reg_reset_after(issue // 2)
+        assert first >= issue // 2 + 3, "the response shows before the register reset"
+        assert address in ((nlc.ID,) if kind == nlc.READ else (nlc.CTRL, nlc.SHIFT, nlc.WADDR) + nlc.WDATA[:3])
+        operation = self.operation(issue, kind, address, data)
+        operation.abandoned = True
+        operation.held = True
+        operation.handshake = issue // 2 + 1
+        operation.release = last + 3
+        operation.response = nlc.OKAY
+        operation.rdata = nlc.ID_VALUE if kind == nlc.READ else 0
         return operation
 
     def epoch_start(self, cycle):
@@ -670,27 +701,28 @@ def reg_reset():
     fw.wait(40)
     fw.read(nlc.STATUS)
 
-    # a read whose response the reset cuts off, a write presented in its
-    # second cycle, and a read of the written word in the first cycle after
+    # a read whose READY cycle is the first cycle of the reset, a write
+    # presented in its second cycle, and a read of the written word in the
+    # first cycle after
     reset = fw.issue + 40
     run.reg_reset(reset, 4)
-    run.abandoned(reset, nlc.READ, nlc.CTRL)
+    run.abandoned(reset - 2, nlc.READ, nlc.CTRL)
     run.held_by_reset(reset + 2, nlc.WRITE, nlc.WDATA[1], 0x13579BDF)
     run.operation(reset + 8, nlc.READ, nlc.WDATA[1])
 
     # the same for a write, with a read presented while the domain is in reset
     reset += 60
     run.reg_reset(reset, 2)
-    run.abandoned(reset, nlc.WRITE, nlc.WADDR, 0x21)
+    run.abandoned(reset - 2, nlc.WRITE, nlc.WADDR, 0x21)
     run.held_by_reset(reset + 4, nlc.READ, nlc.ID)
     run.operation(reset + 6, nlc.WRITE, nlc.WADDR, 0x42)
     run.operation(reset + 20, nlc.READ, nlc.WADDR)
 
-    # a table write cut off while it waits for the tiles, and one taken
-    # in the first cycle after
+    # a table write whose READY cycle is the first cycle of the reset, and
+    # one taken in the first cycle after
     reset += 60
     run.reg_reset(reset, 4)
-    run.abandoned(reset, nlc.WRITE, nlc.PWL[5], nlc.pwl_word(300, -20))
+    run.abandoned(reset - 2, nlc.WRITE, nlc.PWL[5], nlc.pwl_word(300, -20))
     run.operation(reset + 8, nlc.WRITE, nlc.PWL[5], nlc.pwl_word(310, -21))
     run.operation(reset + 40, nlc.READ, nlc.CTRL)
     fw.at(reset + 60)
@@ -1002,7 +1034,9 @@ def operation_lines(operations):
             value |= op.data << 48 | op.strobe << 44 | op.response << 42
         else:
             value |= op.response << 40 | op.rdata << 8 | int(op.compare)
-        lines.append("%048x" % (value | kind << 6))
+        if op.bus is not None:
+            value |= op.bus << 8 | 1 << 2
+        lines.append("%048x" % (value | kind << 6 | int(op.held) << 1))
     lines.append("%048x" % (15 << 92))
     return lines
 
@@ -1014,11 +1048,14 @@ def check_reset_operations(run, block):
         later = operations[index + 1:]
         if op.abandoned:
             presented = op.bench_issue // 2
+            first, _ = run.reg_reset_after(presented)
             assert all(other.completed < presented for other in operations[:index] if not other.abandoned), \
                 "%s: %r meets a busy slave" % (run.name, op)
             assert op.kind == nlc.READ or not block.write_held(op, presented), "%s: %r is held" % (run.name, op)
             assert all(other.bench_issue >= 2 * op.release for other in later if other.kind == op.kind), \
                 "%s: %r is followed before its release" % (run.name, op)
+            assert all(other.bench_issue >= 2 * first for other in later), \
+                "%s: %r is followed before the register reset" % (run.name, op)
         elif op.issue != op.bench_issue:
             assert all(other.bench_issue >= op.issue or other.issue == op.issue for other in later), \
                 "%s: %r is followed while the register domain is in reset" % (run.name, op)
