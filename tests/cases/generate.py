@@ -12,6 +12,7 @@ sys.path.insert(0, str(HERE.parents[1] / "model"))
 import nlc_model as nlc  # noqa: E402
 
 WRITE_GAP = 6
+HELD_ENTRIES = (1, 2, 3)
 COMPLETION_GAP = 26
 STAGED_GAP = 34
 SWITCH_WAIT = 40
@@ -31,6 +32,7 @@ class Run:
         self.train = [0] * length
         self.data = [0] * length
         self.operations = []
+        self.core_held = []
         self.core_reset(0, 8)
         self.reg_reset(0, 8)
 
@@ -48,9 +50,10 @@ class Run:
         self.data[cycle] = data
         self.train[cycle] = train
 
-    def traffic(self, start, stop, source, train_rate=0.0):
+    def traffic(self, start, stop, source, train_rate=0.0, rng=None):
+        rng = rng or self.rng
         for cycle in range(start, stop):
-            train = sum(1 << half for half in range(2) if self.rng.random() < train_rate)
+            train = sum(1 << half for half in range(2) if rng.random() < train_rate)
             self.pair(cycle, source(), train)
 
     def operation(self, issue, kind, address, data=0, strobe=0xF):
@@ -547,7 +550,7 @@ def bypass_toggle():
 
 
 def core_reset():
-    run = Run("core_reset", 109, 2900)
+    run = Run("core_reset", 109, 4600)
     rng = run.rng
     source = qam_source(rng)
 
@@ -558,7 +561,7 @@ def core_reset():
     fw = Firmware(run, 80)
     fw.configure(2, random_words(rng), smooth_table(13, (1.3, 0.2, -1.1)), (9, 13, 6))
     start = fw.issue + 10
-    run.traffic(start, run.length - 40, source, train_rate=0.01)
+    run.traffic(start, 2860, source, train_rate=0.01)
 
     # reset alone while a bank word waits, then access and traffic at once
     words = random_words(rng)
@@ -641,12 +644,66 @@ def core_reset():
     run.operation(issue, nlc.READ, nlc.STATUS)
     fw.wait(40)
     fw.read(nlc.STATUS)
-    assert fw.issue + 200 < run.length
+    held_in_core_reset(run, fw)
     return run
 
 
+# A generator of its own keeps the first 2,900 cycles of the core_reset run
+# as they were.
+def held_in_core_reset(run, fw):
+    rng = random.Random(309)
+    run.traffic(2900, run.length - 40, qam_source(rng), train_rate=0.01, rng=rng)
+    fw.at(2940)
+
+    # core_rst_n falls in the second core cycle of the reg_clk cycle in which
+    # the write is presented, where its hold is judged
+    def held(address, data, cycles, gap=WRITE_GAP + 8):
+        run.core_reset(fw.issue + 1, cycles)
+        fw.write(address, data, gap=gap)
+        run.core_held.append(run.operations[-1])
+
+    # three words of set 9 and three table entries, seen after a switch
+    words = random_words(rng)
+    table = smooth_table(13, (1.0, 0.7, -1.5))
+    fw.write(nlc.WADDR, 4 * 9)
+    for phase, word in enumerate(words):
+        for index in range(3):
+            fw.write(nlc.WDATA[index], (word >> (32 * index)) & 0xFFFFFFFF)
+        if phase < 3:
+            held(nlc.WDATA[3], word >> 96, (2, 1, 3)[phase])
+        else:
+            fw.write(nlc.WDATA[3], word >> 96)
+    fw.wait(20)
+    for entry in range(16):
+        if entry in HELD_ENTRIES:
+            held(nlc.PWL[entry], nlc.pwl_word(*table[entry]), (2, 1, 3)[HELD_ENTRIES.index(entry)],
+                 gap=COMPLETION_GAP + 10)
+        else:
+            fw.pwl(entry, *table[entry])
+    fw.shift((9, 13, 6))
+    fw.switch(1, 9)
+    fw.wait(150)
+
+    # capture starts, each seen running after a reset that ends the one before
+    for cycles in (2, 1, 3):
+        held(nlc.CAP_CTRL, 1, cycles)
+        fw.wait(40)
+        fw.read(nlc.STATUS)
+        fw.wait(20)
+    fw.wait(300)
+    fw.read(nlc.STATUS)
+
+    # entries of the last capture staged
+    for cycles, entry in ((2, 3), (1, 128), (3, 255)):
+        held(nlc.CAP_INDEX, entry, cycles, gap=COMPLETION_GAP + 10)
+        for address in nlc.CAP_DATA:
+            fw.read(address)
+    fw.read(nlc.CAP_INDEX)
+    assert fw.issue + 100 < run.length
+
+
 def reg_reset():
-    run = Run("reg_reset", 110, 2700)
+    run = Run("reg_reset", 110, 4400)
     rng = run.rng
     source = qam_source(rng)
 
@@ -657,7 +714,7 @@ def reg_reset():
     fw = Firmware(run, 80)
     fw.configure(6, random_words(rng), smooth_table(13, (1.2, 0.6, -1.5)), (9, 13, 6))
     start = fw.issue + 10
-    run.traffic(start, run.length - 40, source, train_rate=0.01)
+    run.traffic(start, 2660, source, train_rate=0.01)
 
     # two reg_clk cycles low from an even reg_clk cycle, accesses right after
     # while the switch back to bank 0 holds the shift write off
@@ -726,8 +783,76 @@ def reg_reset():
     run.operation(reset + 8, nlc.WRITE, nlc.PWL[5], nlc.pwl_word(310, -21))
     run.operation(reset + 40, nlc.READ, nlc.CTRL)
     fw.at(reset + 60)
-    assert fw.issue + 100 < run.length
+    masters_in_reset(run, fw)
     return run
+
+
+# A generator of its own keeps the first 2,700 cycles of the reg_reset run
+# as they were.
+def masters_in_reset(run, fw):
+    rng = random.Random(310)
+    run.traffic(2700, run.length - 40, qam_source(rng), train_rate=0.01, rng=rng)
+    fw.at(2720)
+
+    # a write and a read left waiting for BREADY and RREADY over a one-cycle
+    # register reset, each with a request on the other channel presented in
+    # the reset's cycle
+    reset = fw.issue + 10
+    run.reg_reset(reset, 2)
+    run.held_response(fw.issue, nlc.WRITE, nlc.WDATA[0], 0x0BADCAFE)
+    run.held_by_reset(reset, nlc.READ, nlc.WDATA[0])
+    fw.at(reset + 20)
+    reset = fw.issue + 10
+    run.reg_reset(reset, 2)
+    run.held_response(fw.issue, nlc.READ, nlc.ID)
+    run.held_by_reset(reset, nlc.WRITE, nlc.WDATA[1], 0x2468ACE0)
+    fw.at(reset + 20)
+    fw.read(nlc.WDATA[1])
+
+    # Writes whose READY cycle is the first cycle of a register reset, in
+    # which the master drops AWVALID and WVALID and drives another address.
+    # Each write performed from the bus would show: a capture, a bank word
+    # and a table entry that the outputs use after the next switch, and a
+    # switch of the live groups.
+    def dropped(address, data):
+        reset = fw.issue + 2
+        run.reg_reset(reset, 4)
+        run.abandoned(reset - 2, nlc.WRITE, nlc.WDATA[0], data, bus=address)
+        fw.at(reset + 12)
+
+    dropped(nlc.CAP_CTRL, 1)
+    fw.read(nlc.STATUS)
+
+    # Each check has a set of its own, so that a write performed from the
+    # bus shows in one window only. A switch of the live groups to set 6.
+    words = {set_index: random_words(rng) for set_index in (12, 13)}
+    fw.wait(20)
+    fw.configure(12, words[12], smooth_table(13, (1.1, 0.5, -1.3)), (9, 13, 6))
+    fw.wait(150)
+    dropped(nlc.SWITCH, 1 << 8 | 6)
+
+    # a bank word of set 13, used after the next switch
+    fw.wait(40)
+    fw.load_words(4 * 13, words[13])
+    fw.write(nlc.WADDR, 4 * 13)
+    dropped(nlc.WDATA[3], 0x5EED5EED)
+    fw.wait(40)
+    fw.shift((9, 13, 6))
+    fw.switch(1, 13)
+    fw.wait(SWITCH_WAIT)
+    fw.write(nlc.CTRL, 0)
+    fw.wait(150)
+
+    # a table entry, used after the next switch
+    dropped(nlc.PWL[1], nlc.pwl_word(-900, 700))
+    fw.wait(40)
+    fw.shift((9, 13, 6))
+    fw.switch(1, 12)
+    fw.wait(SWITCH_WAIT)
+    fw.write(nlc.CTRL, 0)
+    fw.wait(150)
+    fw.read(nlc.STATUS)
+    assert fw.issue + 100 < run.length
 
 
 def axi():
@@ -1059,6 +1184,9 @@ def check_reset_operations(run, block):
         elif op.issue != op.bench_issue:
             assert all(other.bench_issue >= op.issue or other.issue == op.issue for other in later), \
                 "%s: %r is followed while the register domain is in reset" % (run.name, op)
+    for op in run.core_held:
+        assert 2 * op.presented == op.issue and op.handshake > op.presented + 2, \
+            "%s: %r is not held by the core reset that starts as it is judged" % (run.name, op)
 
 
 def figures(run, outputs):
