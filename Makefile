@@ -137,6 +137,9 @@ bench-bad: $(BENCH_BAD)/obj/Vnlc_tb
 	  'late_staging axi expected 1 by this cycle' \
 	  'reset_arready reg_reset register port in reset' \
 	  'abandoned_response reg_reset abandoned by the register reset' \
+	  'late_clear reg_reset register port in reset' \
+	  'early_arready reg_reset first cycle after a register reset' \
+	  'held_drops reg_reset response held until the register reset' \
 	  'core_late_start core_reset while a core reset flushes them' \
 	  'core_late_end core_reset first pair after the core reset' | \
 	{ while read -r fault run message; do \

@@ -47,6 +47,9 @@ module lancers_nlc (
     LateStaging,
     ResetArready,
     AbandonedResponse,
+    LateClear,
+    EarlyArready,
+    HeldDrops,
     CoreLateStart,
     CoreLateEnd
   } fault_t;
@@ -68,6 +71,9 @@ module lancers_nlc (
       "late_staging":       fault = LateStaging;
       "reset_arready":      fault = ResetArready;
       "abandoned_response": fault = AbandonedResponse;
+      "late_clear":         fault = LateClear;
+      "early_arready":      fault = EarlyArready;
+      "held_drops":         fault = HeldDrops;
       "core_late_start":    fault = CoreLateStart;
       "core_late_end":      fault = CoreLateEnd;
       default: $fatal(1, "unknown fault %s", name);
@@ -153,15 +159,21 @@ module lancers_nlc (
     end
   end
 
-  // the register reset as the register domain sees it two cycles later
+  // the register reset one, two and three cycles later
   logic reg_rst_n_first = 1'b0;
   logic reg_rst_n_second = 1'b0;
+  logic reg_rst_n_third = 1'b0;
   logic awready_before = 1'b0;
+  logic bvalid_before = 1'b0;
+  logic rvalid_before = 1'b0;
 
   always @(posedge reg_clk) begin
     reg_rst_n_first <= reg_rst_n;
     reg_rst_n_second <= reg_rst_n_first;
+    reg_rst_n_third <= reg_rst_n_second;
     awready_before <= awready;
+    bvalid_before <= bvalid;
+    rvalid_before <= rvalid;
   end
 
   always_comb begin
@@ -182,6 +194,15 @@ module lancers_nlc (
       LateStaging:       s_axi_bvalid = (bvalid && countdown == 0) || moved;
       ResetArready:      s_axi_arready = arready || (s_axi_arvalid && !reg_rst_n_second);
       AbandonedResponse: s_axi_bvalid = bvalid || (awready_before && !reg_rst_n_first);
+      LateClear: begin
+        s_axi_bvalid = bvalid || (bvalid_before && !reg_rst_n_first && reg_rst_n_second);
+        s_axi_rvalid = rvalid || (rvalid_before && !reg_rst_n_first && reg_rst_n_second);
+      end
+      EarlyArready:      s_axi_arready = arready || (s_axi_arvalid && reg_rst_n_second && !reg_rst_n_third);
+      HeldDrops: begin
+        s_axi_bvalid = bvalid && !(bvalid_before && !s_axi_bready);
+        s_axi_rvalid = rvalid && !(rvalid_before && !s_axi_rready);
+      end
       default: ;
     endcase
   end
