@@ -12,7 +12,6 @@ sys.path.insert(0, str(HERE.parents[1] / "model"))
 import nlc_model as nlc  # noqa: E402
 
 WRITE_GAP = 6
-HELD_ENTRIES = (1, 2, 3)
 COMPLETION_GAP = 26
 STAGED_GAP = 34
 SWITCH_WAIT = 40
@@ -664,6 +663,7 @@ def held_in_core_reset(run, fw):
 
     # three words of set 9 and three table entries, seen after a switch
     words = random_words(rng)
+    entries = (1, 2, 3)
     table = smooth_table(13, (1.0, 0.7, -1.5))
     fw.write(nlc.WADDR, 4 * 9)
     for phase, word in enumerate(words):
@@ -675,8 +675,8 @@ def held_in_core_reset(run, fw):
             fw.write(nlc.WDATA[3], word >> 96)
     fw.wait(20)
     for entry in range(16):
-        if entry in HELD_ENTRIES:
-            held(nlc.PWL[entry], nlc.pwl_word(*table[entry]), (2, 1, 3)[HELD_ENTRIES.index(entry)],
+        if entry in entries:
+            held(nlc.PWL[entry], nlc.pwl_word(*table[entry]), (2, 1, 3)[entries.index(entry)],
                  gap=COMPLETION_GAP + 10)
         else:
             fw.pwl(entry, *table[entry])
@@ -811,9 +811,8 @@ def masters_in_reset(run, fw):
 
     # Writes whose READY cycle is the first cycle of a register reset, in
     # which the master drops AWVALID and WVALID and drives another address.
-    # Each write performed from the bus would show: a capture, a bank word
-    # and a table entry that the outputs use after the next switch, and a
-    # switch of the live groups.
+    # A write performed from the bus would show in a window of its own, so
+    # that one cannot hide another.
     def dropped(address, data):
         reset = fw.issue + 2
         run.reg_reset(reset, 4)
@@ -823,8 +822,7 @@ def masters_in_reset(run, fw):
     dropped(nlc.CAP_CTRL, 1)
     fw.read(nlc.STATUS)
 
-    # Each check has a set of its own, so that a write performed from the
-    # bus shows in one window only. A switch of the live groups to set 6.
+    # a switch of the live groups to set 6
     words = {set_index: random_words(rng) for set_index in (12, 13)}
     fw.wait(20)
     fw.configure(12, words[12], smooth_table(13, (1.1, 0.5, -1.3)), (9, 13, 6))
