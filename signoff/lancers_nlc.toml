@@ -76,3 +76,18 @@ fails = "bench"
 [[fault]]
 patch = "tests/cases/faults/delay_clock_closes_early.patch"
 fails = "bench"
+
+# Bugs planted in the register port at its resets, each of which a bench run
+# must catch.
+
+[[fault]]
+patch = "tests/cases/faults/register_port_clears_late.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/write_on_awready_alone.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/core_hold_without_core_rst_n.patch"
+fails = "bench"
