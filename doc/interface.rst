@@ -88,7 +88,7 @@ Reset behaviour
        holds its defaults from cycle a+3. AWREADY, WREADY, BVALID, ARREADY
        and RVALID are low, and a transaction in progress is abandoned
        without a response. A request presented in cycle b+3 is served as by
-       an idle slave.
+       an idle slave. The bank contents and the shadow PWL table are kept.
 
 ``STATUS.core_in_reset`` is 1 while either stage of the core reset pipeline
 is asserted, and the register domain holds off transfers to the core domain
@@ -100,7 +100,8 @@ Register map
 ------------
 
 Addresses are byte addresses; every register is 32 bits wide and aligned.
-Unlisted bits read as 0 and are ignored on write.
+An address that is not a multiple of 4 is unmapped. Unlisted bits read as 0
+and are ignored on write.
 
 ========  =========  ======  ==========  ============================================================================================================
 address   name       access  reset       fields
@@ -132,8 +133,10 @@ Register behaviour:
 * **STATUS** shows the core domain as it stands in the ``core_clk`` cycle
   that ends at the read's handshake edge. ``switch_busy`` is 1 while a switch is in progress: from the
   handshake edge of a ``SWITCH`` write, or from a register reset that
-  changes the requested bank or set, until 24 cycles after the decision
-  cycle that takes the new values.
+  changes the requested bank or set, through the 24th cycle after the
+  decision cycle that takes the new values.
+  ``capture_active`` falls and ``capture_done`` rises in the cycle after the
+  output cycle stored as entry 255.
   ``capture_done`` stays 1 until the next capture starts or a core reset.
   The active bank and set are those the sequencer uses.
 * **SWITCH** write: the requested bank and set take the written values and
@@ -148,15 +151,17 @@ Register behaviour:
   The response is sent once the tiles hold the entry, within 8 ``reg_clk``
   cycles of the handshake.
 * **CAP_CTRL** write with bit 0 set and bit 1 clear starts a capture: the
-  next 256 output cycles with ``out_valid`` high, from the second cycle
-  after the handshake edge on, are stored as entries 0 to 255, each as
-  {output pair, the input pair it came from, presented 28 cycles earlier}.
-  The entries hold no training flags. A start while a capture runs begins
-  again at entry 0. A write with bit 0 clear does nothing, whatever bit 1.
+  next 256 output cycles with ``out_valid`` high, from the third
+  ``core_clk`` cycle after the handshake edge on, are stored as entries 0 to
+  255, each as {output pair, the input pair it came from, presented 28
+  cycles earlier}. The entries hold no training flags. A start while a
+  capture runs begins again at entry 0, and the running capture stores no
+  output after the first cycle after the handshake edge. A write with bit 0
+  clear does nothing, whatever bit 1.
 * **CAP_CTRL** write with bits 0 and 1 set starts a capture on a training
   pair. The capture first waits: ``capture_active`` and ``capture_waiting``
-  are 1 and nothing is stored. From the second cycle after the handshake
-  edge on, the first output cycle with ``out_valid`` high whose pair
+  are 1 and nothing is stored. From the third ``core_clk`` cycle after the
+  handshake edge on, the first output cycle with ``out_valid`` high whose pair
   carries a training flag (``out_train`` not 0, on either sample or both)
   is stored as entry 0, and the next 255 output cycles with ``out_valid``
   high as entries 1 to 255, as for a plain start. ``capture_waiting`` falls
@@ -196,19 +201,19 @@ The slave serves one transaction at a time, in ``reg_clk`` cycles.
 4. The slave is idle again in the cycle after the BVALID or RVALID handshake.
 
 The hold conditions are evaluated in the ``core_clk`` cycle that ends at the
-``reg_clk`` edge closing cycle n.
+``reg_clk`` edge closing cycle n. A write is held off whatever its WSTRB.
 
 Responses:
 
-==================================================  =========  ==========================
+==================================================  =========  ================================
 request                                             response   effect
-==================================================  =========  ==========================
+==================================================  =========  ================================
 write with WSTRB other than 0xF                     SLVERR     none
 write to an RO register or an unmapped address      SLVERR     none
 read of a WO register (CAP_CTRL, PWL) or unmapped   SLVERR     RDATA 0
-CAP_INDEX write while a capture runs                SLVERR     CAP_DATA unchanged
+CAP_INDEX write while a capture runs                SLVERR     CAP_INDEX and CAP_DATA unchanged
 any other                                           OKAY
-==================================================  =========  ==========================
+==================================================  =========  ================================
 
 Meeting requests
 ----------------
@@ -232,23 +237,24 @@ follows.
      - the write completes first (the ``SWITCH`` write can only follow its response), so the switch copies it
    * - ``SWITCH`` while a switch is in progress
      - held off until the switch ends, then starts a new switch
-   * - two switches, one table load between
-     - the second switch keeps the table loaded before the first; a switch copies the shadow, never exchanges the copies
+   * - two switches with no table load between
+     - the second switch keeps the table that the first made active; a switch copies the shadow, never exchanges the copies
    * - ``CAP_INDEX`` while a capture runs
-     - SLVERR, no buffer read, staging unchanged
+     - SLVERR, no buffer read, ``CAP_INDEX`` and ``CAP_DATA`` unchanged
    * - ``CAP_CTRL`` start while a capture runs
      - the capture restarts at entry 0
    * - ``CAP_CTRL`` start on a training pair while a capture runs
      - the running capture ends and the capture waits for a training pair,
        which becomes entry 0
    * - ``CAP_CTRL`` start while a capture waits
-     - the wait ends and the capture starts as a plain start, from the second
-       cycle after the handshake edge
+     - the wait ends and the capture starts as a plain start, from the third
+       ``core_clk`` cycle after the handshake edge
    * - ``CAP_CTRL`` start on a training pair while a capture waits
-     - the capture goes on waiting, for a training pair from the second
-       cycle after the new handshake edge on
+     - the capture goes on waiting, for a training pair from the third
+       ``core_clk`` cycle after the new handshake edge on
    * - ``CAP_INDEX`` while a capture waits
-     - SLVERR, no buffer read, staging unchanged, as while a capture runs
+     - SLVERR, no buffer read, ``CAP_INDEX`` and ``CAP_DATA`` unchanged, as
+       while a capture runs
    * - no training pair after a start on a training pair
      - the capture waits without end; a plain start or a core reset ends the
        wait
@@ -274,7 +280,8 @@ follows.
      - the capture goes on: it is core-domain state. A start still in the
        register domain when the reset comes is lost
    * - core reset during a ``PWL`` transfer
-     - the transfer is repeated after the reset, then answered
+     - the transfer is repeated after the reset, then answered (within 8
+       ``reg_clk`` cycles of the core domain leaving reset)
    * - core reset during a ``CAP_INDEX`` staging
      - the buffer read is repeated after the reset, then answered (within 4 ``reg_clk`` cycles of the core domain leaving reset)
    * - register reset during any transaction

@@ -301,8 +301,8 @@ switches keeps its table, and firmware that wants an earlier table back must
 load it again.
 
 A switch is in progress while the requested bank, set or request count
-differ from those in use, and until 24 cycles after the decision cycle that
-takes them; ``STATUS.switch_busy`` shows it. It starts at the handshake edge
+differ from those in use, and through the 24th cycle after the decision
+cycle that takes them; ``STATUS.switch_busy`` shows it. It starts at the handshake edge
 of a ``SWITCH`` write, or at a register reset that changes the requested
 bank or set.
 While a switch is in progress the writes that would change what it copies or
@@ -316,16 +316,19 @@ group 0 after the reset is again marked as the first of the new
 configuration, so every tile copies the table and shifts once more (the
 shadow copies cannot have changed, because writes to them are held off).
 A register reset alone returns the requested bank and set to 0 and the
-shadow shifts to their defaults, turns bypass on, and ends a switch in
-progress. If the sequencer uses another bank or set, it follows the
-requested ones at the next decision cycle as in any switch, and
-``switch_busy`` is 1 until 24 cycles after that decision. If it already uses
-bank 0 and set 0, no switch follows, whatever the request count was, because
-the register reset clears the count on both sides. Both domains in
-reset together return the bank and set in use to 0, which gives a defined
-state at power-up. The active table and shifts are undefined after a register
-reset until firmware switches again, which it must do before it clears
-bypass.
+shadow shifts to their defaults, turns bypass on, and ends the switch in
+progress when it begins. A switch decided while the register domain is in
+reset runs to its end. If the sequencer uses another bank or set, it
+follows the requested ones at the next decision cycle as in any switch, and
+``switch_busy`` is 1 through the 24th cycle after that decision. If it
+already uses bank 0 and set 0, no switch follows, whatever the request count
+was, because the register reset clears the count on both sides. Both domains
+in reset together return the bank and set in use to 0, which gives a defined
+state at power-up. A register reset changes nothing for the groups decided
+before it, except that copies still due for a switch in progress may take
+the default shifts. The active table and shifts are undefined after
+power-up, and after a register reset they may hold the default shifts, so
+firmware switches again before it clears bypass.
 
 Idle gating
 ~~~~~~~~~~~
@@ -541,7 +544,8 @@ while it is in reset.
 
 ``reg_rst_n`` alone returns the registers to their defaults (bypass on, bank
 0, set 0, default shifts, empty staging) and lets the datapath run on.
-Traffic continues in bypass with the same latency.
+Traffic continues in bypass with the same latency. The bank contents and the
+shadow PWL table are kept.
 
 ========  ==============================================================
 mode      conditions
