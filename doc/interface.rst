@@ -86,15 +86,16 @@ Reset behaviour
    * - ``reg_rst_n`` presented low in ``reg_clk`` cycles a to b
      - The register domain is in reset in ``reg_clk`` cycles a+2 to b+2 and
        holds its defaults from cycle a+3. AWREADY, WREADY, BVALID, ARREADY
-       and RVALID are low, and a transaction in progress is abandoned
-       without a response. A request presented in cycle b+3 is served as by
-       an idle slave. The bank contents and the shadow PWL table are kept.
+       and RVALID are low from cycle a+1 to b+2, and a transaction in
+       progress is abandoned without a response. The slave first sees a
+       request in cycle b+3, as an idle slave. The bank contents and the
+       shadow PWL table are kept.
 
 ``STATUS.core_in_reset`` is 1 while either stage of the core reset pipeline
-is asserted, and the register domain holds off transfers to the core domain
-while it is 1. After a register reset bypass is on from the edge that loads
-the defaults, so pairs presented from the following ``core_clk`` cycle leave
-unchanged, with the same latency.
+is asserted. Writes to the core domain are held off across a core reset as
+section *Meeting requests* gives. After a register reset bypass is on from
+the edge that loads the defaults, so pairs presented from the following
+``core_clk`` cycle leave unchanged, with the same latency.
 
 Register map
 ------------
@@ -182,13 +183,17 @@ Register behaviour:
 AXI4-Lite behaviour
 -------------------
 
-The slave serves one transaction at a time, in ``reg_clk`` cycles.
+The slave serves one transaction at a time, in ``reg_clk`` cycles. Cycle n
+of ``reg_clk`` holds ``core_clk`` cycles 2n and 2n+1.
 
 1. In a cycle n in which the slave is idle, with AWVALID and WVALID both
    high and the write not held off, AWREADY and WREADY are high in cycle n+1
    and the write takes effect at the edge that ends cycle n+1 (the handshake
    edge). BVALID rises in cycle n+2, or later for a write with a completion
-   step (PWL, CAP_INDEX), and stays high until BREADY.
+   step (PWL, CAP_INDEX), and stays high until BREADY. A write takes effect
+   only at a handshake edge at which AWVALID and WVALID are high and
+   ``reg_rst_n`` is not sampled low, and a B response follows only such a
+   handshake.
 2. Otherwise, in an idle cycle n with ARVALID high, ARREADY is high in cycle
    n+1, and RVALID with RDATA and RRESP follows in cycle n+2 and stays until
    RREADY. RDATA is the register as it stands in cycle n+1 (for STATUS, in its
@@ -201,7 +206,8 @@ The slave serves one transaction at a time, in ``reg_clk`` cycles.
 4. The slave is idle again in the cycle after the BVALID or RVALID handshake.
 
 The hold conditions are evaluated in the ``core_clk`` cycle that ends at the
-``reg_clk`` edge closing cycle n. A write is held off whatever its WSTRB.
+``reg_clk`` edge closing cycle n (core cycle 2n+1). A write is held off
+whatever its WSTRB.
 
 Responses:
 
@@ -214,6 +220,9 @@ read of a WO register (CAP_CTRL, PWL) or unmapped   SLVERR     RDATA 0
 CAP_INDEX write while a capture runs                SLVERR     CAP_INDEX and CAP_DATA unchanged
 any other                                           OKAY
 ==================================================  =========  ================================
+
+Whether a capture runs, for a ``CAP_INDEX`` write, is judged by the capture
+state of the ``core_clk`` cycle that ends at the handshake edge.
 
 Meeting requests
 ----------------
@@ -267,7 +276,7 @@ follows.
    * - read and write of one register in one cycle
      - the write goes first; the read returns the new value
    * - ``WDATA3``, ``PWL``, ``CAP_CTRL``, ``CAP_INDEX`` during a core reset
-     - held off while the core domain is in reset (``core_in_reset`` or its first reset stage); taken in the first idle cycle after the core domain leaves reset
+     - held off while, in core cycle 2n+1 of the idle cycle n in which the write is presented, the core reset pipeline is asserted (``STATUS.core_in_reset``) or ``core_rst_n`` is presented low; once the core domain has left reset, taken in the first idle cycle, and then it takes effect
    * - ``SWITCH``, ``SHIFT``, ``CTRL``, ``WADDR``, ``WDATA0`` to ``WDATA2`` during a core reset
      - taken during a core reset; they are register-domain state
    * - core reset during a switch in progress
@@ -277,8 +286,8 @@ follows.
        ``capture_done`` are 0 from the core domain's reset on, and nothing
        more is stored
    * - register reset while a capture waits or runs
-     - the capture goes on: it is core-domain state. A start still in the
-       register domain when the reset comes is lost
+     - the capture goes on: it is core-domain state. A ``CAP_CTRL`` start
+       that took effect before the reset starts its capture
    * - core reset during a ``PWL`` transfer
      - the transfer is repeated after the reset, then answered (within 8
        ``reg_clk`` cycles of the core domain leaving reset)

@@ -539,8 +539,8 @@ pipelines of the tiles, the sequencer's pointers and second-layer delay, the
 collector, the delay line's flags and the capture state. The configuration
 (the requested and active bank and set, the shifts, both PWL copies and the
 bank contents) belongs to the register domain and is kept. The register
-domain holds off every AXI transfer to a resource behind the core domain
-while it is in reset.
+domain holds off AXI writes to the resources behind the core domain across
+a core reset (*lancers-nlc interface*, section *Meeting requests*).
 
 ``reg_rst_n`` alone returns the registers to their defaults (bypass on, bank
 0, set 0, default shifts, empty staging) and lets the datapath run on.
