@@ -768,14 +768,14 @@ the top cannot feed. Release 1.3's routed layouts, timed flat at 888 ps (run ret
 gave these figures at SS, measured from each tile copy's mean clock arrival
 at its registers:
 
-=============================================  ===========  ===========
-figure                                         worst copy   value
-=============================================  ===========  ===========
+=============================================  ============  ===========
+figure                                         worst copy    value
+=============================================  ============  ===========
 latest input, configuration bus                ``u_tile_7``  668.6 ps
 latest input, broadcasts of every cycle        ``u_tile_2``  624.7 ps
 corrections needed before the next mean edge   ``u_tile_4``  500.2 ps
 earliest input at FF                           ``u_tile_4``  22.9 ps
-=============================================  ===========  ===========
+=============================================  ============  ===========
 
 The budgets take the first and third figures with 30 ps in hand for a new
 top layout: an input arrives 700 ps after the mean clock arrival and an
