@@ -36,11 +36,13 @@ source flow/lancers_nlc/memory_clocks.tcl
 # these registers deep at the west edge. Their leaves are cloned for them
 # alone under a head buffer beside them, fed from the tree by a buffer
 # halfway to its tap or by the tap itself. The branch climbs the tree one
-# buffer at a time from the old depth, passing over nets that clock a
-# memory gate, and every choice of sizes is timed at both corners on the
-# placement estimate. The choice nearest the mean at the worse corner is
-# kept. The paths from these registers keep 20 ps of hold or more, so a
-# branch at the mean asks for no repair behind them (run branch-01).
+# buffer at a time from the old depth, and every choice of sizes is timed
+# at both corners on the placement estimate. Of the choices within 5 ps of
+# the mean at both corners, the earliest at the fast corner is kept, since
+# the ports' hold is judged there, and otherwise the one nearest the mean
+# at the worse corner. The paths from these registers keep 20 ps of hold or
+# more, so a branch at the mean asks for no repair behind them (run
+# branch-01).
 set input_pins [get_pins {u_feeder.pair_data*/CLK u_feeder.pair_valid*/CLK u_feeder.pair_train*/CLK}]
 if {[llength $input_pins] != 67} {
   utl::error FLW 967 "[llength $input_pins] feeder input registers found, 67 expected"
@@ -106,8 +108,8 @@ dict for {net pins} $groups {
   lappend leaves [$block findInst [get_full_name $leaf]]
 }
 
-# head and halfway buffer, first where the old branch leaves the tree
-set tap [upper_net [upper_net [[[lindex $old_drivers 0] findITerm A] getNet]]]
+# head and halfway buffer, first on the net above the old leaves
+set tap [[[lindex $old_drivers 0] findITerm A] getNet]
 foreach leaf $leaves {
   set input [$leaf findITerm A]
   $input disconnect
@@ -139,15 +141,61 @@ proc place_halfway {halfway tap clones} {
   detailed_placement
 }
 
-# A net that clocks a memory gate is passed over, because the branch's load
-# there delays the bank clocks against the bank words from reg_clk.
-proc clocks_memory_gate {net} {
-  foreach iterm [$net getITerms] {
-    if {[string match *.u_gate.u_icg [[$iterm getInst] getName]]} {
-      return 1
+# A net that clocks a memory gate takes the branch only where every memory
+# behind it still meets the terms that placed its gate (memory_clocks.tcl),
+# because the branch's load there delays the memory's clock against its
+# inputs. Passed over, the nets that the gates moved up to can leave no tap
+# near the mean (run reset-01).
+set ::gate_memories {}
+foreach macro [get_cells -hierarchical -filter "ref_name =~ fake*"] {
+  set clock_pin ""
+  set data_pins {}
+  foreach pin [get_pins -of_objects $macro -filter "direction == input"] {
+    if {[sta::is_clock $pin]} {
+      set clock_pin $pin
+    } else {
+      lappend data_pins $pin
     }
   }
-  return 0
+  set gate [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]]
+  while {[string match BUF* [get_property $gate ref_name]]} {
+    set gate [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $gate -filter "direction == input"]] -filter "direction == output"]]
+  }
+  set drivers {}
+  foreach pin [direct_drivers $data_pins] {
+    if {[fast_arrival $pin] ne ""} {
+      lappend drivers $pin
+    }
+  }
+  dict lappend ::gate_memories [get_full_name $gate] [list $clock_pin $data_pins $drivers]
+}
+
+proc memory_gates_on {net} {
+  set gates {}
+  foreach iterm [$net getITerms] {
+    if {[string match *.u_gate.u_icg [[$iterm getInst] getName]]} {
+      lappend gates [[$iterm getInst] getName]
+    }
+  }
+  return $gates
+}
+
+proc memories_meet {gates} {
+  foreach gate $gates {
+    if {![dict exists $::gate_memories $gate]} {
+      return 0
+    }
+    foreach memory [dict get $::gate_memories $gate] {
+      lassign $memory clock_pin data_pins drivers
+      if {[memory_hold $data_pins] < $::env(MEMORY_HOLD_SLACK)} {
+        return 0
+      }
+      if {[llength $drivers] && [memory_offset $clock_pin $drivers] > 0} {
+        return 0
+      }
+    }
+  }
+  return 1
 }
 
 # The head hangs from the halfway buffer, or straight from the tap where
@@ -169,12 +217,10 @@ proc use_halfway {halfway head tap cell} {
 # climb and size
 set branch_limit 5.0
 set best ""
+set early ""
 set taps 0
 while {$tap ne "NULL"} {
-  if {[clocks_memory_gate $tap]} {
-    set tap [upper_net $tap]
-    continue
-  }
+  set gates [memory_gates_on $tap]
   place_halfway $halfway $tap $clones
   incr taps
   set latest -1e9
@@ -190,10 +236,16 @@ while {$tap ne "NULL"} {
         set fast [input_branch_gap $input_pins fast]
         set slow [input_branch_gap $input_pins slow]
         set worst [expr {max(abs($fast), abs($slow))}]
+        set latest [expr {max($latest, $fast)}]
+        if {[llength $gates] && ![memories_meet $gates]} {
+          continue
+        }
         if {$best eq "" || $worst < [lindex $best 0]} {
           set best [list $worst $tap $halfway_cell $head_cell $leaf_cell]
         }
-        set latest [expr {max($latest, $fast)}]
+        if {$worst <= $branch_limit && ($early eq "" || $fast < [lindex $early 0])} {
+          set early [list $fast $tap $halfway_cell $head_cell $leaf_cell]
+        }
       }
     }
   }
@@ -203,6 +255,12 @@ while {$tap ne "NULL"} {
   set tap [upper_net $tap]
 }
 
+if {$best eq ""} {
+  utl::error FLW 967 "no tap for the input registers' branch keeps the memories' hold"
+}
+if {$early ne ""} {
+  set best $early
+}
 lassign $best rank tap halfway_cell head_cell leaf_cell
 place_halfway $halfway $tap $clones
 use_halfway $halfway $head $tap $halfway_cell
