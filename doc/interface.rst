@@ -94,8 +94,8 @@ Reset behaviour
 ``STATUS.core_in_reset`` is 1 while either stage of the core reset pipeline
 is asserted. Writes to the core domain are held off across a core reset as
 section *Meeting requests* gives. After a register reset bypass is on from
-the edge that loads the defaults, so pairs presented from the following
-``core_clk`` cycle leave unchanged, with the same latency.
+the edge that loads the defaults, so pairs presented from the second
+``core_clk`` cycle after that edge leave unchanged, with the same latency.
 
 Register map
 ------------
