@@ -542,6 +542,51 @@ levers are R1 to R3, and the review of the plan found A1 to A5.
        the area target is 62,598 um2.
      - ``make check-utilization``; top ``die_area_um2`` (run release-13)
 
+Register port at resets 2.4
+---------------------------
+
+Release 2.4 repairs three faults of the register port at the start of a
+reset, P1 to P3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - P1
+     - high
+     - The handshake registers cleared from the two reset stages, one edge
+       after the first edge that samples ``reg_rst_n`` low, so BVALID or
+       RVALID stayed high in the cycle after a one-cycle register reset.
+     - They clear from ``reg_rst_n`` itself as well: AWREADY, WREADY,
+       BVALID, ARREADY and RVALID are low from cycle a+1 to b+2.
+     - ``reg_reset`` (responses left waiting); the bench's reset check
+       from a+1; fault ``register_port_clears_late``; ``make bench-bad``
+       (``late_clear``, ``held_drops``)
+   * - P2
+     - high
+     - The write enable took AWREADY alone, so the first edge of a register
+       reset wrote whatever AWADDR and WDATA carried (a bank word, a PWL
+       entry, a capture start or a switch) with AWVALID and WVALID low.
+     - A write takes effect only at a handshake edge with AWVALID and
+       WVALID high that does not sample ``reg_rst_n`` low, and only such a
+       handshake is answered.
+     - ``reg_reset`` (a master in reset on ``CAP_CTRL``, ``SWITCH``,
+       ``WDATA3``, ``PWL``); fault ``write_on_awready_alone``
+   * - P3
+     - medium
+     - The hold of ``WDATA3``, ``PWL``, ``CAP_CTRL`` and ``CAP_INDEX`` read
+       the two core reset stages only, so a ``core_rst_n`` presented in the
+       judging cycle put the handshake edge in the core domain's first
+       reset cycle.
+     - The hold takes ``core_rst_n`` as well.
+     - ``core_reset`` (each write with core resets of 1 to 3 cycles from
+       the judging cycle); fault ``core_hold_without_core_rst_n``
+
 Deviation
 ---------
 

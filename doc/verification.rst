@@ -12,7 +12,8 @@ RTL, replays them against ``lancers_nlc`` and compares every output bit in
 every cycle, every AXI response, and the ``reg_clk`` cycle of every AXI READY
 and VALID. It also checks the resets from the stimulus alone: no output
 while a core reset flushes the pipeline, the pair of cycle b+3 taken after
-it, and no READY or VALID while the register domain is in reset.
+it, and no READY or VALID from the cycle after the first edge that samples
+``reg_rst_n`` low until the slave first sees a request again.
 
 Runs
 ----
@@ -36,6 +37,33 @@ twelve, the most that sign-off takes. Ten faults planted in the capture
 logic (``tests/cases/faults``) each fail the ``axi`` run, and the top's
 sign-off configuration runs them. The testbench is that of release 1.3,
 unchanged in release 2.0.
+
+Register port at resets
+-----------------------
+
+Release 2.4 adds to the ``reg_reset`` and ``core_reset`` runs the cases in
+which a reset meets the register port, each of which failed on the RTL of
+release 2.3 (run reset-01):
+
+* a one-cycle register reset with a B response left waiting (BREADY low)
+  and one with an R response left waiting (RREADY low);
+* writes whose READY cycle is the first cycle of a register reset while the
+  master, now in reset, drops AWVALID and WVALID and drives the address of
+  ``CAP_CTRL`` (with WDATA 1), ``SWITCH``, ``WDATA3`` or a ``PWL`` entry;
+  each would show, if performed, in ``STATUS.capture_active``, in the
+  outputs of the live groups or in the outputs after a later switch to the
+  overwritten set or table;
+* ``WDATA3``, ``PWL``, ``CAP_CTRL`` and ``CAP_INDEX`` writes judged in the
+  core cycle in which ``core_rst_n`` is first low, with core resets of 1, 2
+  and 3 cycles, each held off and then taken with its effect.
+
+The master of the bench can leave a response waiting and can behave as a
+master in reset, as the AXI file marks it (*Test vectors*, section *File
+formats*). Three faults planted in the register port each fail one of these
+runs and are fault entries of the top's sign-off: the handshake registers
+cleared one edge late, a write enable on AWREADY alone, and the core hold
+without ``core_rst_n``. The bench's own new checks fail on the wrappers of
+``make bench-bad`` (``late_clear``, ``early_arready``, ``held_drops``).
 
 The tile has a testbench of its own, ``tests/nlc_tile_tb.sv``, which is the
 bench of its sign-off configuration from release 2.1 and the one that
@@ -146,7 +174,7 @@ weakness:
   of a tile's ``shift_hidden_q``. The active shift then follows the shadow
   shift in every cycle instead of at a switch. No bench run writes
   ``SHIFT`` and then computes a group before the next switch, so the bench
-  does not see it; the bench is locked, and the mutant stays a survivor.
+  does not see it, and the mutant stays a survivor.
 * Top 18: a constant of the activated rounding changed from 25 to 29. It
   matters only for an activation shift of 26 and a product of exactly
   -2^24, and the product of a 6-bit value and a 20-bit gain never reaches
@@ -194,10 +222,11 @@ Known weaknesses
   macro clock report, is taken on mid arrivals, which leave out the
   pessimism of the two branches and the data path, so it can pass where
   hold fails; sign-off's hold check at the macro pins judges them.
-* On the routed top the flow's extraction gives the long clock nets far
-  less capacitance than sign-off's, so the flow's hold on the crossings into
-  the banks reads up to 6.8 ps better; the repair after routing keeps 8 ps in
-  hand there, and only sign-off's figures are reported (run hold-03).
+* The repair after routing times the layout on an open extractor's
+  parasitics made by sign-off's rules, but the router's timer still prices
+  some arcs of complex cells up to 11 ps off sign-off's on the same
+  parasitics, so single endpoints differ (run agreement-01); only
+  sign-off's figures are reported.
 * The bench does not compare ``scan_out``, which the RTL ties to 0 while a
   netlist carries the chains on it; the scan shift check covers the chains.
 * The response to a ``PWL`` or ``CAP_INDEX`` write is checked against a
