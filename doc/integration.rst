@@ -83,31 +83,31 @@ Clock insertion delay
 The chip's clock plan must balance ``core_clk`` and ``reg_clk`` against the
 delays below. Each figure is the mean arrival, from the clock pin, at the
 registers behind the ports of that clock, with propagated clocks and the
-routed parasitics, as measured by the top's sign-off in release 2.2 (run
-release-12, from commit 7b324be).
-The figures are the same in the modes func, bypass and shift.
+routed parasitics, as measured by the top's sign-off in release 2.4 (run
+release-14, from commit 56017e9). The figures are the same in the modes
+func, bypass and shift.
 
 ==========  ========  ========  ========
 clock       SS        TT        FF
 ==========  ========  ========  ========
-core_clk    411.0 ps  292.3 ps  225.3 ps
-reg_clk     402.2 ps  286.1 ps  219.2 ps
+core_clk    398.9 ps  285.1 ps  220.2 ps
+reg_clk     416.8 ps  293.3 ps  222.9 ps
 ==========  ========  ========  ========
 
 The latest arrival at any register, taken flat over both levels at SS without
-derates, is 436.7 ps for ``core_clk`` and 412.1 ps for ``reg_clk``, with a
-skew of 59.3 ps and 11.8 ps (run release-12, against 439.8 ps and 415.5 ps in
-release 2.1). The memories are left out of these figures; each is clocked
-ahead of the registers that drive it (section *Power*). Within a tile,
-``core_clk`` reaches the registers behind the tile's ports 206.3 ps (SS),
-145.2 ps (TT) and 111.1 ps (FF) after the tile's own clock pin (run
-release-12).
+derates, is 448.6 ps for ``core_clk`` and 423.4 ps for ``reg_clk``, with a
+skew of 68.1 ps and 4.8 ps (run release-14, against 436.7 ps and 412.1 ps in
+release 2.2). The memories are left out of these figures, because each is
+clocked ahead of the registers that drive it (section *Power*). Within a
+tile, ``core_clk`` reaches the registers behind the tile's ports 206.3 ps
+(SS), 145.2 ps (TT) and 111.1 ps (FF) after the tile's own clock pin, as the
+tile's sign-off of release 2.2 measured it (run release-12).
 
 The tile's inputs other than ``scan_in`` must hold for 40 ps after that
 mean arrival, what its input registers need (specification, section *Tile
 port budgets*), and its scan inputs must arrive within 500 ps in functional
 mode. The top meets both against the tile's timing views, and the flat check
-of both levels times them with the routed wires (run release-12). A level
+of both levels times them with the routed wires (run release-14). A level
 that places the tile elsewhere must keep the same budgets, since the tile
 pads none of its inputs.
 
@@ -183,17 +183,16 @@ Power grid and bumps
 --------------------
 
 The block has one supply, VDD and VSS, with no power domains. Its supply
-pins are the straps of its top grid layer (figures of release 2.2's
-outline, run release-12; the 2.3 top has 37 VDD and 38 VSS straps from
-x 7.08 and 3.08 um):
+pins are the straps of its top grid layer, as the final layouts of release
+2.4 (run release-14, from commit 56017e9) place them:
 
 ============  =====  =====  ======  ========  ==========  ==================  ========  ===============
 level         net    layer  straps  width um  direction   extent um           pitch um  first center um
 ============  =====  =====  ======  ========  ==========  ==================  ========  ===============
-lancers_nlc   VDD    M9     39      2.000     vertical    y 1.071 to 208.449  8.0       x 7.08
-lancers_nlc   VSS    M9     39      2.000     vertical    y 1.071 to 208.449  8.0       x 3.08
-nlc_tile      VDD    M6     28      0.288     horizontal  x 1.080 to 50.760   2.7       y 1.977
-nlc_tile      VSS    M6     28      0.288     horizontal  x 1.080 to 50.760   2.7       y 1.593
+lancers_nlc   VDD    M9     37      2.000     vertical    y 1.071 to 200.080  8.0       x 7.08
+lancers_nlc   VSS    M9     38      2.000     vertical    y 1.071 to 199.809  8.0       x 3.08
+nlc_tile      VDD    M6     30      0.288     horizontal  x 1.080 to 47.304   2.7       y 1.977
+nlc_tile      VSS    M6     30      0.288     horizontal  x 1.080 to 47.340   2.7       y 1.593
 ============  =====  =====  ======  ========  ==========  ==================  ========  ===============
 
 The grid of each level:
@@ -226,7 +225,7 @@ M9 straps under 16 um pads, on a 50 um pitch per rail:
 rail   pad centers x um    pad centers y um    pads  source points
 =====  ==================  ==================  ====  =============
 VDD    20 to 270, by 50    25 to 175, by 50    24    144
-VSS    50 to 300, by 50    50 to 200, by 50    24    144
+VSS    50 to 250, by 50    50 to 150, by 50    15    90
 =====  ==================  ==================  ====  =============
 
 Each pad covers two straps of its rail, and each of those straps is fed at
@@ -242,24 +241,27 @@ points without drawing on this share.
 ================  ======  ========  ========  ==============  ===============
 level             limit   VDD       VSS       worst rail      run
 ================  ======  ========  ========  ==============  ===============
+nlc_tile          0.3%                        0.09%           release-14
 nlc_tile          0.3%    0.101%    0.096%    0.101%          release-12
-lancers_nlc       1.7%    1.157%    0.795%    1.157%          release-12
-both levels       2.0%                        1.26%           release-12
+lancers_nlc       1.7%    1.096%    1.189%    1.189%          release-14
+both levels       2.0%                        1.28%           release-14
 ================  ======  ========  ========  ==============  ===============
 
-The figures are those of release 2.2 (run release-12, from commit 7b324be),
-and the last row adds the worst rail of each level. The worst
-point at the top is the delay line (``u_delay/u_ram``) on the east edge, at
-8.1 mV on VDD (8.2 mV in release 2.1, 10.8 mV in release 2.0, before its
-clock was gated).
+The figures are those of release 2.4 (run release-14, from commit 56017e9),
+and the last row adds the worst rail of each level. The tile's worst rail of
+release 2.4 is given to two places, as the check that adds the levels states
+it, and its drop on each rail is that of release 2.2 (run release-12, from
+commit 7b324be). The worst point at the top is the delay line
+(``u_delay/u_ram``) on the east edge, at 8.32 mV on VSS and 7.67 mV on VDD
+(8.1 mV on VDD in release 2.2).
 
 Power
 -----
 
 Power is given for three testbench runs on the final netlists of both levels,
 with the sign-off's parasitics: the workload (valid traffic, corrected, over
-the bench's throughput window), bypass, and no valid input, in release 2.2
-(run release-12, from commit 7b324be). The standard cells of both levels
+the bench's throughput window), bypass, and no valid input, in release 2.4
+(run release-14, from commit 56017e9). The standard cells of both levels
 and the memories' Liberty figures come from the activity of each run. The
 memories' Liberty is that of the kit's abstract memories, which give a fixed
 energy per clock edge (1.345 pJ for a 256x128 macro, 2.69 pJ for the 64x64
@@ -273,17 +275,15 @@ corner, so it is the same in every row.
 run                corner  standard cells  memories,         memories,         total
                            mW              Liberty mW        allowance mW      mW
 =================  ======  ==============  ================  ================  ========
-workload           TT      61.980          9.916             6.9               78.796
-workload           SS      51.420          9.915             6.9               68.235
-bypass             TT      3.482           6.234             6.9               16.616
-bypass             SS      3.896           6.234             6.9               17.030
+workload           TT      62.003          9.936             6.9               78.839
+workload           SS      51.150          9.935             6.9               67.985
+bypass             TT      3.391           6.241             6.9               16.532
+bypass             SS      3.690           6.240             6.9               16.830
 no valid input     TT      5.500           0.949             6.9               13.349
-no valid input     SS      5.455           0.949             6.9               13.304
+no valid input     SS      5.331           0.949             6.9               13.180
 =================  ======  ==============  ================  ================  ========
 
-Release 2.1 gave 81.227, 16.791 and 13.660 mW at TT. In release 2.0 the
-same runs gave 95.457, 26.223 and 28.940 mW at TT, with the memories at
-16.005, 15.691 and 15.675 mW. Each memory now takes its
+Release 2.2 gave 78.796, 16.616 and 13.349 mW at TT. Each memory takes its
 clock through a gate of its own, which runs only while the memory is to be
 accessed (specification, section *Memory clock gates*):
 
@@ -299,23 +299,24 @@ delay line               from each valid pair taken to its read 24 cycles later
 
 In bypass only the delay line is clocked, and with no valid input none of
 the memories is. Each gate passes its clock while ``test_mode`` is high, so
-scan shift and capture see every memory clocked, as before. Each gate takes
+scan shift and capture see every memory clocked. Each gate takes
 its clock from a point of the tree earlier than the registers that drive
-its memory, until every input of the memory meets hold: at FF in release 2.2
-each memory is clocked 20 to 42 ps before the mean of its drivers and 10 to
-31 ps before the earliest register that reaches it through repeaters alone; a
-chip that builds its own tree over the block's netlist must keep the
-memories no later than their drivers.
+its memory, until every input of the memory meets hold. At FF in release 2.4
+(run release-14) each memory is clocked 12.2 to 30.8 ps before the mean of
+its drivers and 5.2 to 22.9 ps before the earliest register that reaches it
+through repeaters alone. A chip that builds its own tree over the block's
+netlist must keep the memories no later than their drivers.
 
-The top's sign-off gives 61.966 mW at TT for the workload at 1.125 GHz (run
-release-12), against 63.830 mW in release 2.1 and 78.899 mW in release 2.0.
-It counts each tile at the 4.961 mW of the tile's sign-off (5.149 mW in
-release 2.1). The tile's own workload run replays, cycle by cycle, what the
-top gives tile 0 in the top's workload run, its gated clock included, and
-tile 0's power from the top's bench on the same layout is 4.962 mW. Over the throughput
-window alone, where the tile clock runs in every cycle, a tile draws more
-(7.8 mW in release 2.0, run power-01). Activity comes from simulation
-without cell delays, so glitch power is left out of every figure.
+The top's sign-off gives 62.007 mW at TT for the workload at 1.125 GHz (run
+release-14), against 61.966 mW in release 2.2. It counts each tile at the
+4.978 mW of the tile's sign-off (4.961 mW in release 2.2). The tile's own
+workload run replays, cycle by cycle, what the top gives tile 0 in the top's
+workload run, its gated clock included, and tile 0's power from the top's
+bench on the same layout is 4.978 mW as well (4.9782 mW against the tile's
+4.9777 mW). Over the throughput window alone, where the tile clock runs in
+every cycle, a tile draws more (7.8 mW in release 2.0, run power-01).
+Activity comes from simulation without cell delays, so glitch power is left
+out of every figure.
 
 Scan
 ----
@@ -333,9 +334,11 @@ brought straight to the top's ports. Chains 16 to 18 hold the top's
 one clock domain. Once the clock tree is built, each chain visits its flops
 leaf by leaf of the tree, keeping its first and last flop, and at the top
 the leaves follow one another by clock gain (specification, section
-*Scan*). The lengths, in
-flops per chain, are those that the floorplan check traced on the final
-layouts of release 2.2 (run release-12, from commit 7b324be):
+*Scan*). The lengths, in flops per chain, are those of the final netlists of
+release 2.4 (run release-14, from commit 56017e9), as the scan shift check
+traced them. The positions of the scan ports are those that the floorplan
+check traced on the final layouts of release 2.2 (run release-12, from commit
+7b324be), on the outline of that release.
 
 ======  ============  ========  =====  ================  ================
 chain   flops of      clock     flops  scan_in x um      scan_out x um
@@ -354,18 +357,17 @@ chain   flops of      clock     flops  scan_in x um      scan_out x um
 19      top           reg_clk   253    104.460           75.756
 ======  ============  ========  =====  ================  ================
 
-The chains hold 20,305 flops, 2,244 in each tile and 2,353 at the top, the
+The chains hold 20,312 flops, 2,244 in each tile and 2,360 at the top, the
 spare flops among them. Every scan flop is an SDFH, whose only output is QN,
 and the next flop's scan input takes it, so each flop inverts the bit it
 passes on. A bit that leaves a chain has been inverted once for every flop it
-passed, and the test program must expect it. In release 2.2 the tiles'
-chains, of even length, pass a bit on unchanged, and the top's chains 16 to
-19, of odd length, invert it; chain 19 holds seven more flops than in
-release 2.1 (the AXI read decode), so it inverts where it did not. No chain
-has a lockup latch. A pattern shifted through every chain of the final
-netlists came out as expected (release 2.2, run release-12). The clock gates pass their clocks
-while ``test_mode`` is high, so the memories and every gated register are
-clocked in shift and capture.
+passed, and the test program must expect it. The tiles' chains, of even
+length, pass a bit on unchanged, and the top's chains 16 to 19, of odd
+length, invert it, as in release 2.2. No chain has a lockup latch. A pattern
+shifted through every chain of the final netlists came out as expected
+(release 2.4, run release-14). The clock gates pass their clocks while
+``test_mode`` is high, so the memories and every gated register are clocked
+in shift and capture.
 
 Spare cells
 -----------
