@@ -99,9 +99,9 @@ derates, is 448.6 ps for ``core_clk`` and 423.4 ps for ``reg_clk``, with a
 skew of 68.1 ps and 4.8 ps (run release-14, against 436.7 ps and 412.1 ps in
 release 2.2). The memories are left out of these figures, because each is
 clocked ahead of the registers that drive it (section *Power*). Within a
-tile, ``core_clk`` reaches the registers behind the tile's ports 206.3 ps
-(SS), 145.2 ps (TT) and 111.1 ps (FF) after the tile's own clock pin, as the
-tile's sign-off of release 2.2 measured it (run release-12).
+tile, ``core_clk`` reaches the registers behind the tile's ports 213.6 ps
+(SS), 149.7 ps (TT) and 114.1 ps (FF) after the tile's own clock pin, as the
+tile's sign-off measured it (run release-14, release part).
 
 The tile's inputs other than ``scan_in`` must hold for 40 ps after that
 mean arrival, what its input registers need (specification, section *Tile
@@ -127,8 +127,9 @@ Signal pins are 0.024 um wide and reach 0.084 um in from the edge, and the
 clock pins 0.192 um. Every pin center lies on a routing track of its layer
 (0.012 + k x 0.048 um from the origin), and no two pins are closer than two
 tracks (0.096 um). Positions in the tables are the pin centers of the release
-2.3 layouts (run release-13), measured from the west edge along the north and
-south edges and from the south edge along the west and east edges. The pin
+2.4 layouts (run release-14; the tile's are those of release 2.3), measured
+from the west edge along the north and south edges and from the south edge
+along the west and east edges. The pin
 placer mixes the groups of one edge, so their spans overlap. The pitch given
 is the smallest spacing within a group, and it is exact where the group fills
 its span without gaps.
@@ -140,17 +141,17 @@ ports                                edge   layer  from um   to um     pitch um 
 ===================================  =====  =====  ========  ========  ==========  =====
 ``in_data``, ``in_train``,           west   M4     94.572    104.172   0.096 min   67
 ``in_valid``
-``out_data``, ``out_train``,         east   M4     99.948    106.284   0.096       67
+``out_data``, ``out_train``,         east   M4     99.756    106.284   0.096 min   67
 ``out_valid``
-``s_axi_*``                          north  M5     90.348    140.364   0.096 min   106
+``s_axi_*``                          north  M5     90.348    125.196   0.096 min   106
 ``core_clk``                         north  M5     149.388                         1
 ``reg_clk``                          north  M5     151.308                         1
-``core_rst_n``                       north  M5     31.596                          1
-``reg_rst_n``                        north  M5     86.412                          1
-``scan_en``                          north  M5     137.484                         1
+``core_rst_n``                       north  M5     48.684                          1
+``reg_rst_n``                        north  M5     90.252                          1
+``scan_en``                          north  M5     20.652                          1
 ``test_mode``                        north  M5     229.836                         1
-``scan_in``                          north  M5     31.692    271.596   by chain    20
-``scan_out``                         north  M5     32.940    244.908   by chain    20
+``scan_in``                          north  M5     41.484    235.500   by chain    20
+``scan_out``                         north  M5     28.236    277.164   by chain    20
 ===================================  =====  =====  ========  ========  ==========  =====
 
 The input ports lie within the center channel (93.96 to 105.84 um), and the
@@ -241,17 +242,15 @@ points without drawing on this share.
 ================  ======  ========  ========  ==============  ===============
 level             limit   VDD       VSS       worst rail      run
 ================  ======  ========  ========  ==============  ===============
-nlc_tile          0.3%                        0.09%           release-14
-nlc_tile          0.3%    0.101%    0.096%    0.101%          release-12
+nlc_tile          0.3%    0.095%    0.088%    0.095%          release-14
 lancers_nlc       1.7%    1.096%    1.189%    1.189%          release-14
 both levels       2.0%                        1.28%           release-14
 ================  ======  ========  ========  ==============  ===============
 
 The figures are those of release 2.4 (run release-14, from commit 56017e9),
-and the last row adds the worst rail of each level. The tile's worst rail of
-release 2.4 is given to two places, as the check that adds the levels states
-it, and its drop on each rail is that of release 2.2 (run release-12, from
-commit 7b324be). The worst point at the top is the delay line
+and the last row adds the worst rail of each level; the tile's row is from
+the tile's sign-off in the release part of the run, on the same layout. The
+worst point at the top is the delay line
 (``u_delay/u_ram``) on the east edge, at 8.32 mV on VSS and 7.67 mV on VDD
 (8.1 mV on VDD in release 2.2).
 
@@ -336,25 +335,24 @@ leaf by leaf of the tree, keeping its first and last flop, and at the top
 the leaves follow one another by clock gain (specification, section
 *Scan*). The lengths, in flops per chain, are those of the final netlists of
 release 2.4 (run release-14, from commit 56017e9), as the scan shift check
-traced them. The positions of the scan ports are those that the floorplan
-check traced on the final layouts of release 2.2 (run release-12, from commit
-7b324be), on the outline of that release.
+traced them. The positions of the scan ports are the centres of their pins
+in the top's final DEF of the same run.
 
 ======  ============  ========  =====  ================  ================
 chain   flops of      clock     flops  scan_in x um      scan_out x um
 ======  ============  ========  =====  ================  ================
-0, 1    ``u_tile_0``  core_clk  1,122  62.604, 85.740    63.468, 76.812
-2, 3    ``u_tile_1``  core_clk  1,122  124.716, 147.852  125.580, 139.116
-4, 5    ``u_tile_2``  core_clk  1,122  186.924, 210.060  187.788, 201.228
-6, 7    ``u_tile_3``  core_clk  1,122  249.132, 272.268  249.996, 263.436
-8, 9    ``u_tile_4``  core_clk  1,122  62.508, 85.644    63.372, 76.908
-10, 11  ``u_tile_5``  core_clk  1,122  124.812, 147.948  125.676, 139.020
-12, 13  ``u_tile_6``  core_clk  1,122  187.020, 210.156  187.884, 201.324
-14, 15  ``u_tile_7``  core_clk  1,122  249.228, 272.364  250.092, 263.532
-16      top           core_clk  703    31.020            26.508
-17      top           core_clk  703    148.524           161.772
-18      top           core_clk  701    202.284           219.372
-19      top           reg_clk   253    104.460           75.756
+0, 1    ``u_tile_0``  core_clk  1,122  41.580, 59.244    59.820, 68.652
+2, 3    ``u_tile_1``  core_clk  1,122  100.428, 117.900  118.476, 127.308
+4, 5    ``u_tile_2``  core_clk  1,122  159.084, 176.652  177.228, 186.060
+6, 7    ``u_tile_3``  core_clk  1,122  217.740, 235.404  236.076, 244.812
+8, 9    ``u_tile_4``  core_clk  1,122  41.484, 59.148    59.724, 68.556
+10, 11  ``u_tile_5``  core_clk  1,122  100.332, 117.996  118.572, 127.404
+12, 13  ``u_tile_6``  core_clk  1,122  158.988, 176.748  177.324, 186.156
+14, 15  ``u_tile_7``  core_clk  1,122  217.836, 235.500  235.980, 244.908
+16      top           core_clk  703    48.588            28.236
+17      top           core_clk  703    100.812           159.756
+18      top           core_clk  701    195.852           277.164
+19      top           reg_clk   253    90.156            100.524
 ======  ============  ========  =====  ================  ================
 
 The chains hold 20,312 flops, 2,244 in each tile and 2,360 at the top, the
