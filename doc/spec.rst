@@ -880,13 +880,16 @@ The feeder's input registers (``u_feeder.pair_data``, ``pair_valid`` and
 mean clock arrival at FF and SS. After the memory gates have moved, each of
 their leaves is cloned for them alone under a head buffer beside them, fed
 from a tap of the tree through a buffer halfway to it or straight from the
-tap. The tap climbs the tree from the old depth and passes over nets that
-clock a memory gate, so that the branch's load does not delay the banks
-against the bank words. Every choice of sizes is timed at both corners on
-the placement estimate, and the one nearest the mean at the worse corner is
-kept. The paths from these registers into the tiles' branch and the delay
-line keep 20 ps of hold or more, so a branch at the mean asks for no repair
-behind them. Earlier than the mean the branch would save ``in_data`` more
-buffers, but the constraints' 5% OCV on both clock paths, with no common
-path credit to a reference pin, the 8 ps uncertainty and the flat offset
-still ask about 3 buffers a bit at the mean (run branch-01).
+tap. The tap climbs the tree from the net above the old leaves. A net that
+clocks a memory gate takes the branch only where every memory behind the
+gate still meets hold by ``MEMORY_HOLD_SLACK`` at FF and is clocked no
+later than its earliest direct driver, so that the branch's load does not
+delay a memory against its inputs. Every choice of sizes is timed at both
+corners on the placement estimate. Of the choices within 5 ps of the mean
+at both corners the earliest at FF is kept, since the ports' hold is judged
+there, and without one the choice nearest the mean at the worse corner (run
+reset-01). The paths from these registers into the tiles' branch and the
+delay line keep 20 ps of hold or more, so a branch at the mean asks for no
+repair behind them. The constraints' 5% OCV on both clock paths, with no
+common path credit to a reference pin, the 8 ps uncertainty and the flat
+offset still ask about 3 buffers a bit at the mean (run branch-01).
