@@ -68,3 +68,4 @@ outline-02,both,signoff,24.5,0,2.7,0,0,2143,f0b8ef6,working copies: tile 48.384 
 branch-01,lancers_nlc,signoff,27.9,0,2.8,1,0,,e63f0e4,working copies: feeder input registers on a branch within 5 ps of the mean at FF and SS (passes over memory-gate nets; head straight from the tap allowed); flat offset 12 to 6 ps from the measured 5.4 ps gap; ports held against the FF reference (flow's two-corner reference stood 13 ps late; scan_in[17] -5.6 ps at sign-off before); port class 283 to 183
 release-13,both,signoff,20.1,0,2.7,1,0,,f86a6c5,make signoff --record on a clean clone of f86a6c5 with an empty build (30 minutes): SIGNOFF PASS nlc_tile (28) and lancers_nlc (30); nlc_tile-in-top open on control mutants (12 of 20) alone; own checks and bad inputs passed; views built; top die 60399 um2; tile 58.00%; hold buffers tile 10 and top 284 (port 183); power 4.978 and 62.021 mW; agreement: clock nets exact, single ends off on complex-cell arcs; then make signoff --release on the same build at b27cf71 (32 minutes): no stage rebuilt; SIGNOFF PASS nlc_tile (29) and lancers_nlc (31)
 reset-01,lancers_nlc,signoff,22.2,0,1.1,0,0,,56017e9,working copies from 129f615 to 56017e9: the top laid out again for the register port's reset repair (tile unchanged); the new tree put the memory gates on the two nets above the feeder's old leaves and the input branch reached the root (-20.4/-50.7 ps; SS port skew 46.1 ps failed); the climb starts at the net above the old leaves; memory-gate nets are taken where the memories keep their gate terms; the earliest choice within 5 ps at FF is kept (-4.0 ps at FF routed); top hold buffers 249 (port 215; memory 13; rest 3)
+release-14,both,signoff,20.1,0,1.1,0,0,,56017e9,make signoff --record on a clean clone of 56017e9 with an empty build (37 minutes): SIGNOFF PASS nlc_tile (28) and lancers_nlc (30); nlc_tile-in-top open on control mutants (12 of 20) alone; own checks and bad inputs passed; views built; tile stream equal to release 2.3's; top hold buffers 249 (port 215; memory 13); block 329; power 4.978 and 62.007 mW; core_clk skew 68.1 ps flat; then make signoff --release on the same build at e47bfd8 (37 minutes): no stage rebuilt; SIGNOFF PASS nlc_tile (29) and lancers_nlc (31); make signoff-agreement after it: clock nets exact, four single-end rows missed at the top and one at the tile

@@ -19,85 +19,100 @@ are in [doc/interface.rst](doc/interface.rst), the review table in
 
 ## Status
 
-Release 2.3 is release 2.2 on a smaller outline, with the flow's timing after
-routing brought to sign-off's parasitics and the top's input registers on a
-clock branch at the mean arrival: the same function, port and register
-cycles, the 888 ps grade (`reg_clk` 1,776 ps), names and locked testbenches.
-`ID` stays 0x4E4C4302. The tile is 48.384 x 82.080 um on a 1.08 um core and
-the top 300.672 x 200.880 um (runs outline-01 and outline-02). The repair
-after routing ends on an open extractor's SPEF made by sign-off's rules,
-since the router's own extraction read the bank inputs up to 9.3 ps better
-for hold than sign-off, and the top's hold margin after routing is 1 ps (run
-agreement-01). The feeder's input registers hang on a branch of their own
-within 5 ps of the mean at FF and SS, and the repairs hold the ports against
-the register that sign-off takes at FF (run branch-01). The specification
-describes each change, and [tools/README.rst](tools/README.rst) which tool
-runs each step.
+Release 2.4 is release 2.3 with the register port repaired at its resets.
+At a register reset AWREADY, WREADY, BVALID, ARREADY and RVALID now fall at
+the first edge that samples `reg_rst_n` low, so no response of an abandoned
+transaction is left in the cycle after a one-cycle reset. A write takes
+effect only at a handshake edge with AWVALID and WVALID high that does not
+sample `reg_rst_n` low, and the hold of `WDATA3`, `PWL`, `CAP_CTRL` and
+`CAP_INDEX` includes a `core_rst_n` presented low in the judging cycle. The
+interface states the new cycles (sections *Reset behaviour*, *AXI4-Lite
+behaviour* and *Meeting requests*). The function otherwise, the grade
+(888 ps, `reg_clk` 1,776 ps), the names, the tile and its layout, the
+outline and `ID` (0x4E4C4302) are those of release 2.3. The top was laid out
+again from synthesis, and the input registers' clock branch was mended for
+the new tree (run reset-01). The specification describes each change, and
+[tools/README.rst](tools/README.rst) which tool runs each step.
 
-**Release 2.3 is signed off.** From a clean checkout of commit f86a6c5 with
+**Release 2.4 is signed off.** From a clean checkout of commit 56017e9 with
 an empty `build/`, `make signoff SIGNOFF_FLAGS=--record` gave SIGNOFF PASS at
-both levels with every own check passing (run release-13, 30 minutes), and
-`make signoff SIGNOFF_FLAGS=--release` on the same build at commit b27cf71,
-which records the figures, rebuilt no stage and passed with the release bars at both levels (SIGNOFF PASS, tile 29 checks, top 31). The release record is
-[runs/release-2.3.rst](runs/release-2.3.rst); runs/ has the table of runs
-and a record of each run that decided something. Release 2.2 stays
-buildable from its commit dfbb312.
+both levels with every own check passing (run release-14, 37 minutes).
+`make signoff SIGNOFF_FLAGS=--release` on the same build at commit e47bfd8,
+which records the figures, rebuilt no stage and passed with the release
+bars at both levels (SIGNOFF PASS, tile 29 checks, top 31; 37 minutes). The
+release record is
+[runs/release-2.4.rst](runs/release-2.4.rst); runs/ has the table of runs
+and a record of each run that decided something. Release 2.3 stays
+buildable from its commit f86a6c5.
 
-The tile is judged by its own testbench (`tests/nlc_tile_tb.sv`); the top's
-locked testbench still runs through tile 0 as the configuration
+The top's testbench (`tb/nlc_tb.sv`) and its vectors changed in this
+release where the behaviour did: the `reg_reset` and `core_reset` runs
+gained the cases of a reset meeting the register port, each of which fails
+on the RTL of release 2.3, and three faults planted in the port are fault
+entries of the top's sign-off (verification, section *Register port at
+resets*). The tile is judged by its own testbench (`tests/nlc_tile_tb.sv`);
+the top's testbench still runs through tile 0 as the configuration
 `nlc_tile-in-top`, whose control mutants stay open (12 of 20, pending).
 
-| target of release 2.3 | limit | 2.3 measured (release-13) | met | 2.2 (release-12) |
-|---|---|---|---|---|
-| sign-off, tile and top | SIGNOFF PASS | PASS, 28 and 30 checks in the record run; PASS, 29 and 31 with the release bars | yes | PASS |
-| top die area | at most 62,598 um2 | 60,399 um2 (300.672 x 200.880 um) | yes | 65,893 um2 |
-| tile utilization | 57.00 to 59.00% of a core set by pins and rails | 58.00% on the 1.08 um core | yes | 57.9% on 1.35 um |
-| flow against sign-off, clock nets | each net of 5 fF or more in sign-off's SPEF within 15%, total within 5% | 0.0% on every net and in total, both levels (52 and 57 nets) | yes | up to +34%, total +3.8% (top) |
-| flow against sign-off, endpoints | worst 50 each way within 2 ps (hold, FF) and 5 ps (setup, SS) | hold of sign-off's 50 worst within 0.8 ps, but single ends miss on the flow's pessimistic side: top bank 1 `addr_in[5]` hold 3.4 ps, three register ends' hold 9.6 ps, setup up to 11.6 ps; tile setup 7.2 ps (router's timer on complex-cell arcs) | no, pending | bank inputs 4.9 to 9.3 ps optimistic |
-| top's hold margin after routing | from the measured error, at most 3 ps with the derate matched | 1 ps (timer within 0.2 ps on sign-off's SPEF, derates matched) | yes | 8 ps |
-| top port-class hold buffers | at most 159 | 183 | no, pending | 283 |
-| hold buffers in the block (8 x tile + top) | at most 268 | 364 (8 x 10 + 284) | no, pending | 392 |
-| flat setup at SS and hold at FF, every mode | at least 0 | +20.1 and +2.7 ps (top alone +27.9 and +2.8, tile +20.1 and +2.7) | yes | +18.1, +1.5 ps |
-| power at TT, workload | at most 2.2's plus 1% | tile 4.978 mW (+0.33%), top 62.021 mW (+0.09%) | yes | 4.961, 61.966 mW |
-
-| bar kept from release 2.2 | limit | 2.3 measured (release-13) | 2.2 |
+| target of release 2.4 | limit | 2.4 measured (release-14) | met |
 |---|---|---|---|
-| top global-route overflow | at most 26 edges, no marker after detailed routing | 1 edge, no marker | 0 edges |
-| tile hold buffers | at most 139 | 10 (4 scan, 6 port) | 8 |
-| memory-class hold buffers, top | at most 15 | 1 | 0 |
-| SLVT share | tile at most 12.8%, top at most 2.0% | tile 3.5%, top 0.1% | 5.0%, 0.3% |
-| standard-cell area, 8 x tile + top | within 1% of 18,342.2 um2 | 18,386.5 um2 (8 x 2,121.2 + 1,416.9), +0.24% | 18,342.2 um2 |
-| clock insertion delay, flat | 595 ps | 425.6 ps (core_clk), 436.1 ps (reg_clk) | 436.7, 412.1 ps |
-| clock skew, flat | 100 ps | 42.0 ps (core_clk), 7.4 ps (reg_clk) | 59.3, 11.8 ps |
-| static IR drop | tile 0.3%, top 1.7%, sum 2% | tile 0.09%, top 1.19% (VSS at the delay line) | 0.10%, 1.16% |
-| idle power (bypass, no valid input) | 15% of full load, TT and SS | TT 5.5% and 8.9%, SS 7.2% and 10.4% | TT 5.6/8.9%, SS 7.6/10.6% |
-| tile power, own bench against tile 0 in the top's bench | within 1% | 4.9777 and 4.9782 mW (-0.01%) | -0.01% |
+| sign-off, tile and top | SIGNOFF PASS | PASS, 28 and 30 checks in the record run; PASS, 29 and 31 with the release bars | yes |
+| register reset at the port | READY and VALID low from cycle a+1 to b+2, no write at an edge that samples `reg_rst_n` low or without AWVALID and WVALID | `reg_reset` passes on the RTL and the final netlists; it fails on the RTL of release 2.3 (run reset-01) | yes |
+| core reset at the port | the four core-domain writes held when `core_rst_n` is low in the judging cycle, then taken | `core_reset` passes on the RTL and the final netlists; it fails on the RTL of release 2.3 | yes |
+| planted faults of the port | each fails a bench run | 3 of 3 (sign-off `faults`, 18 of 18 in all) | yes |
+| vectors | changed only where the behaviour changed | `reg_reset`: 3 operations cut off in cycle a+1 now presented a cycle earlier, cases added; `core_reset`: cases added; ten runs unchanged | yes |
+
+| bar kept from release 2.3 | limit | 2.4 measured (release-14) | 2.3 (release-13) |
+|---|---|---|---|
+| top die area, tile utilization | at most 62,598 um2; 57.00 to 59.00% | 60,399 um2; 58.00% | the same |
+| top global-route overflow | at most 26 edges, no marker after detailed routing | 0 edges, no marker | 1 edge |
+| flat setup at SS and hold at FF, every mode | at least 0 | +20.1 and +1.1 ps (top alone +22.2 and +1.1) | +20.1, +2.7 ps |
+| top's hold margin after routing | at most 3 ps | 1.1 ps in the flow's last round and in sign-off (1.11 and 1.12 ps) | 1 ps |
+| tile hold buffers | at most 139 | 10 (4 scan, 6 port) | 10 |
+| memory-class hold buffers, top | at most 15 | 13 | 1 |
+| top port-class hold buffers | at most 159 | 215 (pending) | 183 |
+| hold buffers in the block (8 x tile + top) | at most 268 | 329 (8 x 10 + 249, pending) | 364 |
+| SLVT share | tile at most 12.8%, top at most 2.0% | tile 3.5%, top 0.1% | the same |
+| standard-cell area, 8 x tile + top | within 1% of 18,342.2 um2 | 18,386.3 um2 (8 x 2,121.19 + 1,416.8), +0.24% | 18,386.5 um2 |
+| clock insertion delay, flat | 595 ps | 448.6 ps (core_clk), 423.4 ps (reg_clk) | 425.6, 436.1 ps |
+| clock skew, flat | 100 ps | 68.1 ps (core_clk), 4.8 ps (reg_clk) | 42.0, 7.4 ps |
+| static IR drop | tile 0.3%, top 1.7%, sum 2% | tile 0.09%, top 1.19%, sum 1.28% | the same |
+| idle power (bypass, no valid input) | 15% of full load, TT and SS | TT 5.5% and 8.9%, SS 7.2% and 10.4% | the same |
+| power at TT, workload | at most 2.2's plus 1% | tile 4.978 mW, top 62.007 mW | 4.978, 62.021 mW |
+| tile power, own bench against tile 0 in the top's bench | within 1% | 4.9777 and 4.9782 mW (-0.01%) | the same |
 | latency, throughput | 28 cycles, 2 symbols per cycle | 28 in every run, 2,000 per 1,000 cycles, RTL and final netlist | the same |
-| coverage | 90% lines and branches, no lower | 100% and 100% at both levels, each with its own bench | 100%, both levels |
-| mutants | 26/30 and 14/20, no lower | tile 30/30 and 20/20 with its own bench (28/30 and 12/20 with the top's bench); top 29/30 and 20/20 (survivor 18) | tile 30/30 and 20/20 (own bench); top 29/30 and 20/20 |
+| coverage | 90% lines and branches, no lower | 100% and 100% at both levels, each with its own bench | the same |
+| mutants | 26/30 and 14/20, no lower | tile 30/30 and 20/20 with its own bench (28/30 and 12/20 with the top's bench); top 29/30 and 20/20 (survivor 18) | the same |
+| flow against sign-off, clock nets | each net of 5 fF or more in sign-off's SPEF within 15%, total within 5% | 0.0% on every net and in total, both levels (52 and 66 nets) | 0.0%, both levels |
+| flow against sign-off, endpoints | worst 50 each way within 2 ps (hold, FF) and 5 ps (setup, SS) | pending: hold of sign-off's 50 worst within 0.7 ps at every class, but single ends miss on the flow's pessimistic side: top `u_regs.word_0[15]` hold 9.7 ps, bank 0 `addr_in[5]` setup 8.8 ps, `u_collector.out_data[24]` setup 6.0 ps; tile setup 7.2 ps (router's timer on complex-cell arcs) | single ends, up to 11.6 ps |
 
-Every figure is from run release-13 (record part, commit f86a6c5) unless
-noted; the agreement rows are from `make signoff-agreement` on that build.
-Figures that got worse, with their causes: the tile's hold buffers rose from
-8 to 10 (6 on ports of the new outline); the memory class from 0 to 1; the
-top's total rose in the rest class to 87, on the delay line's first stage
-into its second, which the tree builder put 11 ps apart on the new outline
-(run branch-01); the top's wire is 239,678 um against 246,606 um, and the
-tile's cell area grew 6 um2 (0.3%) with the new aspect. The power rose by
-0.33% in the tile and 0.09% at the top, within the 1% allowed.
+Every figure is from run release-14 (record part, commit 56017e9) unless
+noted; the agreement rows are from `make signoff-agreement` on that build
+after the release part. Figures that got worse, with their causes (run reset-01): the top's
+port class rose from 183 to 215, 35 of them on `in_data` into the feeder's
+input registers (9 in release 2.3), whose clock branch now ends 4.0 ps
+before the mean at FF but spreads from 10.0 ps before to 5.2 ps after it;
+the memory class rose from 1 to 13 on the capture buffer, whose gate stopped
+one buffer up at 2.2 ps of hold on the placement estimate; the flat skew of
+`core_clk` rose from 42.0 to 68.1 ps and its insertion delay from 425.6 to
+448.6 ps, because the new tree hangs the delay line's first stage
+(`u_feeder.delay1_data`, `u_delay.write_data`) about 39 ps after the mean at
+SS; the flat hold at FF fell from +2.7 to +1.1 ps and the top's wire grew
+0.7%. The block's hold buffers fell from 364 to 329, since the rest class
+fell from 87 to 3.
 
-`signoff/pending` lists what is open: the port class (183 against 159) and
-the block's hold buffers (364 against 268), each after three levers, the
-endpoint rows of the agreement check, and the tile's control mutants through
-the top's bench alone (12 of 20), which its own bench judges (20 of 20).
-The agreement check (`make signoff-agreement`) is not among `make checks`
-because of those rows; its bad inputs are (`make checks-bad`). Every figure
-that depends on the SRAM macros rests on their typical-only Liberty, derated
-by 10%, and is an estimate; memory power is the Liberty's fixed figures and
-an allowance per macro. Known weaknesses kept from release 2.2: the top's
-survivor 18, a constant of the activated rounding that no product reaches;
-release 2.1's survivor 111, not in this draw; the tile bench's survivor at
-seed 3 (verification); glitch power is not checked. The requirements name a
+`signoff/pending` lists what is open: the port class (215 against 159) and
+the block's hold buffers (329 against 268), the endpoint rows of the
+agreement check, and the tile's control mutants through the top's bench
+alone (12 of 20), which its own bench judges (20 of 20). The agreement check
+(`make signoff-agreement`) is not among `make checks` because of those rows;
+its bad inputs are (`make checks-bad`). Every figure that depends on the
+SRAM macros rests on their typical-only Liberty, derated by 10%, and is an
+estimate; memory power is the Liberty's fixed figures and an allowance per
+macro. Known weaknesses kept: the top's survivor 18, a constant of the
+activated rounding that no product reaches; release 2.1's survivor 111, not
+in this draw; the tile bench's survivor at seed 3 (verification); glitch
+power is not checked. The requirements name a
 24-entry register file; the design has 17 entries, which the review table
 records as deviation D1.
 
@@ -121,7 +136,7 @@ them: Verilator, OpenROAD and Python 3.
 | `make signoff` | every level from the sources to GDS, the sign-off of the tile, its function and power checks through the top's bench (`nlc_tile-in-top`) and then the top, the own checks with their bad inputs, and the hand-off views (`SIGNOFF_FLAGS=--record` to record the figures, then `SIGNOFF_FLAGS=--release` for a release run) |
 | `make power-breakdown`, `make power-tiles-flat`, `make macro-clocks` | power of each signed-off level by kind and by unit, each tile's flat power, and the memories' clock against their drivers |
 | `make timing-classes` | setup at SS and hold at FF flat over both signed-off levels by class of path, and the arrivals at the tile pins that set the tile's port budgets |
-| `make eco-sources eco-synth eco-map eco-top` | the steps of a change in metal alone on a frozen release, with `ECO_PATCH` and `FROZEN_RELEASE` (integration notes) |
+| `make eco-sources eco-synth eco-map eco-top` | the steps of a change in metal alone on a frozen release, with `ECO_PATCH` and `FROZEN_RELEASE` (integration notes); outside `make ci` and `make signoff`. They run at commit 87fdd4b on release 2.0's layout; release 1.3's change in metal (`eco/capture_train.patch` on release 1.2) runs at commit 5a47fe3. Release 2.4 is a new layout run and needs none of them |
 | `make views` (or `make`) | the hand-off views in `build/handoff`: GDS, LEF, Liberty per corner, netlist, SPEF per corner and SDC of both levels |
 | `make checks`, `make checks-bad` | the own checks on the signed-off layouts, and each on its bad input |
 | `make hold-classes` | the hold buffers of each signed-off level by the class of path that asked for them (part of `make checks`) |
