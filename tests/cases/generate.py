@@ -258,7 +258,12 @@ def smooth_table(shift_act, coefficients):
     offsets = []
     for segment in range(17):
         x = segment / 16
-        offsets.append(round(unit * sum(c * x ** power for power, c in enumerate(coefficients))))
+        # summed in a plain loop, since sum() compensates float rounding from
+        # Python 3.12 on and would move a table entry by one
+        total = 0.0
+        for power, c in enumerate(coefficients):
+            total += c * x ** power
+        offsets.append(round(unit * total))
     table = [(offsets[s], offsets[s + 1] - offsets[s]) for s in range(16)]
     assert all(-2048 <= value < 2048 for entry in table for value in entry)
     return table
