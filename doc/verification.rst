@@ -227,6 +227,13 @@ Known weaknesses
   some arcs of complex cells up to 11 ps off sign-off's on the same
   parasitics, so single endpoints differ (run agreement-01); only
   sign-off's figures are reported.
+* The tile's generator (``tests/cases/tile/generate.py``), which is held
+  unchanged with the tile's testbench, sums a polynomial with ``sum()``, so
+  under Python 3.12 and later it gives other ``switch_copies`` vectors than
+  the committed ones, which are those of Python 3.11. ``make
+  check-tile-cases`` therefore needs a ``python3`` before 3.12 (3.11.7
+  here). The top's generator adds in a plain loop and gives the same
+  vectors under 3.11.7 and 3.13.5.
 * The bench does not compare ``scan_out``, which the RTL ties to 0 while a
   netlist carries the chains on it; the scan shift check covers the chains.
 * The response to a ``PWL`` or ``CAP_INDEX`` write is checked against a

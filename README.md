@@ -112,7 +112,9 @@ estimate; memory power is the Liberty's fixed figures and an allowance per
 macro. Known weaknesses kept: the top's survivor 18, a constant of the
 activated rounding that no product reaches; release 2.1's survivor 111, not
 in this draw; the tile bench's survivor at seed 3 (verification); glitch
-power is not checked. The requirements name a
+power is not checked; the tile's generator, held with the tile's
+testbench, gives other vectors under Python 3.12 and later (verification),
+so `make check-tile-cases` needs a `python3` before 3.12. The requirements name a
 24-entry register file; the design has 17 entries, which the review table
 records as deviation D1.
 
