@@ -16,7 +16,10 @@ bars, and the own checks, their bad inputs and the views ran again. The
 digests of both GDS streams, without their dates, are in
 ``runs/release-2.4-nlc_tile-gds.txt`` and
 ``runs/release-2.4-lancers_nlc-gds.txt``; the tile's equal release 2.3's in
-every structure.
+every structure. A dry run of ``.ci/run`` with an empty environment but the
+machine's ``PATH`` passed on commit 7e580fe in 8 minutes 21 seconds
+(ci-dry-17); an earlier one with only the system's ``PATH`` (Python 3.13.5)
+failed ``make check-cases`` on the top's generator, which 7e580fe mends.
 
 .. code-block:: text
 
