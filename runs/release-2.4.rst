@@ -19,7 +19,9 @@ digests of both GDS streams, without their dates, are in
 every structure. A dry run of ``.ci/run`` with an empty environment but the
 machine's ``PATH`` passed on commit 7e580fe in 8 minutes 21 seconds
 (ci-dry-17); an earlier one with only the system's ``PATH`` (Python 3.13.5)
-failed ``make check-cases`` on the top's generator, which 7e580fe mends.
+failed ``make check-cases`` on the top's generator, which 7e580fe mends;
+the tile's held generator would fail there as well (verification, section
+*Known weaknesses*).
 
 .. code-block:: text
 
